@@ -108,7 +108,7 @@ PCS-64QAM constellation in that dimension.
 3.2 Framing
 -----------
 
-A burst is 96 beats that move in 96 consecutive cycles. The source leaves at
+A burst is 96 beats, numbered 0 to 95, that move in 96 consecutive cycles. The source leaves at
 least one cycle between bursts in which ``tap_valid`` is low, and a burst
 starts with the first beat that moves after such a cycle. The top has no start
 or last bit.
@@ -123,7 +123,7 @@ The partition frames bursts as follows.
   ``tap_ready`` was low does not count, so the rest of a burst that a reset
   cut is discarded.
 * Once framed, the partition counts 96 beats as one burst. A beat that moves
-  in the cycle after the 96th beat of a burst breaks framing. The partition
+  in the cycle after beat 95 of a burst breaks framing. The partition
   discards that beat, sets ``STATUS.framing_error`` and is unframed again.
 * While ``CONTROL.run`` is 0 the partition keeps ``tap_ready`` high and
   discards every beat.
@@ -137,10 +137,11 @@ R at 6 for every partition.
 
 The partition has two capture halves. While it is framed and ``CONTROL.run``
 is 1, ``tap_ready`` at the west edge is high while a capture half is free for
-the next burst. When a burst takes the last free half, ``tap_ready`` stays
-high until its beat 96 - R reaches the partition, so that the west edge sees
-``tap_ready`` fall in the cycle after the burst's last beat moved. A burst that
-has started is never stalled.
+the next burst. When a burst takes the last free half, ``tap_ready`` at the
+west edge stays high through the cycle in which that burst's beat 95 moves and
+is low in the next cycle. The partition's ready register therefore falls in
+the cycle after beat 96 - R of that burst reaches its input register. A burst that has
+started is never stalled.
 
 During a reset of ``clk_dsp`` ``tap_ready`` is low at the west edge.
 
@@ -178,12 +179,12 @@ implemented, and a write to them has no effect. No register can be read over
 the link. The configuration state reaches the monitor through the status word
 in every result record.
 
-=======  ==========  ======  =============================================================
-Address  Register    Reset   Fields
-=======  ==========  ======  =============================================================
-0        ``CONTROL`` 0       Bit 0 ``run``. Bit 1 ``clear_status``, a command that reads as 0.
-1        ``WINDOW``  4       Bits 3:0 ``exponent`` w, the window of 2^w blocks
-=======  ==========  ======  =============================================================
+=======  ============  ======  =============================================================
+Address  Register      Reset   Fields
+=======  ============  ======  =============================================================
+0        ``CONTROL``   0       Bit 0 ``run``. Bit 1 ``clear_status``, a command that reads as 0.
+1        ``WINDOW``    4       Bits 3:0 ``exponent`` w, the window of 2^w blocks
+=======  ============  ======  =============================================================
 
 ``CONTROL.run`` starts and stops the partition. When it is cleared, no new
 burst is taken, captured blocks are still processed, and a window in progress
@@ -214,7 +215,9 @@ Bits   Field                 Meaning
 3      ``window_end``        The window-end schedule is running.
 7:4    ``window``            The window exponent in force
 11:8   reserved              0
-15:12  reserved              0 in stepping A. Bit 12 is used in stepping B.
+12     ``noise_overflow``    0 in stepping A. Sticky in stepping B: a noise
+                             accumulator saturated.
+15:13  reserved              0
 =====  ====================  ================================================
 
 5. Result link
@@ -265,7 +268,7 @@ Beat  Contents
 ====  ======================================================================
 
 In an impulse-response record every sample component v is scaled as
-sat16((v x R + 2^14) >> 15), where s is the count of leading zeros of the
+sat16((v x R + 2^14) >>> 15), where s is the count of leading zeros of the
 32-bit P, R = min(floor(2^47 / (P << s)), 65535), and sat16 limits to the
 16-bit signed range. If P is 0, s and R are 0 and every sample is 0. Noise
 samples pass unscaled.
@@ -293,7 +296,8 @@ any time. Both may be asserted together or apart in any order.
 While ``rst_dsp_n`` is low, ``tap_ready`` is low. While either reset is
 low, and until both FIFOs are empty and both their sides idle again,
 ``mon_cfg_ready`` and ``mon_res_valid`` are low. Either reset empties both
-FIFOs that cross between the clocks.
+FIFOs that cross between the clocks, so complete packets and records still
+in them are lost.
 
 6.2 Reset of ``clk_dsp`` alone
 ------------------------------
@@ -322,7 +326,8 @@ FIFOs that cross between the clocks.
 7. Scan
 =======
 
-In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The top has
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz, driven in
+phase from one tester clock. The top has
 eight chains. Chain i enters at ``scan_in[i]``, passes through the top's own
 flip-flops of that chain, then through chain i of ``u_sc0``, ``u_sc1`` and on
 to ``u_sc7``, and leaves at ``scan_out[i]``. Scan flip-flops have only an

@@ -41,7 +41,7 @@ because the scan flip-flops of the library have no asynchronous reset.
 Datapath registers have no reset. Each reset is also synchronized into the
 other domain, and the FIFOs are reset in a fixed order: the monitor-side port
 handshake closes first, then the pointers of both sides are reset, and release
-follows the same order. The required lengths and the behaviour of a reset of
+follows the same order. The required lengths and the behavior of a reset of
 one domain alone are given in the interface document, section 6.
 
 In shift mode ``scan_en`` is 1 and every clock runs at 10 ns. Clock gates are
@@ -108,8 +108,8 @@ per block:
 * decision power, 32-bit unsigned: P = P - (P >> w) + B_p
 
 A cross accumulator settles at most at 2^14 x 2^15, so it cannot wrap at any
-accepted window. A noise accumulator settles at most at (2^20 - 1) x 2^w,
-which fits 32 bits up to w = 12 and can wrap above.
+accepted window. A noise accumulator settles at most at 2^(20 + w) - 1, which
+fits 32 bits up to w = 12 and can wrap above.
 
 Accumulators are cleared (the update writes the new term alone) in the first
 block after the partition's reset, after ``CONTROL.run`` is set, and in the
@@ -178,3 +178,558 @@ Each macro stands behind a wrapper (``cne_sram_256x128``,
 
 The sizing parameter ``NUM_ENGINES`` is 2: one engine transforms the error
 and one the decisions, side by side.
+
+5. Partition floorplan
+======================
+
+5.1 Outline
+-----------
+
+The outline of ``cne_subcarrier`` follows from its planned cell and macro areas
+at a starting utilization of 53%, macros included, with a width of 1.5 times
+the height. The steps are listed in the following table.
+
+===================  ===============  ===========================================
+Quantity             Value            Derivation
+===================  ===============  ===========================================
+Standard cells       4,200 um2        About 26,000 cells, planned
+Small macros         3,612 um2        10 x ``fakeram7_128x64``, 16.72 x 21.60 um
+Capture macro        1,404 um2        1 x ``fakeram_256x128``, 16.72 x 84.00 um
+Core area            17,389 um2       (4,200 + 5,016) / 0.53
+Width x height       161.5 x 107.7    Width 1.5 times the height
+Outline              162.0 x 108.0    Rounded up to 3,000 sites of 0.054 um and
+                                      400 rows of 0.27 um
+Utilization          52.7%            9,216 / 17,496
+===================  ===============  ===========================================
+
+The die and the core are the same rectangle. The cell area of the first
+synthesis replaces the planned 4,200 um2, the outline is derived again by the
+same steps, and the top follows (section 6).
+
+5.2 Macro placement
+-------------------
+
+The eleven macros stand in three columns that follow the data flow from west to
+east. A macro has all its signal pins on one edge, the west edge in orientation
+N, and keeps orientation N or MY so that this edge faces the logic that uses
+it. In the two inner columns the banks stand back to back, with their pin edges
+turned away from each other. The columns stand against the north edge, which
+leaves the south part of the partition, next to the pins, for the boundary
+registers and the datapath. The positions in um are listed below.
+
+===========  ==============  ===========  =========  ==============  =============
+Column       Macros          Orientation  Pins face  x               y
+===========  ==============  ===========  =========  ==============  =============
+West edge    Capture         MY           East       0.0 to 16.7     23.8 to 107.8
+At 35%       E0, E1          N            West       40.2 to 56.9    64.8 to 108.0
+At 35%       D0, D1          MY           East       56.9 to 73.6    64.8 to 108.0
+At 70%       XN, XO, XE      N            West       96.8 to 113.5   43.2 to 108.0
+At 70%       YN, YO, YE      MY           East       113.5 to 130.2  43.2 to 108.0
+===========  ==============  ===========  =========  ==============  =============
+
+The inner columns stand at 35% and 70% of the width, and their banks are listed
+from south to north. Macro origins lie on the site grid in x and on a 2.16 um
+grid in y, which puts every M4 pin of a macro on an M4 track (0.048 um pitch)
+and its edges on row boundaries. The noise-power banks XN and YN stand at the
+south end of the east column. The noise update paths and the area that stepping
+B needs (section 10) then lie next to the open area south of them.
+
+5.3 Channels
+------------
+
+The pin edge of each macro faces a channel at least 8 um wide that holds no
+other macro. The width is set by routing. A ``fakeram7_128x64`` brings 138
+signal pins to a 21.6 um edge on M4, and turning them onto vertical M5 tracks
+takes about 138 x 0.048 = 6.6 um of tracks, or 7.2 um after the 8% of M5 that
+the power straps take. The capture macro has half that pin density. The
+channels also hold the hold buffers of the macro inputs (section 8.4). The
+channels of the placement above are listed below.
+
+======================  =========  ==================================================
+Channel                 Width      Contents
+======================  =========  ==================================================
+Capture to E banks      23.5 um    Tap boundary registers, capture control, error
+                                   transform engine
+D banks to X banks      23.2 um    Decision transform engine, X spectra update path
+Y banks to east edge    31.8 um    Y spectra update path, sequencer, result output
+South of the columns    23.8 to    Port registers, ``cne_regs``, free area for
+                        64.8 um    stepping B
+======================  =========  ==================================================
+
+The error transform reaches the spectra paths, and the capture words reach the
+decision engine, across the middle column. These buses cross on M6 above the
+macros or pass through the open area south of them.
+
+5.4 Pins
+--------
+
+Every signal pin is on the south edge, on M5, at a pitch of at least 0.384 um
+(eight M5 tracks). The groups are listed below.
+
+=============  ===========================================  =====  ===============================
+Group          Pins                                         Count  Place on the south edge
+=============  ===========================================  =====  ===============================
+Tap            ``tap_data``, ``tap_valid``, ``tap_ready``   130    West half
+Clock, scan    ``clk_dsp``, ``rst_dsp_n``, ``scan_en``,     19     Middle, near x = 81 um
+               ``scan_in``, ``scan_out``
+Configuration  ``cfg_write``, ``cfg_addr``, ``cfg_data``    37     East half
+Result         ``res_data``, ``res_valid``, ``res_last``,   35     East half, toward the sequencer
+               ``res_ready``
+Status         ``status``                                   16     East half
+=============  ===========================================  =====  ===============================
+
+The south row of the top is mirrored about the x axis (orientation MX). In both
+rows the pin edge then faces the spine and the tap pins lie toward the top's
+west edge.
+
+5.5 Routing layers
+------------------
+
+Signals route on M1 to M6. Wiring over a macro uses M5 and M6, because the
+macros obstruct M1 to M4. M7 and the layers above belong to the top, which
+places its supply straps on M7 over the partition. The top routes no signal
+over a partition.
+
+5.6 Power grid
+--------------
+
+The partition grid has the layers listed below. All widths and pitches are in
+um, and the pitch is that of one net.
+
+=====  ==========  =====  =====  ================================================
+Layer  Direction   Width  Pitch  Use
+=====  ==========  =====  =====  ================================================
+M1     Horizontal  0.018  0.54   Cell rails, VDD and VSS alternating every row
+M2     Horizontal  0.018  0.54   Follows the M1 rails
+M5     Vertical    0.12   4.32   VDD and VSS straps in pairs, across rows and
+                                 macros
+M6     Horizontal  0.288  8.64   VDD and VSS straps in pairs, the supply pins
+=====  ==========  =====  =====  ================================================
+
+Vias join M1 to M2 along the rails, M2 to M5 and M5 to M6 where they cross. The
+M5 straps cross each macro and drop onto its M4 supply pins, which run the full
+macro width every 0.768 um. A macro 16.72 um wide is crossed by at least three
+straps of each net. The M6 straps run from the west edge to the east edge and
+are the partition's supply pins, which the top joins from M7 (section 6.4). The
+drop of this grid is derived in section 7.3.
+
+6. Top floorplan
+================
+
+6.1 Outline and rows
+--------------------
+
+The top is a rectangle of 700 um x 350 um, twice as wide as high, routed on M1
+to M7. Partitions ``u_sc0`` to ``u_sc3`` form the north row in orientation N,
+from west to east, and ``u_sc4`` to ``u_sc7`` form the south row in orientation
+MX. Each partition's pin edge therefore faces the spine between the rows. The
+sizes follow from the partition outline as listed below.
+
+================  ==========  ====================================================
+Quantity          Value       Derivation
+================  ==========  ====================================================
+Channel           9.936 um    23 x 0.432 um, the widest grid multiple within 10 um
+Partition pitch   171.936 um  162.0 + 9.936
+West margin       11.232 um   26 x 0.432 um
+Row length        677.808 um  4 x 162.0 + 3 x 9.936
+East margin       10.960 um   700 - 11.232 - 677.808
+Height            350 um      Half the width
+Spine             124.74 um   350 - 2 x 108 - 4.59 - 4.67, 462 rows of 0.27 um
+================  ==========  ====================================================
+
+Partition origins lie on a 0.432 um grid in x, the common multiple of the 0.054
+um site and the 0.048 um M5 track pitch, which keeps the partition pins on the
+top's M5 tracks. In y they lie on the 0.27 um row grid. The placements are
+listed below, with the origin at the lower left corner of the placed outline.
+
+===========  =====  ===========  ===========  ===========
+Instance     Row    Orientation  x (um)       y (um)
+===========  =====  ===========  ===========  ===========
+``u_sc0``    North  N            11.232       237.330
+``u_sc1``    North  N            183.168      237.330
+``u_sc2``    North  N            355.104      237.330
+``u_sc3``    North  N            527.040      237.330
+``u_sc4``    South  MX           11.232       4.590
+``u_sc5``    South  MX           183.168      4.590
+``u_sc6``    South  MX           355.104      4.590
+``u_sc7``    South  MX           527.040      4.590
+===========  =====  ===========  ===========  ===========
+
+A new partition outline from the first synthesis changes these figures by the
+same steps. The channels stay at most 10 um.
+
+6.2 Spine
+---------
+
+The spine lies between y = 112.59 um and y = 237.33 um and holds every top unit
+and all of the top's standard-cell rows. The channels between partitions and
+the margins around the partition rows are plain and hold no cells. An outline
+twice as wide as high, holding partitions 1.5 times as wide as high, leaves a
+spine about one partition high, and it is used for the tap pipeline and the
+1,040-bit tap routing. At the west end all 1,040 tap signals run east through
+the spine, against about 2,600 horizontal M4 tracks and 1,770 M6 tracks that
+the straps leave free, and the load falls as each partition takes its 130.
+
+The units are placed as follows.
+
+* The tap input and output registers stand within 20 um of the tap pins at the
+  west end of the spine.
+* The second tap register bank and the ``tap_ready`` return register of each
+  partition stand within 20 um of that partition's tap pins.
+* The configuration and result registers of each partition stand within 20 um
+  of its east pin half, and the gather slices run along the spine between them.
+* The monitor FIFOs, ``cne_mon_rx``, ``cne_cfg_decode``, ``cne_ir_scale`` and
+  ``cne_mon_tx`` stand at the east end.
+
+6.3 Top pins
+------------
+
+The tap pins stand on the west edge of the spine and the monitor pins on its
+east edge, on M4 and M6. The groups are listed below.
+
+=============  =================================================  =====  ==================================
+Group          Pins                                               Count  Place
+=============  =================================================  =====  ==================================
+Tap, north     ``tap_*`` of subcarriers 0 to 3                    520    West edge, north half of the spine
+Tap, south     ``tap_*`` of subcarriers 4 to 7                    520    West edge, south half of the spine
+Clock, scan    ``clk_dsp``, ``rst_dsp_n``, ``scan_en``,           11     West edge, middle of the spine
+               ``scan_in``
+Monitor        ``mon_cfg_*``, ``mon_res_*``                       102    East edge of the spine
+Clock, scan    ``clk_mon``, ``rst_mon_n``, ``scan_out``           10     East edge of the spine
+=============  =================================================  =====  ==================================
+
+On the 124.74 um west edge of the spine, pins on every third M4 track (0.144
+um) and every fourth M6 track (0.256 um) give 866 + 487 places, about 1,310
+after the M6 straps, for 1,051 pins.
+
+6.4 Reserved M7 tracks and supply straps
+----------------------------------------
+
+The chip reserves every third M7 track across the outline for the other
+wavelength's equalizer-to-FEC bus. M7 is vertical with a 0.064 um pitch. In the
+top's coordinates, track k lies at x = 0.016 + 0.064 k um (k = 0 to 10,937),
+and its use is set by k modulo 3 as listed below.
+
+===========  ====================  ===============================================
+k mod 3      x (um), m = 0, 1 ...  Use
+===========  ====================  ===============================================
+0            0.016 + 0.192 m       Reserved for the chip's bus, 3,646 tracks
+1            0.080 + 0.192 m       VDD strap
+2            0.144 + 0.192 m       VSS strap
+===========  ====================  ===============================================
+
+The floorplan places a routing blockage on each reserved track over the full
+height. An M7 wire wider than 0.033 um needs 0.072 um spacing, while a free
+track lies 0.032 um from the bus wire beside it. The top's straps are therefore
+minimum-width wires (0.032 um), one on each free track, over the full height of
+the outline. This gives 844 straps of each net over every partition. M7 carries
+no top signals. The straps join the partitions' M6 supply pins and the spine's
+M6 straps through V6 wherever they cross. Below M7 the spine has the grid of
+section 5.6 on M1, M2, M5 and M6.
+
+7. Power and IR drop
+====================
+
+7.1 Budget
+----------
+
+Static IR drop is limited to 3% per rail (VDD and VSS each). The limit is
+shared out between the two levels, whose drops add. The partition has 2.0%,
+from its M6 supply pins to its cells and macros, and the top has 1.0%, from the
+feed points on its M7 straps to the partitions' M6 pins and to the spine's
+cells. At the slow corner's 0.63 V, 2.0% is 12.6 mV and 1.0% is 6.3 mV. The
+drop in the chip grid above the feed points is outside this budget.
+
+7.2 Power figures
+-----------------
+
+The figures that size the grid are listed below. The SRAM figures are given by
+the requirements. The logic figures are planning estimates at about 1 uW per
+cell at 1.0 GHz, and they stand until the workload run gives the activity.
+
+===========================  ===========  ============  ==========================
+Item                         Power        At 0.63 V     Basis
+===========================  ===========  ============  ==========================
+``fakeram7_128x64``          2 mW each    3.2 mA each   Requirement, 10 per
+                                                        partition
+``fakeram_256x128``          4 mW         6.3 mA        Requirement, 1 per
+                                                        partition
+Partition logic              26 mW        41 mA         Estimate, 26,000 cells
+Partition                    50 mW        79 mA         Sum of the above
+Top logic                    14 mW        22 mA         Estimate, 14,000 cells
+Design                       414 mW       657 mA        8 partitions and the top
+===========================  ===========  ============  ==========================
+
+7.3 Partition drop
+------------------
+
+The partition grid is checked against a local logic density of 5.0 uW/um2,
+which is 26 mW over the 4,200 um2 of cells at a local placement density of 0.8,
+or 7.9 uA/um2. A ``fakeram7_128x64`` draws 5.5 uW/um2 over its area and loads
+the M5 straps about as much. The rails are M1 (70.4 ohm/um) and M2 (46.2
+ohm/um) in parallel, 27.9 ohm/um, and an M5 strap of 0.12 um has 3.86 ohm/um. A
+line loaded by j per length and fed at points L apart drops j r L^2 / 8 midway
+between them. The drops along one path are listed below, per rail.
+
+==================================  ===================================  =======
+Part                                Derivation                           Drop
+==================================  ===================================  =======
+M1 and M2 rails between M5 straps   4.2 uA/um x 27.9 ohm/um x 4.32^2/8   0.28 mV
+Via stack from M2 to M5             18 uA x 46 ohm                       0.85 mV
+M5 strap between M6 straps          34 uA/um x 3.86 ohm/um x 8.64^2/8    1.22 mV
+Vias from M5 to M6, two cuts        293 uA x 11.8 ohm / 2                1.73 mV
+Total                                                                    4.1 mV
+==================================  ===================================  =======
+
+The estimate is 0.65% against the partition's 2.0%. The remaining 8.5 mV covers
+the spread of power across the partition, which the sign-off analysis measures.
+
+7.4 Top drop and feed points
+----------------------------
+
+Over a partition, one VDD strap stands in each group of three tracks, and 162 /
+0.192 = 844 straps share the partition's 79 mA. Each carries 94 uA over 108 um,
+or 0.87 uA/um. With r = 12.5 ohm/um for the 0.032 um strap, the top's 6.3 mV
+allows feed points at most L = sqrt(8 x 6.3 mV / (0.87 uA/um x 12.5 ohm/um)) =
+68 um apart. A minimum-width strap thus meets the top's 1.0% only with feed
+points within about 70 um.
+
+The feed points are placed at a 40 um pitch along each M7 strap, at y = 15 + 40
+n um (n = 0 to 8). Between them a strap drops 0.87 uA/um x 12.5 ohm/um x 40^2 /
+8 = 2.2 mV (0.35%), and the 15 um ends beyond the outermost points drop at most
+1.2 mV. About 4 mV is left for the vias and the spread of partition power. The
+top's analysis places its sources at these points, and the chip grid must feed
+the straps there (*zorilla-cne integration notes*, section 4). The partition's
+analysis places its sources on its M6 supply pins.
+
+8. Timing budgets
+=================
+
+8.1 Corners and clocks
+----------------------
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C), and hold at the slow
+and the fast corner (FF, 0.77 V, 0 C), with 5% OCV derates in both modes. The
+clocks are listed below.
+
+============  ======  =========================  =============  =============
+Clock         Mode    Period                     Setup          Hold
+                                                 uncertainty    uncertainty
+============  ======  =========================  =============  =============
+``clk_dsp``   func    1.0 ns                     30 ps          8 ps
+``clk_mon``   func    2.0 ns, asynchronous       30 ps          8 ps
+Every clock   shift   10 ns, in phase            30 ps          8 ps
+============  ======  =========================  =============  =============
+
+SLVT cells are limited to 35% of the cells at each level, and LVT cells are
+free. A project script measures the share.
+
+8.2 Port and boundary budgets
+-----------------------------
+
+The budgets at the ports and between the levels are listed below.
+
+=================================  ========================================  ==================================
+Path                               Budget                                    Consequence
+=================================  ========================================  ==================================
+``tap_*`` at the west edge         Input and output delay 400 ps against     First and last registers within
+                                   ``clk_dsp``                               about 20 um of the pins
+``mon_*`` at the east edge         Input and output delay 1.0 ns against
+                                   ``clk_mon``
+Top to partition, both ways        One cycle                                 Top register within 20 um of the
+                                                                             partition pin
+Partition inputs                   Input delay 150 ps, 20 ps minimum         820 ps from pin to register
+Partition outputs                  Output delay 100 ps, -10 ps minimum       870 ps from register to pin
+Longest tap hop                    One cycle over about 650 um               0.83 ns for buffered wire
+FIFO pointer bits                  ``set_max_delay`` 1.0 ns with             Two-stage synchronizers
+                                   ``-ignore_clock_latency``, hold false
+                                   path
+=================================  ========================================  ==================================
+
+The partition's own port budgets are derived from the top registers beside the
+partition edge, against the mean clock arrival at the partition's registers. A
+top register launches with a clock-to-output of 91 ps (SDFHx1 at the slow
+corner, 3 fF), and a BUFx4 with 20 um of wire adds 30 ps. With the 5% derate
+and rounded up, the input delay is 150 ps. The top register's setup of 37 ps
+and the same 30 ps of buffer and wire give an output delay of 100 ps. The
+minimum input delay of 20 ps is a fast-corner clock-to-output of 28 ps less the
+early derate, rounded down, and the minimum output delay of -10 ps is the top
+register's hold at the fast corner. At least 820 ps of each cycle remain inside
+the partition. The skew between the top's clock tree and the partition's is not
+part of these budgets, and flat timing across the hierarchy checks it on the
+real paths.
+
+The longest tap hop runs from the west-edge registers to the bank beside the
+tap pins of ``u_sc3`` or ``u_sc7``, about 600 um east and 50 um north or south.
+After 30 ps uncertainty, about 100 ps clock-to-output and 40 ps setup, 0.83 ns
+remain for the buffered wire, or 0.13 ns per 100 um.
+
+8.3 Stage loop and block cycles
+-------------------------------
+
+The stage loop, from a bank read to the dependent bank write, is at most 7
+cycles, because each stage waits for the last write of the stage before it. Its
+cycles are listed below.
+
+=====  ============================================================================
+Cycle  Work
+=====  ============================================================================
+1      Bank read with pair select through two mux levels into a register
+2, 3   Twiddle multiply (15 x 12 bits) in two cycles
+4      Add with rounding and saturation
+5      Pair reorder for the next stage
+6, 7   Writes of the two words that the last butterfly pair completes
+=====  ============================================================================
+
+Cycle 1 carries the SRAM clock-to-output. The typical-only view gives 218 ps,
+and with 10% for the slow corner and 5% OCV this is 218 x 1.10 x 1.05 = 252 ps,
+an estimate. Two mux levels, the wire from the bank pins across the channel and
+the register setup bring the path to about 400 ps (estimate) within the 0.97 ns
+cycle. Placed timing of the read path at the slow corner confirms it.
+
+A stage takes 128 cycles for its butterflies plus the loop, 135 cycles. The
+last stage of each transform is fused with the spectra update at half rate (256
+cycles), because a single-port accumulator bank takes one read-modify-write
+every two cycles. A radix-2 last stage gives bins k and k + 128 together, which
+have the same parity. The fused stage therefore issues its butterflies
+alternating between even and odd bins, and each cross bank has a one-bin
+holding register. Each bank then does one update every two cycles. XN and YN
+pack bins k and k + 128 in one word. At window end, the first stage of the
+inverse transform reads XE and XO in the same cycle. Stage 1 of the Y
+polarization runs during the fused stage of X and reads the capture macro
+directly. Burst writes into the capture macro have priority over stage-1 reads,
+which stall for at most 96 cycles. A block therefore takes
+135 + 6 x 135 + 256 + 6 x 135 + 256 + 96 = 2,363 cycles. The window-end
+schedule takes about 3,500 cycles, result drain included, and at the smallest
+window it is shared by 16 blocks. The mean is 2,363 + 3,500 / 16 = 2,582
+cycles per block against the 2,800 of section 3.5, a margin of 8%.
+
+8.4 Macro inputs and hold
+-------------------------
+
+The macros' typical-only views give 50 ps setup and 50 ps hold at each input.
+Both are used unchanged at both corners and are estimates. With 8 ps hold
+uncertainty a macro input needs 58 ps of data delay beyond the clock skew,
+while a flip-flop's clock-to-output at the fast corner is about 40 ps (SDFHx1,
+FF). Short paths into a macro therefore need hold buffers, which stand in the
+pin channels of section 5.3. A partition has 10 x 73 + 138 = 868 macro input
+pins besides the clocks.
+
+8.5 Open budgets
+----------------
+
+Two budgets depend on the clock trees and are open until they are built.
+
+* Clock insertion at the west-edge tap registers. ``tap_ready`` leaves a
+  register at the west edge, and with the 400 ps output delay its clock
+  insertion delay, its clock-to-output (96 ps with the derate) and a BUFx4 with
+  20 um of wire to the pin (30 ps) must fit in 1.0 - 0.40 - 0.03 = 0.57 ns.
+  This leaves about 0.44 ns of insertion delay. The tap inputs have a minimum
+  input delay of 0 ns, so at the fast corner the same insertion delay must be
+  matched by hold delay on each of the 1,032 tap inputs. The top's tree
+  therefore reaches the west-edge registers early. Placed timing of the top
+  after its clock tree measures both.
+* Hold at the 868 macro inputs of a partition at the fast corner (section 8.4).
+  Timing of the partition after its clock tree measures it.
+
+9. Scan and test
+================
+
+Scan is full. Every flip-flop is a scan flip-flop of the library's SDFH family,
+which has only an inverting output (QN). Each flip-flop of a chain therefore
+inverts the shifted value. The scan shift simulation and the scan description
+written with the layout count these inversions. The chains are listed below.
+
+==================  ======  ===================================================
+Level               Chains  Order
+==================  ======  ===================================================
+``cne_subcarrier``  8       ``scan_in[i]`` to ``scan_out[i]``, stitched by
+                            location after the first global placement, lengths
+                            differing by at most one flip-flop
+``zorilla_cne``     8       ``scan_in[i]``, the top's flip-flops of chain i,
+                            chain i of ``u_sc0``, ``u_sc1`` and on to
+                            ``u_sc7``, then ``scan_out[i]``
+==================  ======  ===================================================
+
+The stitching follows these rules.
+
+* The top's flip-flops are shared evenly among the eight chains. In the top's
+  segment of a chain the ``clk_mon`` flip-flops come first and the ``clk_dsp``
+  flip-flops follow. Each chain then crosses between the two clock trees once.
+* In shift mode ``scan_en`` is 1 and both clocks run at 10 ns in phase, from
+  one source.
+* No chain, and no top segment of a chain, ends on the first stage of a
+  synchronizer. Its output would then reach a port of its level without passing
+  the second stage.
+* The clock gates are ``ICGx*`` cells behind ``cne_clock_gate``, with the test
+  enable tied to ``scan_en``, and all flip-flops shift.
+* ``scan_en`` is distributed by a buffer tree at each level. It is 0 in func
+  mode, and equivalence is checked with it held at 0.
+* The link from ``scan_out`` of ``u_sc3`` to ``scan_in`` of ``u_sc4`` crosses
+  the spine from the east end of the north row to the west end of the south
+  row, about 520 um, and is buffered for shift-mode slew and hold.
+
+The partition's scan ports stand in its RTL with the outputs tied low until
+stitching. The chain lengths follow from the flip-flop count of each stepping
+and stand in its scan description.
+
+10. Stepping B
+==============
+
+10.1 Noise saturation
+---------------------
+
+Stepping A accepts windows up to 2^15 blocks, and a noise accumulator can wrap
+above 2^12 (section 3.3). Stepping B saturates the noise accumulators at full
+scale and flags it. In each noise update path the new value is 2^32 - 1 when
+``noise_sum_carry`` is set, and the low 32 bits of d + q otherwise. The cross
+and decision-power accumulators do not change. Stepping B uses status bit 12 as
+listed below.
+
+=====  ====================  ====================================================
+Bit    Field                 Meaning
+=====  ====================  ====================================================
+12     ``noise_overflow``    Sticky. A noise accumulator update saturated. Reads
+                             0 in stepping A.
+=====  ====================  ====================================================
+
+The bit is set in a cycle in which a noise update of either polarization writes
+a saturated value. It is cleared by ``CONTROL.clear_status`` and by reset, and
+a saturation in the cycle of a clear wins, as for the other sticky bits. Its
+flip-flop joins an existing ungated clock leaf, such as the status register's,
+so that a clear is never lost behind a closed clock gate. Bit 12 reaches the
+monitor without a change at the top, which copies the status word into each
+record header.
+
+10.2 Provisions in stepping A
+-----------------------------
+
+Stepping A is built so that stepping B stays small and local.
+
+* ``noise_sum_carry`` exists as a named net in each noise update path and is
+  kept through synthesis and layout.
+* Status bit 12 is reserved and ``CONTROL.clear_status`` already clears the
+  sticky bits.
+* Placement keeps at least 60 um2 free within 10 um of each noise update path,
+  twice the area of 300 cells at about 0.1 um2 each.
+* Paths that end at ``noise_sum_carry`` or at the noise-sum registers close
+  with 100 ps of setup margin beyond the clock's. In stepping B the carry
+  drives 32 OR inputs per adder through about two buffer levels and one OR
+  gate, about 75 ps at the slow corner (estimate).
+* The change is tried on a trial stepping-A database before stepping A is
+  frozen.
+
+10.3 Limits of the change
+-------------------------
+
+Stepping B is a script on stepping A's routed partition database, with the RTL
+change as a patch on stepping A's RTL. Macros, the clock tree and the pins are
+frozen, and the top is not touched. At most 300 cells per partition are added
+or moved. A noise adder gains 32 OR cells, and with two packed bins per word
+and two polarizations a partition has at most four such adders, or 128 cells.
+The sticky bit adds about 5 cells. New flip-flops join existing clock leaves
+and scan chains. The sticky flip-flop joins the chain that holds the status
+register, which becomes one flip-flop longer in stepping B's scan description.
+Stepping B is proved equivalent to the changed RTL and passes sign-off again
+with the same limits. Stepping A ships unchanged, and both steppings are
+delivered.

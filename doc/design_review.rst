@@ -1,0 +1,199 @@
+..
+   ===========================================================================
+   design_review.rst : failing cases found in the plan and their fixes
+   ===========================================================================
+
+==============================
+zorilla-cne design review
+==============================
+
+1. Findings
+===========
+
+Before design work the plan was reviewed by readers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it,
+recomputed its budgets and kept only faults that they could show. Two budgets
+could not be recomputed without a clock tree and stay open (OB-1, OB-2). A
+second reading of the plan added DR-11 to DR-14. The fixes stand in the
+*zorilla-cne specification* and the *zorilla-cne interface* document, cited as
+specification and interface with their sections. A covering test or run is
+marked planned until its result stands in the record of runs. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two bursts arrive back to back with both capture halves free. If
+       ``tap_ready`` fell on the first beat of the burst that takes the last
+       half, a source that obeys ready on every beat would hold beat 6 for
+       thousands of cycles. Counting 96 beats, the partition would then mix two
+       bursts and shift every later one.
+     - Serious
+     - ``tap_ready`` stays high until beat 96 - R of the burst that takes the
+       last free half, with R = 6 the round trip. The west-edge register takes
+       a beat only on valid and ready, and an idle cycle between bursts frames
+       them (interface 3.2, 3.3).
+     - Partition testbench run ``+test=workload``, with bursts offered as fast
+       as they are taken, and top testbench run ``+test=workload``, in which
+       each burst after the first takes the last free half (planned)
+   * - DR-2
+     - The last stage gives bins k and k + 128 together, which have the same
+       parity and so go to the same cross bank. That bank then needs two
+       read-modify-writes in two cycles, the fused stage grows to 512 cycles
+       and a block to about 2,875 cycles.
+     - Moderate
+     - The fused stage alternates between even and odd bins, with a one-bin
+       holding register before each cross bank. XN and YN pack bins k and
+       k + 128 in one word, and the first inverse stage reads XE and XO
+       together (specification 8.3).
+     - Model comparison in every partition run, and ``block_cycles`` from the
+       partition testbench run ``+test=workload`` (planned)
+   * - DR-3
+     - At window end the gather takes about 1,024 cycles to drain 128 result
+       beats per engine, but the next inverse transform would write the same
+       bank about 135 cycles later.
+     - Minor
+     - A bank that holds results is not written again until its record has
+       been sent (specification 3.4).
+     - Partition testbench run ``+test=stall``, with the result sink held
+       across a window end (planned)
+   * - DR-4
+     - ``rst_dsp_n`` alone, with the result FIFO idle at pointer 6. The
+       ``clk_dsp`` side resets its write pointer before the ``clk_mon`` side is
+       in reset, so the read side sees a non-empty FIFO and offers a stale
+       word. The configuration FIFO keeps ``mon_cfg_ready`` high for one or two
+       cycles after the decoder has entered reset.
+     - Serious
+     - Each FIFO is reset in order. The port side closes first, then the
+       pointers of both sides are reset, and release follows the same order
+       (specification 2, interface 6.1).
+     - Top testbench runs ``+test=reset_dsp`` and ``+test=reset_mon``, each reset
+       alone in mid-traffic at its minimum length, checking that no port moves
+       a word during reset and that the first access after it is correct
+       (planned)
+   * - DR-5
+     - A reset of one side breaks framing. ``rst_dsp_n`` in mid-packet makes
+       the decoder take a data word as a header, ``rst_mon_n`` in mid-record
+       sends the rest of a record without its header, and a short
+       ``rst_dsp_n`` in mid-burst makes capture take a late beat as beat 0.
+     - Serious
+     - The side not in reset drops the rest of a packet or record up to its
+       last flag, and a cut record ends with a last beat marked aborted
+       (interface 5.3, 6.2, 6.3). Capture discards beats after its reset until
+       a genuine idle cycle (DR-11).
+     - Top testbench run ``+test=reset_sweep``, placing resets across
+       packets, records and bursts, and partition testbench run
+       ``+test=reset`` (planned)
+   * - DR-6
+     - A window of 2^0 to 2^2 blocks pauses block processing for 2,400 to
+       3,500 cycles at every window end, so the mean block period is 4,779
+       cycles at w = 0 and 2,967 at w = 2, against 2,800.
+     - Serious
+     - Throughput is held as a mean over whole windows, window ends included.
+       The window field accepts 4 to 15, and a block that meets a window end
+       waits for its schedule (specification 3.5, interface 4.2).
+     - Partition testbench run ``+test=workload`` at w = 4, printing
+       ``FIGURE block_cycles`` against the locked goal, and partition run
+       ``+test=window`` with out-of-range writes (planned)
+   * - DR-7
+     - Without a 33-bit sum, a carry taken from a partial sum that adds the
+       new term before subtracting acc >> w flags a false overflow at w = 12.
+       Detecting the real overflow in stepping B would then cost 120 to 420
+       cells and could pass the 300-cell limit.
+     - Moderate
+     - Stepping A forms d = acc - (acc >> w) and then the 33-bit sum d + q,
+       whose carry is the named net ``noise_sum_carry`` (specification 3.3).
+       The sticky flip-flop joins an ungated clock leaf (specification 10.1).
+     - Stepping-B equivalence and sign-off, its cell count against 300, and
+       a stepping-B partition testbench run at w = 14, which wraps in stepping
+       A and saturates in stepping B (planned)
+   * - DR-8
+     - Read, select, two multiplies, add, reorder and write in separate cycles
+       put the last write of a stage 8 cycles after its last read, against the
+       7-cycle limit.
+     - Moderate
+     - Pair select folds into the read cycle (about 400 ps), and the two writes
+       of the last butterfly pair land in cycles 6 and 7 (specification 8.3).
+     - The transform engine's assertion on the stage loop length in every
+       partition run, and placed timing of the read path at the slow corner
+       (planned)
+   * - DR-9
+     - With every third M7 track reserved, a strap wider than 0.033 um needs
+       0.072 um spacing, so the top's straps can only be 0.032 um wide
+       (12.5 ohm/um). The top's 1.0% share then holds only with feed points
+       within about 70 um.
+     - Moderate
+     - Minimum-width M7 straps on both free tracks of every group, sources at
+       a 40 um pitch, and that pitch required of the chip grid (specification
+       6.4, 7.4, integration notes 4).
+     - Static IR drop in the top's sign-off with those sources, and the
+       floorplan check of the reserved tracks in the top layout (planned)
+   * - DR-10
+     - A partition of 165 um x 110 um gives 50.8% utilization instead of 53%,
+       and the top was sized from it.
+     - Minor
+     - The outline is derived at 53% (162 um x 108 um) and again from the
+       first synthesis, and the top follows (700 um x 350 um, specification
+       5.1, 6.1).
+     - Floorplan check of utilization and aspect ratio in CI (planned)
+   * - OB-1
+     - Open budget. The clock insertion delay at the west-edge tap registers
+       must fit the 400 ps output delay of ``tap_ready``, and the same delay
+       must be matched by hold delay on the tap inputs.
+     - Open
+     - About 0.44 ns of insertion delay at those registers, which the top's
+       tree reaches early (specification 8.5).
+     - Placed timing of the top after its clock tree (planned)
+   * - OB-2
+     - Open budget. Hold at the 868 macro inputs of a partition at the fast
+       corner, against 50 ps hold from the typical-only views (an estimate).
+     - Open
+     - Hold buffers in the 8 um pin channels (specification 5.3, 8.4).
+     - Timing of the partition after its clock tree (planned)
+   * - DR-11
+     - A reset in mid-burst. The source, which obeys ready on every beat,
+       sends the rest of the burst after the reset, and the partition would
+       take it as a new burst.
+     - Serious
+     - After reset, and after ``CONTROL.run`` is set, the partition keeps
+       ``tap_ready`` high and discards beats until a genuine idle cycle, one
+       whose west-edge sample was taken while ``tap_ready`` was high
+       (interface 3.2).
+     - Partition testbench runs ``+test=reset``, with a reset after beat 40 of
+       a burst, and ``+test=framing`` (planned)
+   * - DR-12
+     - ``rst_mon_n`` alone. The configuration FIFO is emptied and the monitor
+       restarts, so the decoder loses the packet boundaries and can take a
+       data word as a header.
+     - Serious
+     - The monitor abandons its packet at ``rst_mon_n`` and starts a new one
+       after reset. The decoder drops its partial packet during the reset and
+       takes the next word as a header (interface 6.3).
+     - Top testbench runs ``+test=reset_mon``, with the reset in the middle of
+       a packet, and ``+test=reset_sweep`` (planned)
+   * - DR-13
+     - Stepping A keeps area for the saturation logic but no timing margin,
+       so the OR cells and the buffers on the carry can fail setup on a routed
+       database whose clock tree is frozen.
+     - Moderate
+     - Stepping A's constraints hold the noise-sum endpoints and the carry net
+       to 100 ps of extra setup margin, and the change is tried on a trial
+       stepping-A database before stepping A is frozen (specification 10.2).
+     - Planned
+   * - DR-14
+     - A write of a new window exponent in mid-window would leave the
+       accumulators at the old scale, and the next results would be wrong by
+       the ratio of the windows.
+     - Serious
+     - A new exponent takes effect only at a window boundary, and the
+       accumulators are cleared before its first block (interface 4.2,
+       specification 3.3).
+     - Partition testbench run ``+test=window``, with the exponent changed in
+       mid-window (planned)

@@ -1,0 +1,219 @@
+..
+   ===========================================================================
+   integration.rst : integration notes for the chip team
+   ===========================================================================
+
+==============================
+zorilla-cne integration notes
+==============================
+
+1. Design
+=========
+
+zorilla-cne estimates the residual channel and the noise spectrum of the eight
+subcarriers of the 1.6 Tb/s coherent DSP. It is delivered as one hardened
+block, ``zorilla_cne``, of 700 um x 350 um on ASAP7, which holds eight
+placements of the partition ``cne_subcarrier`` and the top logic. The block
+takes the equalizer's tap link at its west edge and the monitor link at its
+east edge. Its behavior at the ports is specified in the *zorilla-cne
+interface* document, and its floorplan, power and timing in the *zorilla-cne
+specification*.
+
+Two steppings are delivered. Stepping A is the frozen design. Stepping B
+saturates the noise-power accumulators and reports it in status bit 12, with
+changes inside the partition only (specification, section 10).
+
+2. Deliverables
+===============
+
+Each stepping is delivered with the views listed below.
+
+==================  ====================  ===============================================
+View                Level                 Content
+==================  ====================  ===============================================
+GDS                 ``zorilla_cne``       Block layout with the eight partitions merged
+LEF                 ``zorilla_cne``       Outline, signal pins, M7 supply straps as pins,
+                                          obstructions, reserved M7 tracks left open
+Liberty             ``zorilla_cne``       One per corner, SS (0.63 V, 100 C) and FF
+                                          (0.77 V, 0 C)
+Netlist             Both levels           Scan-stitched Verilog
+SPEF                Both levels           Extracted parasitics, one per corner
+SDC                 ``zorilla_cne``       One per mode, func and shift
+Scan description    ``zorilla_cne``       Chain order, lengths and inversion counts
+==================  ====================  ===============================================
+
+The top is not touched in stepping B, and the partition's outline, pins and
+supply straps are frozen. Stepping B's top netlist, LEF and SDC are therefore
+the same as stepping A's, and a difference between them is a fault. Its GDS,
+partition netlist, SPEF, Liberty and scan description are new.
+
+No level has been signed off at the time of writing. The figures that the chip
+team needs are listed below and are filled in from the signed-off run of each
+stepping.
+
+=================================  ==========================================  ==========================================
+Figure                             Stepping A                                  Stepping B
+=================================  ==========================================  ==========================================
+Cells per partition, at the top    To be filled from the signed-off run        To be filled from the signed-off run
+Worst setup slack, SS              To be filled from the signed-off run        To be filled from the signed-off run
+Worst hold slack, SS and FF        To be filled from the signed-off run        To be filled from the signed-off run
+Static IR drop, partition, top     To be filled from the signed-off run        To be filled from the signed-off run
+Power at the workload              To be filled from the signed-off run        To be filled from the signed-off run
+Scan chain lengths                 To be filled from the signed-off run        To be filled from the signed-off run
+=================================  ==========================================  ==========================================
+
+3. Placement and orientation
+============================
+
+The block is placed in orientation N, with the tap pins on the west edge toward
+the equalizer and the monitor pins on the east edge. Orientation MX keeps both
+edges, the M7 track phase and the feed rows, and can also be used. Other
+orientations move the tap and monitor edges and are not supported. The x origin
+of the block must also meet the track rule of section 5.
+
+Inside the block the partitions stand in two rows on either side of a
+horizontal spine that holds the top logic. Their placement in block coordinates
+is listed below, with the origin at the lower left corner of each placed
+outline of 162 um x 108 um.
+
+===========  =====  ===========  ===========  ===========
+Instance     Row    Orientation  x (um)       y (um)
+===========  =====  ===========  ===========  ===========
+``u_sc0``    North  N            11.232       237.330
+``u_sc1``    North  N            183.168      237.330
+``u_sc2``    North  N            355.104      237.330
+``u_sc3``    North  N            527.040      237.330
+``u_sc4``    South  MX           11.232       4.590
+``u_sc5``    South  MX           183.168      4.590
+``u_sc6``    South  MX           355.104      4.590
+``u_sc7``    South  MX           527.040      4.590
+===========  =====  ===========  ===========  ===========
+
+4. Supply
+=========
+
+The block has two supply nets, VDD and VSS. Its supply pins are M7 straps of
+0.032 um on the two free tracks of each group of three M7 tracks, VDD on the
+first and VSS on the second, over the full height of the block (specification,
+section 6.4).
+
+The chip grid must feed every strap at points no more than 40 um apart along
+it. The block's IR analysis places its sources at y = 15 + 40 n um (n = 0 to 8)
+in block coordinates, and the chip grid must land at those rows, for example
+with horizontal M8 straps whose vias drop onto every M7 strap that they cross.
+Minimum-width straps keep the top level's 1.0% share of the drop only with feed
+points within about 70 um (specification, section 7.4).
+
+Static IR drop within the block is limited to 3% per rail, starting at the feed
+points. The drop in the chip grid above them is the chip's own. The planned
+power is about 414 mW, or 657 mA per rail at 0.63 V, an estimate until the
+workload run gives the activity (specification, section 7.2).
+
+5. Reserved M7 tracks
+=====================
+
+The block keeps every third M7 track free for the chip's equalizer-to-FEC bus.
+In block coordinates these are the tracks at x = 0.016 + 0.192 m um (m = 0 to
+3,645). With the chip's M7 tracks at X0 + 0.064 K and the bus on tracks K whose
+remainder modulo 3 is p, the block origin must lie at
+x = X0 - 0.016 + 0.064 p + 0.192 j for some whole j.
+
+The chip may route over the block on M7 only on these tracks. The block has no
+M7 signal wiring, and every other M7 track over it carries supply. The layers
+above M7 are free for the chip apart from the supply feed.
+
+6. Clocks and resets
+====================
+
+The clocks are listed below.
+
+============  =============  ================================================
+Clock         Frequency      Notes
+============  =============  ================================================
+``clk_dsp``   1.0 GHz        Partitions and most top logic
+``clk_mon``   500 MHz        Monitor link only, asynchronous to ``clk_dsp``
+Shift mode    100 MHz        Both clocks in phase from one source, with
+                             ``scan_en`` at 1
+============  =============  ================================================
+
+``rst_dsp_n`` and ``rst_mon_n`` are active low and asynchronous, and each is
+synchronized inside the block. Each must be held low for at least 64 cycles of
+``clk_dsp`` and 32 cycles of ``clk_mon`` with both clocks running, and may be
+released at any time after that. They may be asserted together or apart in any
+order (interface, section 6.1). No port moves a word while the logic behind it
+is in reset. A reset of ``clk_dsp`` clears all processing state and closes a
+result record in flight as aborted. A reset of ``clk_mon`` drops the
+configuration packet in progress and leaves processing undisturbed (interface,
+sections 6.2 and 6.3).
+
+7. Tap link
+===========
+
+The tap link carries the eight subcarriers on ``tap_data``, ``tap_valid`` and
+``tap_ready`` (interface, section 3). ``tap_ready`` leaves a register at the
+west edge, and ``tap_data`` and ``tap_valid`` enter registers there. The
+block's timing assumes 400 ps input and output delay against ``clk_dsp`` at its
+pins, a BUFx4 driving each input and 5 fF on each output.
+
+The round trip from a partition's ready register to the west edge and back to
+the partition's input register is R = 6 cycles. A partition lowers
+``tap_ready`` at the west edge in the cycle after the last beat of the burst
+that fills it, and only then or during a reset (interface, section 3.3). The
+equalizer must meet the following obligations.
+
+* Each subcarrier is sent in bursts of 96 beats that move in 96 consecutive
+  cycles.
+* At least one cycle with ``tap_valid`` low separates two bursts.
+* Ready is obeyed on every beat. A beat moves only in a cycle in which valid
+  and ready are both high at the pins, and the source holds the beat and valid
+  until it moves.
+
+After a reset of ``clk_dsp``, and after ``CONTROL.run`` is set, a partition
+discards beats until it sees an idle cycle taken while ``tap_ready`` was high
+(interface, section 3.2). The rest of a burst that a reset cut is therefore
+lost, and the next whole burst is taken.
+
+8. Monitor link
+===============
+
+The monitor link carries configuration packets in on ``mon_cfg_*`` and result
+records out on ``mon_res_*`` (interface, sections 4 and 5). The block's timing
+assumes 1.0 ns input and output delay against ``clk_mon``, a BUFx4 driving each
+input and 10 fF on each output. The monitor must abandon a packet that it is
+sending when ``rst_mon_n`` is asserted and start a new packet after the reset.
+It must recognize an aborted record, which ends early with one beat that has
+``mon_res_last`` high and ``mon_res_data`` all ones.
+
+9. Scan
+=======
+
+The block has eight scan chains. Chain i enters at ``scan_in[i]``, passes
+through the top's flip-flops of that chain, then through chain i of ``u_sc0``,
+``u_sc1`` and on to ``u_sc7``, and leaves at ``scan_out[i]``. The scan
+flip-flops have only an inverting output, so a chain inverts at every
+flip-flop, and the scan description of each stepping gives the length and the
+inversion count of every chain. ``scan_en`` must be 0 in functional operation.
+
+Stepping B adds one flip-flop to each partition, in the chain that holds the
+partition's status register. That chain of the block is eight flip-flops longer
+in stepping B, and the scan description of stepping B says which chain it is.
+
+10. Known limitations
+=====================
+
+The known limitations are listed below.
+
+* In stepping A the window register accepts up to 2^15 blocks, but a noise
+  accumulator can wrap above 2^12 on a noisy link of high power. Firmware for
+  stepping A must keep the window at 2^12 or below. Stepping B saturates the
+  accumulator and sets status bit 12.
+* The SRAM macros have abstract views only, with timing at the typical corner.
+  Their timing at the slow and fast corners is derated from it, and the figures
+  that rest on it are estimates (specification, sections 8.3 and 8.4). The kit
+  has no layout of the macros, so the GDS cannot contain their contents.
+* No register can be read back. The configuration state is seen only in the
+  status word of each result record.
+* A reset of either clock loses the packets and records described in the
+  interface document, section 6.
+* The power figures are estimates until the workload run gives the activity.
+* Neither stepping has been signed off at the time of writing.
