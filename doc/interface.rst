@@ -124,7 +124,8 @@ The partition frames bursts as follows.
   cut is discarded.
 * Once framed, the partition counts 96 beats as one burst. A beat that moves
   in the cycle after beat 95 of a burst breaks framing. The partition
-  discards that beat, sets ``STATUS.framing_error`` and is unframed again.
+  discards that beat, keeps the burst that it followed, sets
+  ``STATUS.framing_error`` and is unframed again.
 * While ``CONTROL.run`` is 0 the partition keeps ``tap_ready`` high and
   discards every beat.
 
@@ -169,7 +170,9 @@ target partition, or of every partition for target 15. A packet that is only
 a header writes nothing. A dropped packet is read and discarded up to its last
 word. Writes from one packet reach a partition in packet order, and a
 broadcast write reaches all eight partitions in the same ``clk_dsp`` cycle.
-Packets are applied in the order in which they were sent.
+Packets are applied in the order in which they were sent, and a write
+reaches its partition register within 32 ``clk_dsp`` cycles after the
+packet's last word moved.
 
 4.2 Partition registers
 -----------------------
@@ -186,12 +189,14 @@ Address  Register      Reset   Fields
 1        ``WINDOW``    4       Bits 3:0 ``exponent`` w, the window of 2^w blocks
 =======  ============  ======  =============================================================
 
-``CONTROL.run`` starts and stops the partition. When it is cleared, no new
+``CONTROL.run`` starts and stops the partition. Setting it means a write that
+changes it from 0 to 1. When it is cleared, no new
 burst is taken, captured blocks are still processed, and a window in progress
 is abandoned without results. When it is set again the partition frames
 bursts anew (see 3.2) and starts a new window with cleared accumulators.
 
-``WINDOW.exponent`` accepts 4 to 15. A write of any other value leaves the
+``WINDOW.exponent`` accepts 4 to 15, and bits 31:4 of the written word are
+ignored. A write of any other value leaves the
 register unchanged and sets ``STATUS.window_error``. A new value takes effect
 at the next window boundary, and the accumulators are cleared before the first
 block of that window. Two writes within one window leave the last one in
@@ -277,10 +282,12 @@ samples pass unscaled.
 -------------------
 
 A record that a reset of ``clk_dsp`` cuts short on the monitor side is closed
-by one beat with ``mon_res_last`` high and ``mon_res_data`` all ones. The
-beat is offered once the reset sequence has ended, before any new record. A
-receiver recognizes it as a record with fewer than 34 beats. No other record
-is shortened.
+by one beat with ``mon_res_last`` high and ``mon_res_data`` equal to
+``64'h8000_8000_8000_8000``. The beat is offered once the reset sequence has
+ended, before any new record. No header or sample beat can take this value,
+because a scaled sample component lies within -16,384 to 16,383 and a noise
+sample within 14 bits, so a receiver recognizes the aborted beat by its value
+alone. No other record is shortened.
 
 6. Resets
 =========
@@ -293,8 +300,10 @@ other one. Each must be held low for at least 64 cycles of ``clk_dsp`` and 32
 cycles of ``clk_mon``, with both clocks running, and may then be released at
 any time. Both may be asserted together or apart in any order.
 
-While ``rst_dsp_n`` is low, ``tap_ready`` is low. While either reset is
-low, and until both FIFOs are empty and both their sides idle again,
+A reset port is synchronized before it acts, so each port below closes
+within 8 cycles of its own clock after the reset port falls. From then on,
+while ``rst_dsp_n`` is low, ``tap_ready`` is low. While either reset is low,
+and until both FIFOs are empty and both their sides idle again,
 ``mon_cfg_ready`` and ``mon_res_valid`` are low. Either reset empties both
 FIFOs that cross between the clocks, so complete packets and records still
 in them are lost.
@@ -306,8 +315,9 @@ in them are lost.
   Register values, accumulators and records in progress are lost.
 * A configuration packet that the monitor had started is discarded up to its
   last word after the reset, because its header was lost.
-* A result record that ``mon_res_*`` had started is closed as aborted (see
-  5.3). Records not yet started are lost.
+* A result record of which at least one beat had moved on ``mon_res_*`` is
+  closed as aborted (see 5.3), unless ``rst_mon_n`` was also asserted before
+  the record was closed. Records not yet started are lost.
 * After release, the first configuration packet that the monitor starts is
   taken in full, and the first record sent is complete.
 
@@ -320,7 +330,8 @@ in them are lost.
 * The configuration decoder drops a partial packet during the reset, and after
   release takes the next word as a header.
 * On the ``clk_dsp`` side, a record that was being sent into the result FIFO
-  is discarded up to its last beat. Later records are sent whole.
+  is discarded up to its last beat. Later records are sent whole. Only the
+  beats held in the result FIFO (8 deep) and the record in flight are lost.
 * Partition processing is not disturbed.
 
 7. Scan
