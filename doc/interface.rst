@@ -128,6 +128,9 @@ The partition frames bursts as follows.
   ``STATUS.framing_error`` and is unframed again.
 * While ``CONTROL.run`` is 0 the partition keeps ``tap_ready`` high and
   discards every beat.
+* A burst that starts while no capture half is free is discarded. This can
+  happen only in the first R cycles after framing is regained, because
+  ``tap_ready`` cannot fall for a burst that the partition has not yet seen.
 
 3.3 Ready
 ---------
