@@ -357,15 +357,25 @@ module cne_fft_engine (
 
   assign final_read = read_fire && (read_address == 7'd127);
 
+  // Checks start at the first reset, because a random start state is
+  // meaningless until the distributed reset has reached this module.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   property stage_loop;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !assertions_armed)
       $past(final_read, 7) |-> write_final;
   endproperty
 
   assert property (stage_loop);
 
   property one_access(index);
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !assertions_armed)
       $onehot0({main_read[index], main_write[index], last_read[index], last_write[index], readout[index]});
   endproperty
 

@@ -204,8 +204,18 @@ module cne_noise_update (
   assign bank_address = update_write ? address_pipe[4] : (update_read ? update_address : feed_address);
   assign bank_wdata   = {sum_high, sum_low};
 
+  // Checks start at the first reset, because a random start state is
+  // meaningless until the distributed reset has reached this module.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   property no_collision;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !assertions_armed)
       $onehot0({update_read, feed_read, update_write});
   endproperty
 

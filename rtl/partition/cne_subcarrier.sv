@@ -513,6 +513,16 @@ module cne_subcarrier #(
   // Assertions
   // ==========================================================================
 
+  // Checks start at the first reset, because a random start state is
+  // meaningless until the distributed reset has reached this module.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk_dsp) begin
+    if (rst_engine_n == 1'b0) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Only the two-engine schedule is built
   property engine_count;
     @(posedge clk_dsp) NUM_ENGINES == 2;
@@ -522,7 +532,7 @@ module cne_subcarrier #(
 
   // Both engines run the same schedule
   property engines_in_step;
-    @(posedge clk_dsp) disable iff (rst_engine_n !== 1'b1)
+    @(posedge clk_dsp) disable iff (rst_engine_n !== 1'b1 || !assertions_armed)
       (stage_done[0] == stage_done[1]) && (last_done[0] == last_done[1]);
   endproperty
 
