@@ -260,7 +260,10 @@ record holds y[n] for n = 0 to 63.
 
 The top gathers complete partition records round-robin, starting after reset
 with subcarrier 0 and moving to the next subcarrier that has a record ready
-after each record. It converts each record into 34 beats of 64 bits on
+after each record. Records of one subcarrier keep their order. The order
+between subcarriers depends on when each record becomes ready, so it is
+free, except that it is strictly cyclic while every subcarrier has a record
+waiting (for example while ``mon_res_ready`` is held low). It converts each record into 34 beats of 64 bits on
 ``mon_res_*``, with ``mon_res_last`` high on beat 33.
 
 ====  ======================================================================
