@@ -147,7 +147,9 @@ is low in the next cycle. The partition's ready register therefore falls in
 the cycle after beat 96 - R of that burst reaches its input register. A burst that has
 started is never stalled.
 
-During a reset of ``clk_dsp`` ``tap_ready`` is low at the west edge.
+During a reset of ``clk_dsp`` ``tap_ready`` is low at the west edge. At the
+partition, ``tap_ready`` and ``res_valid`` are low from the third cycle after
+the partition's ``rst_dsp_n`` falls until it rises.
 
 4. Configuration link
 =====================
@@ -202,7 +204,8 @@ bursts anew (see 3.2) and starts a new window with cleared accumulators.
 ignored. A write of any other value leaves the
 register unchanged and sets ``STATUS.window_error``. A new value takes effect
 at the next window boundary, and the accumulators are cleared before the first
-block of that window. Two writes within one window leave the last one in
+block of that window. The exponent of a window is the value in force when the
+window's first block starts processing. Two writes within one window leave the last one in
 force, and a write that restores the value in force changes nothing.
 
 Writing 1 to ``CONTROL.clear_status`` clears the sticky status bits. An event
@@ -220,7 +223,9 @@ Bits   Field                 Meaning
 0      ``run``               ``CONTROL.run``
 1      ``framing_error``     Sticky. A beat broke framing (see 3.2).
 2      ``window_error``      Sticky. A write to ``WINDOW`` was out of range.
-3      ``window_end``        The window-end schedule is running.
+3      ``window_end``        High from the end of a window's last block
+                             until the last beat of its fourth record has
+                             been offered on ``res_*``
 7:4    ``window``            The window exponent in force
 11:8   reserved              0
 12     ``noise_overflow``    0 in stepping A. Sticky in stepping B: a noise

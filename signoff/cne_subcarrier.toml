@@ -1,0 +1,67 @@
+# ============================================================================
+# cne_subcarrier.toml : partition sign-off configuration
+# ============================================================================
+
+include = "signoff/cne_subcarrier.limits.toml"
+design  = "designs/cne_subcarrier.json"
+
+[files]
+synth = "build/cne_subcarrier/1_synth.v"
+def   = "build/cne_subcarrier/6_final.def"
+gds   = "build/cne_subcarrier/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cne_subcarrier.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cne_subcarrier.shift.sdc"]
+
+# ============================================================================
+# Port budgets of the partition
+# ============================================================================
+
+# Every port is registered on both sides, with the top register beside the
+# partition edge. The specification derives these budgets.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.02, 0.15]
+output_ns = [0.0, 0.10]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flip-flops and stitches the chains after placement"
