@@ -1,0 +1,59 @@
+# ============================================================================
+# tools.mk : tool commands of the implementation flow
+# ============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_THREADS  ?= 4
+
+export PLATFORM_DIR NUM_THREADS
+
+# ============================================================================
+# Synthesis (gatesyn)
+# ============================================================================
+
+SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
+
+# $(call synthesize,LEVEL,FILES,BLACKBOXES,EXTRA_LIBS)
+define synthesize
+	mkdir -p $(BUILD)/$(1)/synth
+	DESIGN=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_FILES="$(2)" $(if $(3),SYNTH_BLACKBOX="$(3)") $(if $(4),SYNTH_EXTRA_LIBS="$(4)") \
+	gatesyn --run-record $(BUILD)/$(1)/synth/run_record.json tools/synth.tcl \
+	    > $(BUILD)/$(1)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/1_synth.log ; exit 1 ; }
+	cp $(BUILD)/$(1)/synth/1_synth.v $(BUILD)/$(1)/1_synth.v
+endef
+
+# ============================================================================
+# Place and route (laypnr)
+# ============================================================================
+
+PNR_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
+
+# Options of laypnr's own, which the flow scripts take where present
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
+# $(call pnr_stage,LEVEL,SCRIPT,LOG)
+define pnr_stage
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) \
+	laypnr -threads $(NUM_THREADS) -no_splash -exit flow/common/$(2).tcl \
+	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(3).log ; exit 1 ; }
+endef
+
+# ============================================================================
+# Equivalence (eqcheck, against gatesyn's reference of the RTL)
+# ============================================================================
+
+# $(call equivalence,LEVEL,FILES,NETLIST)
+define equivalence
+	tools/equiv.sh $(1) $(BUILD)/$(1) $(3) $(2)
+endef
+
+# ============================================================================
+# Tools present
+# ============================================================================
+
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy ; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool" ; exit 1 ; } ; \
+	done
