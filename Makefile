@@ -1,0 +1,185 @@
+# ============================================================================
+# Makefile : zorilla-cne implementation flow
+# ============================================================================
+
+SHELL := /bin/bash
+BUILD := build
+PART  := cne_subcarrier
+TOP   := zorilla_cne
+
+include tools/tools.mk
+
+.PHONY: all help FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: $(PART)-place
+
+help:
+	@echo "Stages per level (LEVEL = $(PART) or $(TOP)):"
+	@echo "  make LEVEL-synth | -floorplan | -place | -cts | -route | -finish | -gds"
+	@echo "  make LEVEL-picture STAGE=3_place    layout picture of a stage"
+	@echo "  make LEVEL-place-check              constraints, macros and supplies at placement"
+	@echo "  make LEVEL-floorplan-check          floorplan and scan targets"
+	@echo "  make $(PART)-views             abstract and timing views for the top"
+	@echo "  make ci-flow                        partition to placement, checked and proved"
+	@echo "  make floorplan-check-test           the check must fail on a bad layout"
+
+# ============================================================================
+# Sources per level
+# ============================================================================
+
+RTL_COMMON := rtl/common/cne_pkg.sv $(filter-out %/cne_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+
+RTL_$(PART) := $(RTL_COMMON) $(sort $(wildcard rtl/partition/*.sv))
+RTL_$(TOP)  := $(RTL_COMMON) rtl/partition/cne_subcarrier.sv $(sort $(wildcard rtl/top/*.sv))
+
+# The top sees the partition as a black box with the partition's own views
+BLACKBOX_$(TOP) := $(PART)
+VIEWS_$(TOP)    := $(BUILD)/$(PART)/views/$(PART).lef \
+                   $(BUILD)/$(PART)/views/$(PART)_slow.lib \
+                   $(BUILD)/$(PART)/views/$(PART)_fast.lib
+
+# Partition stage whose layout the top's views are taken from
+VIEWS_STAGE ?= 6_final
+
+# Scripts and settings that a layout stage reads: $(call flow_files,LEVEL,SCRIPTS)
+flow_files = flow/common/setup.tcl $(PNR_HOOKS) $(addprefix flow/common/,$(2)) $(sort $(wildcard flow/$(1)/*.tcl)) \
+             constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+# ============================================================================
+# Content signatures
+# ============================================================================
+
+# A stage reruns only when the content of its inputs changes. Each signature
+# file is rewritten only when the hash of those inputs differs.
+define signature
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(1) ; echo '$(2)' ; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; echo "inputs changed: $@" ; fi
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.SECONDEXPANSION:
+
+$(BUILD)/%/1_synth.sig: $$(VIEWS_$$*) FORCE
+	$(call signature,$(RTL_$*) tools/synth.tcl constraints/$*.func.sdc $(filter %.lib,$(VIEWS_$*)),$(SYNTH_VERSION) $(BLACKBOX_$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sig
+	$(call synthesize,$*,$(RTL_$*),$(BLACKBOX_$*),$(filter %_slow.lib,$(VIEWS_$*)))
+
+$(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v $$(VIEWS_$$*) FORCE
+	$(call signature,$(BUILD)/$*/1_synth.v $(call flow_files,$*,floorplan.tcl pins.tcl) $(VIEWS_$*),$(PNR_VERSION))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
+	$(call pnr_stage,$*,floorplan,2_floorplan)
+
+$(BUILD)/%/3_place.sig: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call signature,$(BUILD)/$*/2_floorplan.def $(call flow_files,$*,place.tcl scan_swap.tcl scan_stitch.tcl),$(PNR_VERSION))
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sig
+	$(call pnr_stage,$*,place,3_place)
+
+$(BUILD)/%/4_cts.sig: $(BUILD)/%/3_place.odb FORCE
+	$(call signature,$(BUILD)/$*/3_place.def $(call flow_files,$*,cts.tcl),$(PNR_VERSION))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sig
+	$(call pnr_stage,$*,cts,4_cts)
+
+$(BUILD)/%/5_route.sig: $(BUILD)/%/4_cts.odb FORCE
+	$(call signature,$(BUILD)/$*/4_cts.def $(call flow_files,$*,route.tcl),$(PNR_VERSION))
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sig
+	$(call pnr_stage,$*,route,5_route)
+
+$(BUILD)/%/6_final.sig: $(BUILD)/%/5_route.odb FORCE
+	$(call signature,$(BUILD)/$*/5_route.def $(call flow_files,$*,finish.tcl),$(PNR_VERSION))
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sig
+	$(call pnr_stage,$*,finish,6_final)
+
+# GDS by KLayout, from the final DEF and the cell layouts
+MACRO_LEFS_$(PART) := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/def2gds.py
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* $(PYTHON_EXE) flow/common/def2gds.py $(MACRO_LEFS_$*) \
+	    > $(BUILD)/$*/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_final_gds.log ; exit 1 ; }
+	tail -1 $(BUILD)/$*/logs/6_final_gds.log
+
+# Abstract and timing views of the partition for the top
+$(BUILD)/$(PART)/views.sig: $(BUILD)/$(PART)/$(VIEWS_STAGE).odb FORCE
+	$(call signature,$(BUILD)/$(PART)/$(VIEWS_STAGE).def $(call flow_files,$(PART),views.tcl),$(VIEWS_STAGE))
+
+$(VIEWS_$(TOP)) &: $(BUILD)/$(PART)/views.sig
+	VIEWS_STAGE=$(VIEWS_STAGE) VIEW_CORNER=slow $(call pnr_stage,$(PART),views,views_slow)
+	VIEWS_STAGE=$(VIEWS_STAGE) VIEW_CORNER=fast $(call pnr_stage,$(PART),views,views_fast)
+
+# ============================================================================
+# Targets per level
+# ============================================================================
+
+%-synth:     $(BUILD)/%/1_synth.v ;
+%-floorplan: $(BUILD)/%/2_floorplan.odb ;
+%-place:     $(BUILD)/%/3_place.odb ;
+%-cts:       $(BUILD)/%/4_cts.odb ;
+%-route:     $(BUILD)/%/5_route.odb ;
+%-finish:    $(BUILD)/%/6_final.odb ;
+%-gds:       $(BUILD)/%/6_final.gds ;
+$(PART)-views: $(VIEWS_$(TOP)) ;
+
+# Layout picture by OpenROAD, which reads the DEF
+STAGE ?= 3_place
+%-picture: $(BUILD)/%/$(STAGE).odb
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(NUM_THREADS) -no_splash -exit flow/common/picture.tcl \
+	    > $(BUILD)/$*/logs/picture_$(STAGE).log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture_$(STAGE).log ; exit 1 ; }
+
+%-clean:
+	rm -rf $(BUILD)/$*
+
+FORCE:
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Floorplan and scan targets, on OpenROAD's DEF reader
+floorplan_check = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_STAGE=$(2) CHECK_DEF=$(3) CHAINS=$(4) \
+	openroad -threads $(NUM_THREADS) -no_splash -exit checks/floorplan_check.tcl
+
+# Constraint names, unconstrained endpoints, macros and supplies, per mode
+%-place-check: $(BUILD)/%/3_place.odb
+	CHECK_MODE=func $(call pnr_stage,$*,place_check,place_check_func)
+	CHECK_MODE=shift $(call pnr_stage,$*,place_check,place_check_shift)
+
+%-floorplan-check: $(BUILD)/%/3_place.odb
+	$(call floorplan_check,$*,floorplan,$(BUILD)/$*/2_floorplan.def,)
+	$(call floorplan_check,$*,placed,$(BUILD)/$*/3_place.def,$(BUILD)/$*/scan_chains.txt)
+
+# The deliberately bad layout must fail
+floorplan-check-test:
+	! $(call floorplan_check,$(PART),placed,tests/cases/floorplan_bad.def,tests/cases/floorplan_bad_chains.txt)
+
+# ============================================================================
+# Continuous integration flow
+# ============================================================================
+
+# Partition from RTL through global placement, held to the floorplan and
+# scan targets and proved equal to the RTL
+.PHONY: ci-flow
+ci-flow: $(PART)-place-check $(PART)-floorplan-check
+	$(call equivalence,$(PART),$(RTL_$(PART)),$(BUILD)/$(PART)/3_place.v)
+
+# ============================================================================
+# Verification, sign-off and integration targets
+# ============================================================================
+
+ifneq ($(wildcard mk/verify.mk),)
+include mk/verify.mk
+else
+test signoff ci:
+	@echo "make $@: not yet in this flow" ; exit 1
+endif

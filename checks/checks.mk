@@ -1,0 +1,232 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+
+include tools/sim.mk
+
+CHECKS        := $(BUILD)/checks
+LEVELS        := $(PART) $(TOP)
+SIM_MODELS     = $(sort $(wildcard tb/models/*.sv))
+CHECK_TIMEOUT ?= 3600
+
+# $(call field,RUN,N): word N of a run name such as func-slow
+field = $(word $(2),$(subst -, ,$(1)))
+
+OWN_CHECKS := check-slvt check-scan check-fourstate check-flat-timing check-clock-slew check-m7-tracks
+
+.PHONY: check-own check-own-faults $(OWN_CHECKS)
+
+# Every check runs, and the table at the end gives each verdict.
+check-own:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/summary.txt
+	@status=0 ; for check in $(OWN_CHECKS) ; do \
+	    echo "==== $$check" ; \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $$check ; then result=PASS ; else result=FAIL ; status=1 ; fi ; \
+	    printf "%-20s %s\n" $$check $$result >> $(CHECKS)/summary.txt ; \
+	done ; \
+	echo "==== summary" ; cat $(CHECKS)/summary.txt ; exit $$status
+
+# $(call verdict,LOG,COMMAND,PASS LINE): runs the command into the log and
+# shows its result lines. Only exit 0 together with the pass line passes, so
+# a crash, a missing tool or an output cut short fails.
+define verdict
+	status=0 ; { $(2) ; } > $(1) 2>&1 || status=$$? ; \
+	grep -E '^(PASS|FAIL|note|chain |  )|SCAN|FOURSTATE' $(1) ; \
+	if [ $$status -ne 0 ] || ! grep -q -E '$(3)' $(1) ; then \
+	    grep -q FAIL $(1) || tail -15 $(1) ; \
+	    echo "FAIL: see $(1) (exit $$status)" ; exit 1 ; \
+	fi
+endef
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+check-slvt:
+	@status=0 ; for level in $(LEVELS) ; do \
+	    python3 checks/slvt_share.py $$level --build $(BUILD) || status=1 ; \
+	done ; exit $$status
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+# The top's chains run through its own flops and then through the eight
+# partition copies, so the top needs both final netlists and both chain
+# descriptions.
+SCAN_NETLISTS_$(PART) := $(PART)
+SCAN_NETLISTS_$(TOP)  := $(PART) $(TOP)
+SCAN_CHAINS_$(TOP)    := --top $(BUILD)/$(TOP)/scan_chains.txt
+SCAN_DEFINES_$(TOP)   := +define+SCAN_TOP
+
+SCAN_TARGETS := $(addprefix check-scan-,$(LEVELS))
+.PHONY: $(SCAN_TARGETS)
+check-scan: $(SCAN_TARGETS)
+
+scan_files = $(SCAN_DEFINES_$(1)) $(SIM_GATE_OPTIONS) $(SIM_MODELS) \
+             $(foreach level,$(SCAN_NETLISTS_$(1)),$(CHECKS)/scan/$(1)/$(level).v) \
+             tests/scan_shift_tb.sv -f $(CHECKS)/scan/$(1)/chains.f
+
+$(SCAN_TARGETS): check-scan-%:
+	@mkdir -p $(CHECKS)/scan/$*
+	@for level in $(SCAN_NETLISTS_$*) ; do \
+	    python3 checks/gate_netlist.py $(BUILD)/$$level/6_final.v $(CHECKS)/scan/$*/$$level.v || exit 1 ; \
+	done
+	@python3 checks/scan_chains.py --partition $(BUILD)/$(PART)/scan_chains.txt $(SCAN_CHAINS_$*) \
+	    --out $(CHECKS)/scan/$*/chains.f
+	@$(call verdict,$(CHECKS)/scan/$*/shift.log,$(call simulate,scan_shift_tb,$(call scan_files,$*)),^SCAN PASS)
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+
+# RTL and netlists of each level, each from X with a reset. The top's RTL
+# holds the partition's whole RTL, where synthesis sees only its ports.
+FOURSTATE_NETLISTS ?= 1_synth 6_final
+
+FOURSTATE_RTL_$(PART)    = $(RTL_$(PART))
+FOURSTATE_RTL_$(TOP)     = $(RTL_$(PART)) $(sort $(wildcard rtl/top/*.sv))
+FOURSTATE_LEVELS_$(PART) := $(PART)
+FOURSTATE_LEVELS_$(TOP)  := $(PART) $(TOP)
+FOURSTATE_DEFINES_$(TOP) := +define+FOURSTATE_TOP
+
+FOURSTATE_RUNS    := $(foreach level,$(LEVELS),$(foreach source,rtl $(FOURSTATE_NETLISTS),$(level)-$(source)))
+FOURSTATE_TARGETS := $(addprefix check-fourstate-,$(FOURSTATE_RUNS))
+.PHONY: $(FOURSTATE_TARGETS)
+check-fourstate: $(FOURSTATE_TARGETS)
+
+# $(call fourstate_files,LEVEL,SOURCE,WORK)
+fourstate_files = $(FOURSTATE_DEFINES_$(1)) $(SIM_MODELS) \
+    $(if $(filter rtl,$(2)),$(FOURSTATE_RTL_$(1)), \
+        $(SIM_GATE_OPTIONS) $(foreach level,$(FOURSTATE_LEVELS_$(1)),$(3)/$(level).v)) \
+    tests/fourstate_tb.sv
+
+$(FOURSTATE_TARGETS): check-fourstate-%:
+	@mkdir -p $(CHECKS)/fourstate/$*
+	@if [ $(call field,$*,2) != rtl ] ; then for netlist in $(FOURSTATE_LEVELS_$(call field,$*,1)) ; do \
+	    python3 checks/gate_netlist.py $(BUILD)/$$netlist/$(call field,$*,2).v $(CHECKS)/fourstate/$*/$$netlist.v || exit 1 ; \
+	done ; fi
+	@echo "$(call field,$*,1), $(call field,$*,2):"
+	@$(call verdict,$(CHECKS)/fourstate/$*/run.log,$(call simulate,fourstate_tb,$(call fourstate_files,$(call field,$*,1),$(call field,$*,2),$(CHECKS)/fourstate/$*)),^FOURSTATE PASS)
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+
+# Both final netlists with the partition's parasitics on every copy, in each
+# mode at each corner. The flow extracts one set of parasitics for both
+# corners; FLAT_PARASITICS=signoff takes the netlists and the parasitics of
+# each corner from the last sign-off runs instead.
+FLAT_PARASITICS ?= flow
+
+ifeq ($(FLAT_PARASITICS),signoff)
+flat_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+flat_spef    = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+else
+flat_netlist = $(BUILD)/$(1)/6_final.v
+flat_spef    = $(BUILD)/$(1)/6_final.spef
+endif
+
+FLAT_RUNS    := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
+FLAT_TARGETS := $(addprefix check-flat-timing-,$(FLAT_RUNS))
+.PHONY: $(FLAT_TARGETS)
+check-flat-timing: $(FLAT_TARGETS)
+
+# $(call flat_run,MODE,CORNER,WORK) for this design
+flat_run = export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(3) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PART) \
+    FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) FLAT_PARTITION_NETLIST=$(call flat_netlist,$(PART)) \
+    FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(2)) FLAT_PARTITION_SPEF=$(call flat_spef,$(PART),$(2)) \
+    FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_PARTITION_SDC=constraints/$(PART).$(1).sdc ; $(flat_timing)
+
+# Inputs in the FLAT_ variables of the environment
+flat_timing = timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(NUM_THREADS) -exit checks/flat_timing.tcl
+
+$(FLAT_TARGETS): check-flat-timing-%:
+	@mkdir -p $(CHECKS)/flat/$*
+	@$(call verdict,$(CHECKS)/flat/$*/sta.log,$(call flat_run,$(call field,$*,1),$(call field,$*,2),$(CHECKS)/flat/$*)),^PASS)
+	@grep -E '^flat timing' $(CHECKS)/flat/$*/sta.log
+
+# ============================================================================
+# Clock-path slew
+# ============================================================================
+
+# No script measures the slew on clock paths, because no constraint file
+# limits it. This guard fails once one does, so that the limit cannot stand
+# unmeasured. Continued lines are joined first.
+# $(call clock_slew_guard,SDC FILES)
+define clock_slew_guard
+	found=0 ; for sdc in $(1) ; do \
+	    if sed -e ':a' -e '/\\$$/N; s/\\\n/ /; ta' $$sdc | \
+	        grep -q -E '^[[:space:]]*set_max_transition([[:space:]].*)?[[:space:]]-clock_path' ; then \
+	        echo "FAIL: $$sdc limits the clock-path slew (set_max_transition -clock_path), and no script measures it" ; \
+	        found=1 ; \
+	    fi ; \
+	done ; \
+	[ $$found -eq 0 ] && echo "PASS: no constraint file among $(words $(1)) limits the clock-path slew"
+endef
+
+check-clock-slew:
+	@$(if $(wildcard constraints/*.sdc),,echo "FAIL: no constraint files" ; exit 1 ;) $(call clock_slew_guard,$(wildcard constraints/*.sdc))
+
+# ============================================================================
+# Reserved M7 tracks
+# ============================================================================
+
+# Channel widths between partitions are held by the floorplan check.
+m7_tracks = DESIGN=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) CHECK_DEF=$(1) \
+    timeout $(CHECK_TIMEOUT) openroad -threads $(NUM_THREADS) -no_splash -exit checks/m7_tracks.tcl
+
+check-m7-tracks:
+	@mkdir -p $(CHECKS)/m7_tracks
+	@$(call verdict,$(CHECKS)/m7_tracks/$(TOP).log,$(call m7_tracks,$(BUILD)/$(TOP)/6_final.def),^PASS)
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Each check must fail on its bad input in tests/cases, and with its own
+# fault message rather than for another reason.
+FAULTS := $(CHECKS)/faults
+
+# $(call expect_fault,NAME,FAULT LINE,COMMAND)
+define expect_fault
+	@mkdir -p $(FAULTS)
+	@if { $(3) ; } > $(FAULTS)/$(1).log 2>&1 ; then \
+	    echo "FAIL: the $(1) check passed its bad input, see $(FAULTS)/$(1).log" ; exit 1 ; fi
+	@grep -q -E '$(2)' $(FAULTS)/$(1).log || { tail -15 $(FAULTS)/$(1).log ; \
+	    echo "FAIL: the $(1) check failed on its bad input, but not with its fault" ; exit 1 ; }
+	@echo "$(1): fails on its bad input: $$(grep -m1 -E '$(2)' $(FAULTS)/$(1).log | sed 's/^ *//')"
+endef
+
+FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS))
+.PHONY: $(FAULT_TARGETS)
+check-own-faults: $(FAULT_TARGETS)
+
+check-slvt-fault:
+	$(call expect_fault,slvt,FAIL: .*SLVT share .* over,python3 checks/slvt_share.py slvt_bad --file tests/cases/slvt_bad.v)
+
+# One chain a flop short and one with an extra inversion
+scan_fault = python3 checks/scan_chains.py --partition tests/cases/scan_bad_chains.txt --out $(FAULTS)/scan_chains.f && \
+    $(call simulate,scan_shift_tb,$(SIM_GATE_OPTIONS) tests/cases/scan_bad.v tests/scan_shift_tb.sv -f $(FAULTS)/scan_chains.f)
+
+check-scan-fault:
+	$(call expect_fault,scan,SCAN FAIL,$(scan_fault))
+
+check-fourstate-fault:
+	$(call expect_fault,fourstate,FOURSTATE FAIL: .* unknown,$(call simulate,fourstate_tb,tests/cases/fourstate_bad.sv tests/fourstate_tb.sv))
+
+flat_fault = export FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(FAULTS)/flat \
+    FLAT_TOP=flat_bad_top FLAT_PARTITION=flat_bad_part \
+    FLAT_TOP_NETLIST=tests/cases/flat_bad_top.v FLAT_PARTITION_NETLIST=tests/cases/flat_bad_part.v \
+    FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef FLAT_PARTITION_SPEF=tests/cases/flat_bad_part.spef \
+    FLAT_SDC=tests/cases/flat_bad.sdc FLAT_PARTITION_SDC=tests/cases/flat_bad_part.sdc ; $(flat_timing)
+
+check-flat-timing-fault:
+	$(call expect_fault,flat-timing,FAIL: flat timing .*negative slack,$(flat_fault))
+
+check-clock-slew-fault:
+	$(call expect_fault,clock-slew,FAIL: .*limits the clock-path slew,$(call clock_slew_guard,tests/cases/clock_slew_bad.sdc))
+
+check-m7-tracks-fault:
+	$(call expect_fault,m7-tracks,FAIL: reserved tracks .*shapes on reserved,$(call m7_tracks,tests/cases/m7_tracks_bad.def))

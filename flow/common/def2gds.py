@@ -1,0 +1,35 @@
+# ============================================================================
+# def2gds.py : stream a routed DEF and the cell layouts to GDS
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+design = os.environ["DESIGN"]
+build = os.environ["BUILD_DIR"]
+platform = os.environ["PLATFORM_DIR"]
+stage = os.environ.get("STAGE", "6_final")
+
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# Cells come from their GDS. The RAMs have none, so their LEF view, pins
+# and obstructions included, stands in for them.
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+lef_files += sys.argv[1:]
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.macro_layout_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
+
+layout = db.Layout()
+layout.read(os.path.join(build, f"{stage}.def"), options)
+
+top = layout.top_cell()
+missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != top.name]
+layout.write(os.path.join(build, f"{stage}.gds"))
+print(f"gds: {stage}.gds with {layout.cells()} cells, top {top.name}; empty cells: {' '.join(missing) or 'none'}")

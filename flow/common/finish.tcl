@@ -1,0 +1,28 @@
+# ============================================================================
+# finish.tcl : fill, extraction, reports and the final netlist
+# ============================================================================
+
+source flow/common/setup.tcl
+
+load_stage 5_route
+set ::clock_tree_built 1
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extraction, one set of rules for both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+# Timing in each mode, shift first: the functional exceptions would stay
+# behind in a later mode.
+foreach mode {shift func} {
+    read_constraints $mode
+    report_stage 6_final_$mode
+}
+
+save_stage 6_final
+write_verilog $build/6_final.v
