@@ -101,6 +101,14 @@ module cne_regs (
     window_active_q <= window_active;
   end
 
-  assign status = {8'd0, window_active_q, window_end_q, window_sticky, framing_sticky, run};
+  // The reserved bits leave from flip-flops as well, so that every status pin
+  // has a clocked arc at the top and bit 12 already has its output register.
+  logic [7:0] reserved_q;
+
+  always_ff @(posedge clk) begin
+    reserved_q <= 8'd0;
+  end
+
+  assign status = {reserved_q, window_active_q, window_end_q, window_sticky, framing_sticky, run};
 
 endmodule
