@@ -1,0 +1,26 @@
+..
+   ===========================================================================
+   runs.rst : table of flow and sign-off runs
+   ===========================================================================
+
+==============
+Runs
+==============
+
+Each row is one run of the flow or of the sign-off command. Slacks are in ps
+at the stage's own timing (SS setup, FF hold, 5% derates, 30 ps setup
+uncertainty) unless the row says sign-off. Area is standard-cell and macro
+area in um2. A record in this folder describes each run that decided
+something.
+
+=====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
+Run    Commit      Level           Stage reached    WNS      TNS   Hold   Overflow  DRC    Area     Record
+=====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
+P1     67eaa51     cne_subcarrier  synthesis        +9       0     n/a    n/a       n/a    8,563    p1_first_synthesis.rst
+P2     968fe5e     cne_subcarrier  6_final          +17.7    0     +8.0   0         0      9,759    p2_partition_route.rst
+S1     968fe5e     cne_subcarrier  sign-off, full   +23.6    0     +8.3   n/a       n/a    9,759    s1_partition_signoff.rst
+T1     968fe5e     zorilla_cne     5_route          +37.7    0     +10.0  0         28     136,050  t1_top_route.rst
+=====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
+
+P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
+the RAM clock connection. S1 ran on the layout of P2.
