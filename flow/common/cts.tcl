@@ -42,7 +42,7 @@ proc ungated_buffer {inst} {
         if {[string match ICG* $master]} { return 0 }
         set driver {}
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isClock]} continue
+            if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
             foreach source [$net getITerms] {
