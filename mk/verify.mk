@@ -1,0 +1,47 @@
+# ============================================================================
+# verify.mk : testbench, sign-off and continuous-integration targets
+# ============================================================================
+
+SIGNOFF  ?= signoff
+CI_OUT   := $(BUILD)/ci
+LEVELS   := $(PART) $(TOP)
+
+.PHONY: test signoff ci ci-bench-$(PART) ci-bench-$(TOP) ci-early-$(PART) ci-early-$(TOP)
+
+# ============================================================================
+# Testbenches, mutants and coverage
+# ============================================================================
+
+# The sign-off command runs both testbenches in Verilator, with mutants and
+# coverage, exactly as the sign-off run does.
+test: ci-bench-$(PART) ci-bench-$(TOP)
+
+ci-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(CI_OUT)/bench_$*
+
+# ============================================================================
+# Early sign-off of constraints and taps
+# ============================================================================
+
+ci-early-$(PART): $(BUILD)/$(PART)/3_place.odb
+	$(SIGNOFF) run signoff/$(PART).toml --early $(BUILD)/$(PART)/3_place.def -j $(NUM_THREADS) --out $(CI_OUT)/early_$(PART)
+
+ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/early_$(TOP)
+
+# ============================================================================
+# Whole sign-off of every level
+# ============================================================================
+
+signoff: $(PART)-gds $(PART)-views $(TOP)-gds
+	$(SIGNOFF) run signoff/$(PART).toml -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-flow floorplan-check-test ci-early-$(PART) ci-early-$(TOP)
+
+ci:
+	@bash .ci/steps.sh $(CI_STEPS)
