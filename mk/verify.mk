@@ -45,3 +45,17 @@ CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-flow floorplan-check-test ci-ear
 
 ci:
 	@bash .ci/steps.sh $(CI_STEPS)
+
+# ============================================================================
+# Setup margin for stepping B
+# ============================================================================
+
+noise_margin = BUILD_DIR=$(BUILD)/$(PART) MARGIN_PS=$(1) sta -no_splash -exit checks/noise_margin.tcl
+
+.PHONY: check-noise-margin check-noise-margin-fault
+check-noise-margin: $(BUILD)/$(PART)/6_final.odb
+	$(call noise_margin,70)
+
+# The same layout must fail a margin that it cannot have
+check-noise-margin-fault: $(BUILD)/$(PART)/6_final.odb
+	! $(call noise_margin,150)
