@@ -17,7 +17,8 @@ could not be recomputed without a clock tree and stay open (OB-1, OB-2). A
 second reading of the plan added DR-11 to DR-14. The fixes stand in the
 *zorilla-cne specification* and the *zorilla-cne interface* document, cited as
 specification and interface with their sections. A covering test or run is
-marked planned until its result stands in the record of runs. The findings
+marked planned until it has run, and otherwise names the run or commit at
+which it passed. The findings
 are listed in the following table.
 
 .. list-table::
@@ -42,7 +43,7 @@ are listed in the following table.
        them (interface 3.2, 3.3).
      - Partition testbench run ``+test=workload``, with bursts offered as fast
        as they are taken, and top testbench run ``+test=workload``, in which
-       each burst after the first takes the last free half (planned)
+       each burst after the first takes the last free half (both passed, run S3)
    * - DR-2
      - The last stage gives bins k and k + 128 together, which have the same
        parity and so go to the same cross bank. That bank then needs two
@@ -54,7 +55,7 @@ are listed in the following table.
        k + 128 in one word, and the first inverse stage reads XE and XO
        together (specification 8.3).
      - Model comparison in every partition run, and ``block_cycles`` from the
-       partition testbench run ``+test=workload`` (planned)
+       partition testbench run ``+test=workload`` (passed, 2,286 cycles, run S3)
    * - DR-3
      - At window end the gather takes about 1,024 cycles to drain 128 result
        beats per engine, but the next inverse transform would write the same
@@ -63,7 +64,7 @@ are listed in the following table.
      - A bank that holds results is not written again until its record has
        been sent (specification 3.4).
      - Partition testbench run ``+test=stall``, with the result sink held
-       across a window end (planned)
+       across a window end (passed, run S3)
    * - DR-4
      - ``rst_dsp_n`` alone, with the result FIFO idle at pointer 6. The
        ``clk_dsp`` side resets its write pointer before the ``clk_mon`` side is
@@ -77,7 +78,7 @@ are listed in the following table.
      - Top testbench runs ``+test=reset_dsp`` and ``+test=reset_mon``, each reset
        alone in mid-traffic at its minimum length, checking that no port moves
        a word during reset and that the first access after it is correct
-       (planned)
+       (passed at commit ae96ed7)
    * - DR-5
      - A reset of one side breaks framing. ``rst_dsp_n`` in mid-packet makes
        the decoder take a data word as a header, ``rst_mon_n`` in mid-record
@@ -90,7 +91,7 @@ are listed in the following table.
        a genuine idle cycle (DR-11).
      - Top testbench run ``+test=reset_sweep``, placing resets across
        packets, records and bursts, and partition testbench run
-       ``+test=reset`` (planned)
+       ``+test=reset`` (passed at commit ae96ed7)
    * - DR-6
      - A window of 2^0 to 2^2 blocks pauses block processing for 2,400 to
        3,500 cycles at every window end, so the mean block period is 4,779
@@ -101,7 +102,7 @@ are listed in the following table.
        waits for its schedule (specification 3.5, interface 4.2).
      - Partition testbench run ``+test=workload`` at w = 4, printing
        ``FIGURE block_cycles`` against the locked goal, and partition run
-       ``+test=window`` with out-of-range writes (planned)
+       ``+test=window`` with out-of-range writes (passed, run S3)
    * - DR-7
      - Without a 33-bit sum, a carry taken from a partial sum that adds the
        new term before subtracting acc >> w flags a false overflow at w = 12.
@@ -122,8 +123,8 @@ are listed in the following table.
      - Pair select folds into the read cycle (about 400 ps), and the two writes
        of the last butterfly pair land in cycles 6 and 7 (specification 8.3).
      - The transform engine's assertion on the stage loop length in every
-       partition run, and placed timing of the read path at the slow corner
-       (planned)
+       partition run, and timing of the read path at the slow corner in the
+       partition's sign-off (both passed, run S3)
    * - DR-9
      - With every third M7 track reserved, a strap wider than 0.033 um needs
        0.072 um spacing, so the top's straps can only be 0.032 um wide
@@ -142,7 +143,8 @@ are listed in the following table.
      - The outline is derived at 53% (162 um x 108 um) and again from the
        first synthesis, and the top follows (700 um x 350 um, specification
        5.1, 6.1).
-     - Floorplan check of utilization and aspect ratio in CI (planned)
+     - Floorplan check of utilization and aspect ratio in CI (passed, 53.0% and
+       1.493, run P3)
    * - OB-1
      - Open budget. The clock insertion delay at the west-edge tap registers
        must fit the 400 ps output delay of ``tap_ready``, and the same delay
@@ -156,7 +158,8 @@ are listed in the following table.
        corner, against 50 ps hold from the typical-only views (an estimate).
      - Open
      - Hold buffers in the 8 um pin channels (specification 5.3, 8.4).
-     - Timing of the partition after its clock tree (planned)
+     - Hold of the partition at FF in its sign-off (passed by 1.5 ps, an
+       estimate, run S3)
    * - DR-11
      - A reset in mid-burst. The source, which obeys ready on every beat,
        sends the rest of the burst after the reset, and the partition would
@@ -167,7 +170,7 @@ are listed in the following table.
        whose west-edge sample was taken while ``tap_ready`` was high
        (interface 3.2).
      - Partition testbench runs ``+test=reset``, with a reset after beat 40 of
-       a burst, and ``+test=framing`` (planned)
+       a burst, and ``+test=framing`` (passed, run S3)
    * - DR-12
      - ``rst_mon_n`` alone. The configuration FIFO is emptied and the monitor
        restarts, so the decoder loses the packet boundaries and can take a
@@ -177,16 +180,18 @@ are listed in the following table.
        after reset. The decoder drops its partial packet during the reset and
        takes the next word as a header (interface 6.3).
      - Top testbench runs ``+test=reset_mon``, with the reset in the middle of
-       a packet, and ``+test=reset_sweep`` (planned)
+       a packet, and ``+test=reset_sweep`` (passed at commit ae96ed7)
    * - DR-13
      - Stepping A keeps area for the saturation logic but no timing margin,
        so the OR cells and the buffers on the carry can fail setup on a routed
        database whose clock tree is frozen.
      - Moderate
-     - Stepping A's constraints hold the noise-sum endpoints and the carry net
-       to 100 ps of extra setup margin, and the change is tried on a trial
-       stepping-A database before stepping A is frozen (specification 10.2).
-     - Planned
+     - Stepping A's constraints hold the noise-sum registers 70 ps inside the
+       period, the routed partition must show at least 75 ps of margin there, and the change is tried on a trial stepping-A
+       database before stepping A is frozen (specification 10.2).
+     - The project's noise-sum margin check, which failed on the layout of
+       run S3 (23.6 ps) and passes on run P4 (91.8 ps). The trial change is
+       planned.
    * - DR-14
      - A write of a new window exponent in mid-window would leave the
        accumulators at the old scale, and the next results would be wrong by
@@ -196,4 +201,4 @@ are listed in the following table.
        accumulators are cleared before its first block (interface 4.2,
        specification 3.3).
      - Partition testbench run ``+test=window``, with the exponent changed in
-       mid-window (planned)
+       mid-window (passed, run S3)

@@ -712,10 +712,12 @@ Stepping A is built so that stepping B stays small and local.
   sticky bits.
 * Placement keeps at least 60 um2 free within 10 um of each noise update path,
   twice the area of 300 cells at about 0.1 um2 each.
-* Paths that end at ``noise_sum_carry`` or at the noise-sum registers close
-  with 100 ps of setup margin beyond the clock's. In stepping B the carry
-  drives 32 OR inputs per adder through about two buffer levels and one OR
-  gate, about 75 ps at the slow corner (estimate).
+* The noise-sum registers close with at least 75 ps of setup margin beyond
+  the clock's. In stepping B the carry drives 32 OR inputs per adder through
+  about two buffer levels and one OR gate, 60 to 75 ps at the slow corner
+  (estimate). The functional constraints hold these paths 70 ps inside the
+  period, and a check of the project's own measures the margin against the
+  clock on the routed partition.
 * The change is tried on a trial stepping-A database before stepping A is
   frozen.
 

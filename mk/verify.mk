@@ -54,7 +54,7 @@ noise_margin = BUILD_DIR=$(BUILD)/$(PART) MARGIN_PS=$(1) sta -no_splash -exit ch
 
 .PHONY: check-noise-margin check-noise-margin-fault
 check-noise-margin: $(BUILD)/$(PART)/6_final.odb
-	$(call noise_margin,70)
+	$(call noise_margin,75)
 
 # The same layout must fail a margin that it cannot have
 check-noise-margin-fault: $(BUILD)/$(PART)/6_final.odb
