@@ -5,7 +5,7 @@
 include tools/sim.mk
 
 CHECKS        := $(BUILD)/checks
-LEVELS        := $(PART) $(TOP)
+CHECK_LEVELS  := $(PART) $(TOP)
 SIM_MODELS     = $(sort $(wildcard tb/models/*.sv))
 CHECK_TIMEOUT ?= 3600
 
@@ -44,7 +44,7 @@ endef
 # ============================================================================
 
 check-slvt:
-	@status=0 ; for level in $(LEVELS) ; do \
+	@status=0 ; for level in $(CHECK_LEVELS) ; do \
 	    python3 checks/slvt_share.py $$level --build $(BUILD) || status=1 ; \
 	done ; exit $$status
 
@@ -60,7 +60,8 @@ SCAN_NETLISTS_$(TOP)  := $(PART) $(TOP)
 SCAN_CHAINS_$(TOP)    := --top $(BUILD)/$(TOP)/scan_chains.txt
 SCAN_DEFINES_$(TOP)   := +define+SCAN_TOP
 
-SCAN_TARGETS := $(addprefix check-scan-,$(LEVELS))
+SCAN_STAGE   ?= 6_final
+SCAN_TARGETS := $(addprefix check-scan-,$(CHECK_LEVELS))
 .PHONY: $(SCAN_TARGETS)
 check-scan: $(SCAN_TARGETS)
 
@@ -71,7 +72,7 @@ scan_files = $(SCAN_DEFINES_$(1)) $(SIM_GATE_OPTIONS) $(SIM_MODELS) \
 $(SCAN_TARGETS): check-scan-%:
 	@mkdir -p $(CHECKS)/scan/$*
 	@for level in $(SCAN_NETLISTS_$*) ; do \
-	    python3 checks/gate_netlist.py $(BUILD)/$$level/6_final.v $(CHECKS)/scan/$*/$$level.v || exit 1 ; \
+	    python3 checks/gate_netlist.py $(BUILD)/$$level/$(SCAN_STAGE).v $(CHECKS)/scan/$*/$$level.v || exit 1 ; \
 	done
 	@python3 checks/scan_chains.py --partition $(BUILD)/$(PART)/scan_chains.txt $(SCAN_CHAINS_$*) \
 	    --out $(CHECKS)/scan/$*/chains.f
@@ -91,7 +92,7 @@ FOURSTATE_LEVELS_$(PART) := $(PART)
 FOURSTATE_LEVELS_$(TOP)  := $(PART) $(TOP)
 FOURSTATE_DEFINES_$(TOP) := +define+FOURSTATE_TOP
 
-FOURSTATE_RUNS    := $(foreach level,$(LEVELS),$(foreach source,rtl $(FOURSTATE_NETLISTS),$(level)-$(source)))
+FOURSTATE_RUNS    := $(foreach level,$(CHECK_LEVELS),$(foreach source,rtl $(FOURSTATE_NETLISTS),$(level)-$(source)))
 FOURSTATE_TARGETS := $(addprefix check-fourstate-,$(FOURSTATE_RUNS))
 .PHONY: $(FOURSTATE_TARGETS)
 check-fourstate: $(FOURSTATE_TARGETS)
@@ -144,7 +145,7 @@ flat_timing = timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(NUM_THREADS) -e
 
 $(FLAT_TARGETS): check-flat-timing-%:
 	@mkdir -p $(CHECKS)/flat/$*
-	@$(call verdict,$(CHECKS)/flat/$*/sta.log,$(call flat_run,$(call field,$*,1),$(call field,$*,2),$(CHECKS)/flat/$*)),^PASS)
+	@$(call verdict,$(CHECKS)/flat/$*/sta.log,$(call flat_run,$(call field,$*,1),$(call field,$*,2),$(CHECKS)/flat/$*),^PASS)
 	@grep -E '^flat timing' $(CHECKS)/flat/$*/sta.log
 
 # ============================================================================
@@ -174,12 +175,14 @@ check-clock-slew:
 # ============================================================================
 
 # Channel widths between partitions are held by the floorplan check.
+M7_DEF ?= $(BUILD)/$(TOP)/6_final.def
+
 m7_tracks = DESIGN=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) CHECK_DEF=$(1) \
     timeout $(CHECK_TIMEOUT) openroad -threads $(NUM_THREADS) -no_splash -exit checks/m7_tracks.tcl
 
 check-m7-tracks:
 	@mkdir -p $(CHECKS)/m7_tracks
-	@$(call verdict,$(CHECKS)/m7_tracks/$(TOP).log,$(call m7_tracks,$(BUILD)/$(TOP)/6_final.def),^PASS)
+	@$(call verdict,$(CHECKS)/m7_tracks/$(TOP).log,$(call m7_tracks,$(M7_DEF)),^PASS)
 
 # ============================================================================
 # Bad inputs

@@ -76,10 +76,24 @@ report_parasitic_annotation -report_unannotated > $work/annotation.rpt
 set file [open $work/annotation.rpt]
 set text [read $file]
 close $file
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $text \
+        -> unannotated listed partial]} {
     fail "no parasitic annotation report"
 }
+
+# Unconnected outputs (such as the carry outputs of adders) have no
+# parasitics and do not matter. A driver with loads and no parasitics means
+# that a parasitics file did not match its netlist.
+set unloaded 0
+foreach name [split [string trim $listed] \n] {
+    set pin [sta::find_pin [string trim $name]]
+    if {$pin eq "NULL"} continue
+    set net [$pin net]
+    if {$net eq "NULL" || [llength [get_pins -of_objects $net]] < 2} {
+        incr unloaded
+    }
+}
+set unannotated [expr {$unannotated - $unloaded}]
 
 # ============================================================================
 # Constraints
@@ -99,9 +113,38 @@ foreach line [split [read $file] \n] {
 close $file
 set_propagated_clock [all_clocks]
 
+# An endpoint without a constraint would drop out of the worst slack. The
+# setup check also lists endpoints that only a set_max_delay bounds (the
+# reset synchronizers), so an endpoint counts only where no timed path
+# reaches it.
+check_setup -verbose -unconstrained_endpoints > $work/unconstrained.rpt
+set file [open $work/unconstrained.rpt]
+set unconstrained 0
+foreach line [split [read $file] \n] {
+    if {![regexp {^  (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || ![llength [find_timing_paths -to $pin -path_delay max]]} {
+        incr unconstrained
+    }
+}
+close $file
+
 # ============================================================================
 # Slack
 # ============================================================================
+
+# Port paths are kept for the record only. Their budgets refer to the mean
+# clock arrival at the registers, which here takes in every partition's
+# registers, where each level's own sign-off takes its own registers alone
+# and judges those paths. The verdict rests on the paths between registers
+# and macros, across the hierarchy.
+set port_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set port_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $work/setup_ports.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $work/hold_ports.rpt
+
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $work/setup.rpt
@@ -127,9 +170,17 @@ foreach {check slack} [list setup $setup hold $hold] {
         fail "no constrained $check path"
     }
 }
-puts [format "%s: %d partition copies, setup WNS %.1f ps, hold WNS %.1f ps" \
+puts [format "%s: %d partition copies, setup WNS %.1f ps, hold WNS %.1f ps between registers" \
     $label [llength $copies] $setup $hold]
-puts "$label: $unannotated drivers without parasitics and $partial partly without, listed in $work/annotation.rpt"
+puts [format "%s: with the port paths, which each level's sign-off judges, setup %.1f ps, hold %.1f ps" \
+    $label $port_setup $port_hold]
+puts "$label: $unannotated loaded drivers without parasitics and $partial partly without, listed in $work/annotation.rpt"
+if {$unannotated > 0} {
+    fail "$unannotated drivers with loads have no parasitics, listed in $work/annotation.rpt"
+}
+if {$unconstrained > 0} {
+    fail "$unconstrained unconstrained endpoints, listed in $work/unconstrained.rpt"
+}
 if {$setup < 0 || $hold < 0} {
     fail [format "negative slack (setup %.1f ps, hold %.1f ps), paths in %s" $setup $hold $work]
 }

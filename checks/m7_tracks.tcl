@@ -17,6 +17,10 @@ if {![info exists reserved_layer]} {
     fail "the layout settings name no reserved layer"
 }
 
+if {![file exists $::env(CHECK_DEF)]} {
+    fail "no layout $::env(CHECK_DEF)"
+}
+
 if {[catch {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach tag {R L SL} {
@@ -176,4 +180,4 @@ if {[dict size $counts]} {
     dict for {kind count} $counts { puts "  $kind: $count on reserved tracks" }
     fail "[tcl::mathop::+ {*}[dict values $counts]] shapes on reserved $reserved_layer tracks"
 }
-puts "PASS: reserved tracks of $design: no wire, via or pin of the top on any of them"
+puts "PASS: reserved tracks of $design: none of $tracks holds any of the $shapes wires, vias and pins on $reserved_layer"

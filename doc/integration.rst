@@ -83,10 +83,10 @@ Instance     Row    Orientation  x (um)       y (um)
 ``u_sc1``    North  N            183.168      237.330
 ``u_sc2``    North  N            355.104      237.330
 ``u_sc3``    North  N            527.040      237.330
-``u_sc4``    South  MX           11.232       4.590
-``u_sc5``    South  MX           183.168      4.590
-``u_sc6``    South  MX           355.104      4.590
-``u_sc7``    South  MX           527.040      4.590
+``u_sc4``    South  MX           527.040      4.590
+``u_sc5``    South  MX           355.104      4.590
+``u_sc6``    South  MX           183.168      4.590
+``u_sc7``    South  MX           11.232       4.590
 ===========  =====  ===========  ===========  ===========
 
 4. Supply

@@ -322,7 +322,9 @@ drop of this grid is derived in section 7.3.
 The top is a rectangle of 700 um x 350 um, twice as wide as high, routed on M1
 to M7. Partitions ``u_sc0`` to ``u_sc3`` form the north row in orientation N,
 from west to east, and ``u_sc4`` to ``u_sc7`` form the south row in orientation
-MX. Each partition's pin edge therefore faces the spine between the rows. The
+MX, from east to west. Each partition's pin edge therefore faces the spine
+between the rows, and the scan chains, which pass ``u_sc0`` to ``u_sc7`` in
+order, step from one partition to its neighbour. The
 sizes follow from the partition outline as listed below.
 
 ================  ==========  ====================================================
@@ -349,10 +351,10 @@ Instance     Row    Orientation  x (um)       y (um)
 ``u_sc1``    North  N            183.168      237.330
 ``u_sc2``    North  N            355.104      237.330
 ``u_sc3``    North  N            527.040      237.330
-``u_sc4``    South  MX           11.232       4.590
-``u_sc5``    South  MX           183.168      4.590
-``u_sc6``    South  MX           355.104      4.590
-``u_sc7``    South  MX           527.040      4.590
+``u_sc4``    South  MX           527.040      4.590
+``u_sc5``    South  MX           355.104      4.590
+``u_sc6``    South  MX           183.168      4.590
+``u_sc7``    South  MX           11.232       4.590
 ===========  =====  ===========  ===========  ===========
 
 A new partition outline from the first synthesis changes these figures by the
@@ -666,8 +668,7 @@ The stitching follows these rules.
 * ``scan_en`` is distributed by a buffer tree at each level. It is 0 in func
   mode, and equivalence is checked with it held at 0.
 * The link from ``scan_out`` of ``u_sc3`` to ``scan_in`` of ``u_sc4`` crosses
-  the spine from the east end of the north row to the west end of the south
-  row, about 520 um, and is buffered for shift-mode slew and hold.
+  the spine at its east end, where the two partitions face each other.
 
 The partition's scan ports stand in its RTL with the outputs tied low until
 stitching. The chain lengths follow from the flip-flop count of each stepping

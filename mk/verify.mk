@@ -2,6 +2,8 @@
 # verify.mk : testbench, sign-off and continuous-integration targets
 # ============================================================================
 
+include checks/checks.mk
+
 SIGNOFF  ?= signoff
 CI_OUT   := $(BUILD)/ci
 LEVELS   := $(PART) $(TOP)
@@ -36,12 +38,13 @@ ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v
 signoff: $(PART)-gds $(PART)-views $(TOP)-gds
 	$(SIGNOFF) run signoff/$(PART).toml -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS)
+	$(MAKE) check-own check-noise-margin
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-flow floorplan-check-test ci-early-$(PART) ci-early-$(TOP)
+CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-flow floorplan-check-test check-own-faults ci-early-$(PART) ci-early-$(TOP)
 
 ci:
 	@bash .ci/steps.sh $(CI_STEPS)

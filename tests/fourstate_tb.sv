@@ -14,7 +14,7 @@ module fourstate_tb;
   logic clk_dsp = 1'b0;
   logic rst_dsp_n = 1'b0;
   bit   checking = 1'b0;
-  int   unknown_cycles = 0;
+  int   unknown_count = 0;
   int   checked_cycles = 0;
 
   always #0.5 clk_dsp = ~clk_dsp;
@@ -26,9 +26,9 @@ module fourstate_tb;
     logic [63:0] mask;
     mask = (width >= 64) ? '1 : ((64'd1 << width) - 1);
     if ($isunknown(value & mask)) begin
-      unknown_cycles++;
+      unknown_count++;
       if (first_unknown == "") begin
-        first_unknown = $sformatf("%s = %b at %0t", name, value[15:0], $time);
+        first_unknown = $sformatf("%s = 'h%0h at %0t ps", name, value & mask, $time);
       end
     end
   endfunction
@@ -52,7 +52,7 @@ module fourstate_tb;
   wire           mon_res_valid;
   wire           mon_res_last;
 
-  // clk_mon is asynchronous to clk_dsp: its edges fall between them.
+  // clk_mon runs asynchronously, with its edges between those of clk_dsp.
   initial begin
     #0.3;
     forever #1 clk_mon = ~clk_mon;
@@ -253,8 +253,8 @@ module fourstate_tb;
   task automatic finish_run();
     if (checked_cycles == 0) begin
       $error("FOURSTATE FAIL: no cycle was checked");
-    end else if (unknown_cycles != 0) begin
-      $error("FOURSTATE FAIL: %0d unknown control outputs after reset, first %s", unknown_cycles, first_unknown);
+    end else if (unknown_count != 0) begin
+      $error("FOURSTATE FAIL: %0d unknown control outputs after reset, first %s", unknown_count, first_unknown);
     end else begin
       $display("FOURSTATE PASS: control outputs known in all %0d cycles after reset", checked_cycles);
     end
