@@ -20,11 +20,15 @@ P1     67eaa51     cne_subcarrier  synthesis        +9       0     n/a    n/a   
 P2     968fe5e     cne_subcarrier  6_final          +17.7    0     +8.0   0         0      9,759    p2_partition_route.rst
 S1     968fe5e     cne_subcarrier  sign-off, full   +23.6    0     +8.3   n/a       n/a    9,759    s1_partition_signoff.rst
 T1     968fe5e     zorilla_cne     5_route          +37.7    0     +10.0  0         28     136,050  t1_top_route.rst
-P3     5a6581c     cne_subcarrier  6_final          +15.8    0     +2.6   0         0      9,759    s3_partition_signoff.rst
-S2     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       n/a    9,759    s3_partition_signoff.rst
-S3     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       0      9,759    s3_partition_signoff.rst
+P3     5a6581c     cne_subcarrier  6_final          +15.8    0     +2.6   0         0      n/r      s3_partition_signoff.rst
+S2     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       n/a    n/r      s3_partition_signoff.rst
+S3     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       0      n/r      s3_partition_signoff.rst
+P4     ae96ed7     cne_subcarrier  6_final          +14.8    0     +6.9   0         0      9,908    s4_noise_margin.rst
+S4     ae96ed7     cne_subcarrier  sign-off, full   +22.2    0     +6.7   n/a       0      9,908    s4_noise_margin.rst
 =====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
 the RAM clock connection. S1 ran on the layout of P2, and S2 and S3 on the
-layout of P3. S3 gave SIGNOFF PASS for the partition.
+layout of P3, and S4 on that of P4. S3 and S4 gave SIGNOFF PASS for the
+partition, and S4 is the partition's current sign-off. The area of P3 was
+not recorded (n/r) before its layout was replaced by P4.
