@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reset +seed=2",
@@ -50,7 +50,10 @@
       "+test=stall +seed=4",
       "+test=framing +seed=5",
       "+test=large +seed=6",
-      "+test=reset +seed=7 +cut=93"
+      "+test=reset +seed=7 +cut=93",
+      "+test=exponent +seed=8",
+      "+test=levels +seed=9",
+      "+test=gaps +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

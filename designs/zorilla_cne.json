@@ -61,14 +61,15 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 25,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reset_dsp +seed=2",
       "+test=reset_mon +seed=3",
       "+test=reset_sweep +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=config +seed=6"
+      "+test=config +seed=6",
+      "+test=windows +seed=7 +mon_skew=9"
     ]
   },
   "spec": "doc/specification.rst",

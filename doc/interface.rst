@@ -224,8 +224,10 @@ Bits   Field                 Meaning
 1      ``framing_error``     Sticky. A beat broke framing (see 3.2).
 2      ``window_error``      Sticky. A write to ``WINDOW`` was out of range.
 3      ``window_end``        High from the end of a window's last block
-                             until the last beat of its fourth record has
-                             been offered on ``res_*``
+                             until the last beats of its fourth record are
+                             in the output registers. It falls no earlier
+                             than the cycle in which beat 64 of that record
+                             is offered on ``res_*``.
 7:4    ``window``            The window exponent in force
 11:8   reserved              0
 12     ``noise_overflow``    0 in stepping A. Sticky in stepping B: a noise

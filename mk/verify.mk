@@ -19,7 +19,7 @@ LEVELS   := $(PART) $(TOP)
 test: ci-bench-$(PART) ci-bench-$(TOP)
 
 ci-bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(CI_OUT)/bench_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(CI_OUT)/bench_$*
 
 # ============================================================================
 # Early sign-off of constraints and taps
