@@ -736,3 +736,13 @@ register, which becomes one flip-flop longer in stepping B's scan description.
 Stepping B is proved equivalent to the changed RTL and passes sign-off again
 with the same limits. Stepping A ships unchanged, and both steppings are
 delivered.
+
+11. RTL freeze
+==============
+
+The stepping-A RTL is frozen at commit 3d82a07, after both testbenches
+reached 99.7% or more of lines and 99.5% or more of branches at each level
+and the partition passed sign-off. A later change to the files under
+``rtl/`` needs a reason from a report, a review or a failing test, and the
+commit message gives it. The stepping-B change stands apart from the frozen
+RTL, as a patch applied to a copy.
