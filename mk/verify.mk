@@ -18,8 +18,18 @@ LEVELS   := $(PART) $(TOP)
 # coverage, exactly as the sign-off run does.
 test: ci-bench-$(PART) ci-bench-$(TOP)
 
-ci-bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(CI_OUT)/bench_$*
+bench_checks := lock,design,bench,mutants,coverage
+
+# Phony targets take no pattern rule, so each level has its own.
+ci-bench-$(PART):
+	$(SIGNOFF) run signoff/$(PART).toml --only $(bench_checks) -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(PART)
+
+ci-bench-$(TOP):
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(bench_checks) -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(TOP)
+
+# The bad layout of the reserved-track check places the partition by its
+# abstract.
+check-m7-tracks-fault: $(VIEWS_$(TOP))
 
 # ============================================================================
 # Early sign-off of constraints and taps
