@@ -32,9 +32,14 @@ PNR_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
 # Options of laypnr's own, which the flow scripts take where present
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
+# The top's stages take their own file. The value is private, so that the
+# partition's stages, reached as prerequisites, keep the common one, and is
+# therefore passed on the command line.
+$(BUILD)/$(TOP)/%: private PNR_HOOKS := tools/pnr_hooks_top.tcl
+
 # $(call pnr_stage,LEVEL,SCRIPT,LOG)
 define pnr_stage
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) \
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOKS=$(PNR_HOOKS) \
 	laypnr -threads $(NUM_THREADS) -no_splash -exit flow/common/$(2).tcl \
 	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(3).log ; exit 1 ; }
 endef
