@@ -104,8 +104,13 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sig
 # GDS by KLayout, from the final DEF and the cell layouts
 MACRO_LEFS_$(PART) := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
+# The top reads the partition's abstract and merges the partition's GDS,
+# which the partition's own gds target writes.
+MACRO_LEFS_$(TOP) := $(BUILD)/$(PART)/views/$(PART).lef
+BLOCK_GDS_$(TOP)  := $(BUILD)/$(PART)/6_final.gds
+
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/def2gds.py
-	DESIGN=$* BUILD_DIR=$(BUILD)/$* $(PYTHON_EXE) flow/common/def2gds.py $(MACRO_LEFS_$*) \
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* $(PYTHON_EXE) flow/common/def2gds.py $(MACRO_LEFS_$*) $(BLOCK_GDS_$*) \
 	    > $(BUILD)/$*/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_final_gds.log ; exit 1 ; }
 	tail -1 $(BUILD)/$*/logs/6_final_gds.log
 
@@ -121,6 +126,11 @@ $(VIEWS_$(TOP)) &: $(BUILD)/$(PART)/views.sig
 # Targets per level
 # ============================================================================
 
+# Typical view for the top's sign-off alone, so that the top's layout does
+# not depend on it
+$(BUILD)/$(PART)/views/$(PART)_typical.lib: $(BUILD)/$(PART)/views.sig flow/common/view_typical.tcl
+	VIEWS_STAGE=$(VIEWS_STAGE) $(call pnr_stage,$(PART),view_typical,views_typical)
+
 %-synth:     $(BUILD)/%/1_synth.v ;
 %-floorplan: $(BUILD)/%/2_floorplan.odb ;
 %-place:     $(BUILD)/%/3_place.odb ;
@@ -128,7 +138,7 @@ $(VIEWS_$(TOP)) &: $(BUILD)/$(PART)/views.sig
 %-route:     $(BUILD)/%/5_route.odb ;
 %-finish:    $(BUILD)/%/6_final.odb ;
 %-gds:       $(BUILD)/%/6_final.gds ;
-$(PART)-views: $(VIEWS_$(TOP)) ;
+$(PART)-views: $(VIEWS_$(TOP)) $(BUILD)/$(PART)/views/$(PART)_typical.lib ;
 
 # Layout picture by OpenROAD, which reads the DEF
 STAGE ?= 3_place

@@ -48,12 +48,13 @@ set_input_delay  {*}$dsp -min 0   [get_ports {tap_data[*] tap_valid[*]}]
 set_output_delay {*}$dsp -max 400 [get_ports tap_ready*]
 set_output_delay {*}$dsp -min 0   [get_ports tap_ready*]
 
-# Scan ports carry no functional data; they get the tap budget so that the
-# paths to and from them stay timed.
-set_input_delay  {*}$dsp -max 400 [get_ports scan_in*]
-set_input_delay  {*}$dsp -min 0   [get_ports scan_in*]
-set_output_delay {*}$dsp -max 400 [get_ports scan_out*]
-set_output_delay {*}$dsp -min 0   [get_ports scan_out*]
+# Scan ports carry nothing while scan enable is low and have no budget in
+# this mode. They keep a bound of one cycle, as the resets do, and their
+# hold is timed in the shift mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # ============================================================================
 # Monitor link, east edge, clk_mon

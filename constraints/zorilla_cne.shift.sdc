@@ -30,8 +30,7 @@ set_case_analysis 1 [get_ports scan_en]
 # ============================================================================
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5.0 [get_ports tap_ready*]
-set_load 10.0 [get_ports {mon_cfg_ready mon_res_data[*] mon_res_valid mon_res_last scan_out[*]}]
+set_load 10.0 [all_outputs]
 
 # ============================================================================
 # Derates
@@ -61,3 +60,25 @@ set_input_delay  {*}$mon -max 3000 $mon_inputs
 set_input_delay  {*}$mon -min 0    $mon_inputs
 set_output_delay {*}$mon -max 3000 $mon_outputs
 set_output_delay {*}$mon -min 0    $mon_outputs
+
+# ============================================================================
+# Crossings between clk_dsp and clk_mon
+# ============================================================================
+
+# Scan enable holds every flop on its scan input, so the functional inputs
+# of the crossing flops capture nothing in this mode. The library keeps one
+# hold arc on D that scan enable does not turn off, and it would time these
+# inputs against the other tree, about 0.4 ns later.
+set pointer_sync [get_pins {u_cfg_fifo.u_sync_*.sync_meta*/D u_res_fifo.u_sync_*.sync_meta*/D}]
+set reset_sync   [get_pins {u_reset_ctrl.u_sync_dsp_mon.sync_meta*/D u_reset_ctrl.u_sync_mon_dsp.sync_meta*/D}]
+set fifo_words   [get_cells {u_cfg_fifo.g_word*word_data* u_res_fifo.g_word*word_data*}]
+set fifo_reads   [get_cells {u_cfg_fifo.read_data* u_res_fifo.read_data*}]
+
+# Gray pointers into the other clock's synchronizers
+set_false_path -hold -to $pointer_sync
+
+# Each reset port into the synchronizer of the other clock
+set_false_path -hold -to $reset_sync
+
+# FIFO words into the read registers of the other clock
+set_false_path -hold -from $fifo_words -to $fifo_reads

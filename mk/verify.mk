@@ -38,7 +38,7 @@ check-m7-tracks-fault: $(VIEWS_$(TOP))
 ci-early-$(PART): $(BUILD)/$(PART)/3_place.odb
 	$(SIGNOFF) run signoff/$(PART).toml --early $(BUILD)/$(PART)/3_place.def -j $(NUM_THREADS) --out $(CI_OUT)/early_$(PART)
 
-ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v
+ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(PART)/views/$(PART)_typical.lib
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/early_$(TOP)
 
 # ============================================================================

@@ -15,11 +15,59 @@ set_dont_use $layout_dont_use
 # ============================================================================
 
 global_route -congestion_report_file $build/reports/5_route.congestion.rpt
+
+# A level that lists hold_modes gets its hold repaired in those modes too,
+# each read as a mode of its own at both corners, so that the functional
+# exceptions do not hide its paths. Libraries go to a corner by the kit's
+# corner code or the view's corner name in their file names.
+if {[info exists hold_modes]} {
+    set_mode func
+}
 read_constraints
 free_scan_enable
+if {[info exists hold_modes]} {
+    foreach mode $hold_modes {
+        set_mode $mode
+        read_constraints $mode
+        foreach {corner code} $corners {
+            set libraries {}
+            foreach library [get_libs *] {
+                set file [file tail [get_property $library filename]]
+                if {[string match *_${code}_* $file] || [string match *_$corner.lib $file]} {
+                    lappend libraries [get_name $library]
+                }
+            }
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        }
+    }
+    set_mode func
+}
+
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair can take out the buffer between a port and its logic, which
+# sign-off asks for where a port switches. Such a port gets one again. Scan
+# enable is a constant in both modes at sign-off.
+set block [ord::get_db_block]
+set bare_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match BUF* [$master getName]]} continue
+        if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} { set bare 1 }
+    }
+    if {$bare} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+            -buffer_name port_buffer -net_name port_net
+        incr bare_ports
+    }
+}
+puts "ports buffered again: $bare_ports"
 detailed_placement
 check_placement -verbose
 

@@ -61,8 +61,10 @@ set pin_regions {
 # Routing
 # ============================================================================
 
-set signal_layers       {M2 M7}
-set clock_layers        {M4 M7}
+# M7 carries only the supply straps and the reserved tracks, and has no
+# free track for a signal.
+set signal_layers       {M2 M6}
+set clock_layers        {M4 M6}
 set top_layer           M7
 set routing_adjustment  0.25
 
@@ -87,6 +89,17 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_buffer_prefix clkbuf
 set clock_max_skew      30
 set hold_margin         10
+
+# The functional constraints leave the scan ports untimed, so the router's
+# repair also keeps hold in the shift mode.
+set hold_modes          {shift}
+
+# The tap registers at the west edge take their clock 40 ps ahead of the
+# mean. The tap inputs arrive at the mean with no minimum delay, and the 5%
+# derates on a 0.7 ns tree otherwise cost every one of them a chain of hold
+# buffers. Sign-off holds port registers within 50 ps of the mean.
+set early_clock_pins    {u_tap_pipe.g_lane*.west_*/CLK}
+set early_clock_ahead   40
 
 # ============================================================================
 # Fill

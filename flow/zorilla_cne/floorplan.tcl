@@ -51,3 +51,22 @@ foreach {row orientation instances} $partition_rows {
 set spine [expr {$north_y - $south_y - $partition_height}]
 puts [format "outline: %.3f x %.3f um, spine %.2f um, channels %.2f um" \
     $die_width $die_height $spine $partition_channel]
+
+# ============================================================================
+# Rows
+# ============================================================================
+
+# Rows stay in the spine alone. Cells in the margins and channels beside
+# the partitions reach the spine only through the corner gcells, which
+# overflowed on the vertical layers.
+set spine_bottom [expr {round(($south_y + $partition_height) * $dbu)}]
+set spine_top    [expr {round($north_y * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "rows outside the spine removed: $removed"

@@ -35,15 +35,18 @@ proc make_region {name box} {
     return $region
 }
 
-set west [make_region tap_west [list [$core xMin] $spine_bottom \
-    [expr {[$core xMin] + [um_to_dbu $west_register_depth]}] $spine_top]]
+set west_edge [expr {[$core xMin] + [um_to_dbu $west_register_depth]}]
+set west [make_region tap_west [list [$core xMin] $spine_bottom $west_edge $spine_top]]
 
 set lanes {}
 for {set lane 0} {$lane < 8} {incr lane} {
     set inst [$block findInst u_sc$lane]
     set box  [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
-    set left  [expr {[$box xMin] + round(0.02 * $width)}]
+    # The regions of u_sc0 and u_sc7 start east of the west-edge region.
+    # Where they overlapped it, both register banks and their hold buffers
+    # crowded the two corners, and the router left markers there.
+    set left  [expr {max([$box xMin] + round(0.02 * $width), $west_edge)}]
     set right [expr {[$box xMin] + round(0.44 * $width)}]
     if {[$inst getOrient] eq "R0"} {
         set region_box [list $left [expr {[$box yMin] - [um_to_dbu $part_register_depth]}] $right [$box yMin]]
