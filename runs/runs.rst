@@ -23,8 +23,8 @@ T1     968fe5e     zorilla_cne     5_route          +37.7    0     +10.0  0     
 P3     5a6581c     cne_subcarrier  6_final          +15.8    0     +2.6   0         0      n/r      s3_partition_signoff.rst
 S2     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       n/a    n/r      s3_partition_signoff.rst
 S3     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       0      n/r      s3_partition_signoff.rst
-P4     ae96ed7     cne_subcarrier  6_final          +14.8    0     +6.9   0         0      9,908    s4_noise_margin.rst
-S4     ae96ed7     cne_subcarrier  sign-off, full   +22.2    0     +6.7   n/a       0      9,908    s4_noise_margin.rst
+P4     0dc9d0e     cne_subcarrier  6_final          +14.8    0     +6.9   0         0      9,908    s4_noise_margin.rst
+S4     0dc9d0e     cne_subcarrier  sign-off, full   +22.2    0     +6.7   n/a       0      9,908    s4_noise_margin.rst
 T2     worktree    zorilla_cne     5_route          +30.4    0     +11.4  0         16     136,694  t2_top_pin_access.rst
 T3     worktree    zorilla_cne     6_final          +12.6    0     +7.6   0         16     136,411  t3_top_constraints.rst
 TS3    worktree    zorilla_cne     sign-off piece   +31.9    0     +3.3   n/a       n/a    136,411  t3_top_constraints.rst
@@ -36,7 +36,9 @@ P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
 the RAM clock connection. S1 ran on the layout of P2, and S2 and S3 on the
 layout of P3, and S4 on that of P4. S3 and S4 gave SIGNOFF PASS for the
 partition, and S4 is the partition's current sign-off. The area of P3 was
-not recorded (n/r) before its layout was replaced by P4.
+not recorded (n/r) before its layout was replaced by P4. P4 ran on the
+routing script that commit 0dc9d0e carries, before it was committed, and
+the partition's stage signatures at that commit match P4's inputs.
 
 T2 to T4 ran on the work tree ahead of the commit that carries their flow
 changes. Their overflow is 0 in real tracks: global routing used part of
