@@ -30,6 +30,7 @@ T3     worktree    zorilla_cne     6_final          +12.6    0     +7.6   0     
 TS3    worktree    zorilla_cne     sign-off piece   +31.9    0     +3.3   n/a       n/a    136,411  t3_top_constraints.rst
 T4     worktree    zorilla_cne     6_final, GDS     +42.0    0     +6.0   0         64     136,757  t4_top_finish.rst
 TS4    worktree    zorilla_cne     sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
+S5     0dc9d0e     zorilla_cne     sign-off, whole  pass     0     pass   n/a       0      136,757  s5_top_signoff.rst
 =====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to

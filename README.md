@@ -37,15 +37,19 @@ gives each run's commit, and a record in `runs/` describes it.
 | Stepping-B setup margin at the noise sums | at least 75 ps | 91.8 ps | P4 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18, top 29 and 16 | S4, verification runs |
 | Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S4, verification runs |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (S4); top not run whole | S4 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (S4); top: every check but record passed or was fixed, IR drop unfinished | S4, S5 |
 
 ## Status
 
 The partition `cne_subcarrier` of stepping A is signed off (run S4, SIGNOFF
 PASS). The top `zorilla_cne` is routed, finished and streamed to GDS with
-the partition merged, and its timing, layout, power and IR-drop checks pass
-when run in pieces, but it has not passed a whole sign-off run. Nothing is
-signed off at the top, and the design as a whole is not signed off.
+the partition merged. Its first whole sign-off run (S5) passed timing,
+clocks, crossings, gate-level simulation, routing, power, DRC, LVS,
+coverage and mutants. Its equivalence checks failed on the partition's scan
+inputs, which the configuration now holds at 0 in shift-only use, and both
+passed when run again alone. Its IR-drop check had not finished at the time
+of this commit, and the top has no recorded figures yet, so the top is not
+signed off, and the design as a whole is not signed off.
 
 Closed:
 
@@ -61,9 +65,8 @@ Closed:
 
 Open:
 
-- A whole sign-off run of the top. The top's configuration needs a typical
-  Liberty view of the partition, which the flow does not write yet, and its
-  DRC and LVS have not run.
+- A whole sign-off run of the top on the committed configuration, with
+  `--record`, and the IR-drop result with the partitions' power.
 - The router's own checker still flags 64 markers at the partition pins of
   the top, which the sign-off routing check does not count.
 - The single-engine partition (`NUM_ENGINES` = 1) is not built, so its cell
