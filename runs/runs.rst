@@ -30,6 +30,7 @@ T3     worktree    zorilla_cne     6_final          +12.6    0     +7.6   0     
 TS3    worktree    zorilla_cne     sign-off piece   +31.9    0     +3.3   n/a       n/a    136,411  t3_top_constraints.rst
 T4     worktree    zorilla_cne     6_final, GDS     +42.0    0     +6.0   0         64     136,757  t4_top_finish.rst
 TS4    worktree    zorilla_cne     sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
+TS5    0dc9d0e     zorilla_cne     sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
 S5     0dc9d0e     zorilla_cne     sign-off, whole  pass     0     pass   n/a       0      136,757  s5_top_signoff.rst
 =====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
 
@@ -46,4 +47,5 @@ changes. Their overflow is 0 in real tracks: global routing used part of
 the 25% that the layer adjustment holds back at the west end, and left
 every edge with free tracks. Their DRC counts are the router's own markers.
 TS3 and TS4 are sign-off pieces timed with a typical view of the partition
-that was written for them, and TS4 found no router marker.
+that was written for them, and TS4 found no router marker. TS5 ran the
+pieces with the committed configuration: all passed but the IR drop.

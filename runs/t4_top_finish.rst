@@ -17,8 +17,8 @@ west-edge region:
 
 .. code-block:: text
 
-   Short        net:_00142_ net:_07496_    (23.088, 127.717) - (23.088, 127.801)  M5
-   Cut Spacing  net:net5700                (22.488, 210.624) - (22.488, 210.656)  V5
+   Short        net:_00142_ net:_07496_  at (23.09, 127.72)  M5
+   Cut Spacing  net:net5700              at (22.49, 210.62)  V5
 
 Both partition regions started at 2% of the partition width, 12.7 um from
 the west edge, inside the 20 um west-edge region. Two register banks and
@@ -50,9 +50,8 @@ stay one cell each (399 cells before P4, 407 after). The reserved-track
 check passes: none of 3,528 reserved tracks holds any of the top's M7
 wires, vias or pins.
 
-The sign-off pieces ran with a typical view of the partition written for
-them outside the source tree, because the partition ships slow and fast
-views only. Their results:
+The sign-off ran in pieces on this layout with the committed configuration,
+once the partition's typical view was added. Their results:
 
 =======================================  ======  ===========================================
 Checks                                   Result  Figures
@@ -60,22 +59,52 @@ Checks                                   Result  Figures
 slack, electrical, clocks, sdc,          PASS    setup +56.1 ps (SS), hold +9.0 ps (FF),
 constrained, exceptions, parasitics,             port skew 29 ps of 50, clock slew 30.7 ps
 corners
-placement, macros, grid, routing,        PASS    0 router markers, 599,786 um of wire,
-power, ir                                        4.96 mW, drop 0.56 % (top cells only)
+placement, macros, grid, routing, power  PASS    0 router markers, 599,786 um of wire,
+                                                 505 mW with 62.5 mW a partition
+drc, lvs                                 PASS    0 markers in 463 of 2,312 windows, 0
+                                                 opens in 30,340 nets, 0 shorts
+ir                                       FAIL    VDD 3.52 % with the committed feed
+                                                 points, 2.11 % with four times as many
+                                                 (limit 1 %), VSS not reached
 =======================================  ======  ===========================================
+
+``drc`` and ``lvs`` failed only on their rows in ``signoff/pending``, under
+which nothing failed, and those rows have since been removed. The 134,286
+markers of the deck that it does not judge lie in rules that stock blocks
+break too.
 
 The sign-off router check passes where laypnr's own checker still flags
 the 64 pin markers, since it reads the partition's obstructions
 differently. The abstract change of T2 remains open all the same.
 
-Still open:
+The drop was first taken with one feed point of each net every 40 um in x
+and y (153 points). With the top's cells alone (5 mW) it read 0.56 %, and
+with each partition at the 62.5 mW of its own sign-off run it read 17.6 %:
+each point then carried up to 23.5 mA into a 0.032 um strap. The
+specification feeds every strap at y = 15 + 40 n um, and the analysis time
+grows with the number of points. The table below lists the settings that
+were run on this layout.
 
-* With the committed configuration these checks stop at once: ``a macro's
-  lib has no entry for TT``. The partition needs a typical view, and the
-  top's ``[[macro]]`` entry a ``typical`` Liberty.
-* The drop above counts the top's cells alone, because the analysis did not
-  take the partition's power. ``[power]`` now gives each partition 62.5 mW,
-  the power of its own sign-off run.
-* The feed points stand on one strap of each net every 40 um in x, where
-  the specification feeds every strap. A point on every strap (about 32,000
-  a net) is beyond the run time of the analysis.
+================================================  ========  ====================
+Feed points of each net                           VDD drop  Run time, VDD
+================================================  ========  ====================
+1 strap in 208 (40 um), on the rows               17.6 %    minutes
+1 strap in 4, on the rows                         2.15 %    over 2 hours
+1 strap in 4, on the V6 via nearest each row      2.11 %    stopped at 30 min
+1 strap in 16, on the V6 via nearest each row     3.52 %    stopped at 54 min
+================================================  ========  ====================
+
+The drops are those of the solver's report for VDD. After it the check
+works through the points for an hour or more, and none of the runs with
+dense points reached VSS in the time given to them. The committed
+configuration takes one strap in 16, each point on the V6 via nearest to
+its row, at most 2.7 um away.
+
+With one strap in four on the rows, the worst nodes lie in the middle of
+``u_sc0`` to ``u_sc3``, between two rows of points, and the largest
+current, 5.4 mA, runs on M6 at the west edge of ``u_sc5``. This points to
+the analysis drawing each partition's power near the ends of its M6 supply
+pins rather than along them. The specification's 2.2 mV for the straps
+assumes that each partition draws its current along the straps. The top's
+drop therefore stays open: either the partition's power is modelled over
+its supply pins, or the feed plan of section 7.4 changes.

@@ -32,7 +32,7 @@ gives each run's commit, and a record in `runs/` describes it.
 | Top outline | 2:1, channels at most 10 um | 677.4 x 338.6 um, 8.64 um channels | T4 |
 | SLVT share | at most 35% of cells | 6.8% partition, 3.3% top | own check, T4 |
 | Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | S4 |
-| Static IR drop, top | at most 1.0% | 0.56% of the top's cells alone (sign-off piece) | TS4 |
+| Static IR drop, top | at most 1.0% | VDD 2.11 to 3.52% with the partitions' power: fails | TS5 |
 | Clock slew at TT | at most 60 ps | 38.0 ps partition, 30.7 ps top | S4, TS4 |
 | Stepping-B setup margin at the noise sums | at least 75 ps | 91.8 ps | P4 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18, top 29 and 16 | S4, verification runs |
@@ -47,8 +47,8 @@ the partition merged. Its first whole sign-off run (S5) passed timing,
 clocks, crossings, gate-level simulation, routing, power, DRC, LVS,
 coverage and mutants. Its equivalence checks failed on the partition's scan
 inputs, which the configuration now holds at 0 in shift-only use, and both
-passed when run again alone. Its IR-drop check had not finished at the time
-of this commit, and the top has no recorded figures yet, so the top is not
+passed when run again alone. Its IR-drop check fails (VDD 2.11 to 3.52% against
+1.0%, run TS5), and the top has no recorded figures yet, so the top is not
 signed off, and the design as a whole is not signed off.
 
 Closed:
@@ -65,8 +65,12 @@ Closed:
 
 Open:
 
+- The top's IR drop (VDD 2.11 to 3.52% against 1.0%): the partition's current
+  model or the feed plan must change.
 - A whole sign-off run of the top on the committed configuration, with
-  `--record`, and the IR-drop result with the partitions' power.
+  `--record`.
+- The partition abstract merges each pin group in its M5 obstructions, which
+  gives the 64 router markers; regenerating it clears them.
 - The router's own checker still flags 64 markers at the partition pins of
   the top, which the sign-off routing check does not count.
 - The single-engine partition (`NUM_ENGINES` = 1) is not built, so its cell
