@@ -37,7 +37,7 @@ gives each run's commit, and a record in `runs/` describes it.
 | Stepping-B setup margin at the noise sums | at least 75 ps | 91.8 ps | P4 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18, top 29 and 16 | S4, verification runs |
 | Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S4, verification runs |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (S4); top: every check but record passed or was fixed, IR drop unfinished | S4, S5 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (S4); top: IR drop fails, record open, the rest passed or was fixed | S4, S5, TS5 |
 
 ## Status
 
