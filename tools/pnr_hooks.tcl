@@ -10,8 +10,9 @@ proc hook_cts_options {} {
     return [list -max_skew $::clock_max_skew]
 }
 
-# Abstract: shapes near the edge stay as drawn, so that the top can reach
-# the pins between them; the inside of the block is closed.
+# Abstract: shapes near the edge grow by one factor only, so that the pin
+# shapes between them stay apart and the top can reach each pin; the
+# inside of the block is closed.
 proc hook_write_abstract {file} {
-    write_abstract_lef -edge_detail 2.0 $file
+    write_abstract_lef -edge_detail 2.0 -bloat_factor 1 $file
 }
