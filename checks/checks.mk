@@ -12,7 +12,7 @@ CHECK_TIMEOUT ?= 3600
 # $(call field,RUN,N): word N of a run name such as func-slow
 field = $(word $(2),$(subst -, ,$(1)))
 
-OWN_CHECKS := check-slvt check-scan check-fourstate check-flat-timing check-clock-slew check-m7-tracks
+OWN_CHECKS := check-floorplan check-slvt check-scan check-fourstate check-flat-timing check-clock-slew check-m7-tracks
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
 
@@ -38,6 +38,16 @@ define verdict
 	    echo "FAIL: see $(1) (exit $$status)" ; exit 1 ; \
 	fi
 endef
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline, macros, partition rows and channels, pin sides and pitch, routing
+# layers and scan chains of both levels, placed and routed
+check-floorplan: $(PART)-floorplan-check $(TOP)-floorplan-check $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(TOP)/6_final.odb
+	$(call floorplan_check,$(PART),routed,$(BUILD)/$(PART)/6_final.def,)
+	$(call floorplan_check,$(TOP),routed,$(BUILD)/$(TOP)/6_final.def,)
 
 # ============================================================================
 # SLVT share

@@ -38,9 +38,12 @@ proc um {value} { expr {$value / double($::dbu)} }
 # Outline and starting utilization
 # ============================================================================
 
-set aspect [expr {$core_width / $core_height}]
+# The outline is the die. At the top level the core is only the spine.
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set aspect [expr {$die_width / $die_height}]
 if {![near $aspect $core_aspect 0.02]} {
-    fault [format "core aspect %.3f (%.1f x %.1f um), planned %.3f" $aspect $core_width $core_height $core_aspect]
+    fault [format "outline aspect %.3f (%.1f x %.1f um), planned %.3f" $aspect $die_width $die_height $core_aspect]
 }
 
 if {$stage eq "floorplan" && [info exists core_utilization]} {
@@ -193,8 +196,6 @@ if {[info exists reserved_layer]} {
 # Signal pins
 # ============================================================================
 
-set die_width  [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -233,26 +234,73 @@ foreach bterm [$block getBTerms] {
     if {!$placed} { fault "pin $name is not placed" }
 }
 
+# Neighbouring pins on one edge and layer stand pin_min_tracks tracks apart
+set along_edge {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer [$shape getTechLayer]
+            if {[$shape yMin] == [$die yMin] || [$shape yMax] == [$die yMax]} {
+                set side [expr {[$shape yMin] == [$die yMin] ? "south" : "north"}]
+                set position [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set pitch [$layer getPitchX]
+            } else {
+                set side [expr {[$shape xMin] == [$die xMin] ? "west" : "east"}]
+                set position [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set pitch [$layer getPitchY]
+            }
+            if {$pitch == 0} { set pitch [$layer getPitch] }
+            dict lappend along_edge [list $side [$layer getName] $pitch] [list $position [$bterm getName]]
+        }
+    }
+}
+dict for {key pins} $along_edge {
+    lassign $key side layer pitch
+    set least [expr {$pin_min_tracks * $pitch}]
+    set previous {}
+    foreach pin [lsort -integer -index 0 $pins] {
+        if {$previous ne "" && [lindex $pin 0] - [lindex $previous 0] < $least} {
+            fault [format "pins %s and %s on the %s edge (%s) stand %.3f um apart, under %d tracks (%.3f um)" \
+                [lindex $previous 1] [lindex $pin 1] $side $layer [um [expr {[lindex $pin 0] - [lindex $previous 0]}]] \
+                $pin_min_tracks [um $least]]
+        }
+        set previous $pin
+    }
+}
+
 # ============================================================================
 # Routing layers
 # ============================================================================
 
-if {[lindex $signal_layers end] ne $top_layer || [lindex $clock_layers end] ne $top_layer} {
-    fault "routing layers $signal_layers (clock $clock_layers) do not end at $top_layer"
+# Signals and clocks stay at or below the highest signal layer, which is
+# the block's top layer in a partition and one below it at the top level,
+# where M7 carries only supply straps.
+set tech [ord::get_db_tech]
+set signal_top [lindex $signal_layers end]
+set signal_level [[$tech findLayer $signal_top] getRoutingLevel]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+if {$signal_level > $top_level || [[$tech findLayer [lindex $clock_layers end]] getRoutingLevel] > $signal_level} {
+    fault "routing layers $signal_layers (clock $clock_layers) reach above $top_layer or above the signal layers"
 }
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fault "net [$net getName] is routed above $top_layer"
-            break
+# The wires are read from the DEF's NETS section, layer by layer.
+set file [open $::env(CHECK_DEF)]
+set in_nets 0
+set net ""
+set above {}
+while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 ; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    regexp {^\s*-\s+(\S+)} $line -> net
+    foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+        set routing_layer [$tech findLayer $layer]
+        if {$routing_layer eq "NULL" || [$routing_layer getRoutingLevel] > $signal_level} {
+            if {$net ni $above} { lappend above $net ; fault "net $net is routed on $layer, above $signal_top" }
         }
     }
 }
+close $file
 
 # ============================================================================
 # Scan chains

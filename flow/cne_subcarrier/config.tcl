@@ -51,6 +51,7 @@ set macro_columns {
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set pin_length           0.5
+set pin_min_tracks       8
 
 # Port groups: name patterns, edge, stretch of that edge as shares
 set pin_regions {

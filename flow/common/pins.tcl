@@ -40,4 +40,4 @@ if {[info exists pin_length]} {
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    -corner_avoidance 2 -min_distance $pin_min_tracks -min_distance_in_tracks

@@ -49,6 +49,7 @@ set reserved_track_phase  0
 
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical   M5
+set pin_min_tracks       3
 
 # Port groups: name patterns, edge, stretch of that edge as shares. Both
 # stretches lie inside the spine.
