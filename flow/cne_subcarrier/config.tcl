@@ -73,9 +73,10 @@ set routing_adjustment  0.25
 # Placement and scan
 # ============================================================================
 
-set place_density  0.65
-set scan_chains    8
-set scan_strips    columns
+set place_density    0.65
+set scan_chains      8
+set scan_strips      columns
+set scan_clock_order {clk_dsp}
 
 # ============================================================================
 # Clock tree and repair

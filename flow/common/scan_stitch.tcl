@@ -2,13 +2,14 @@
 # scan_stitch.tcl : stitch the scan flops into chains by location
 # ============================================================================
 
-# The flops are sorted by clock, then across scan_strips (rows or columns),
-# and cut into scan_chains strips of equal count, so that at most one chain
-# joins two clocks. Each chain runs out along one half of its strip and back
-# along the other, so that it starts and ends at the same edge of the block:
-# the west edge for rows, where the top's scan ports are, and the south edge
-# for columns, where the partition's are. SDFH has only QN, so a chain
-# inverts once per flop.
+# The flops are sorted by clock in the order of scan_clock_order, then
+# across scan_strips (rows or columns), and cut into scan_chains strips of
+# equal count, so that at most one chain joins two clocks, and it does so
+# once. Each clock's part of a chain runs out along one half of its strip
+# and back along the other, so that it starts and ends at the same edge of
+# the block: the west edge for rows, where the top's scan ports are, and the
+# south edge for columns, where the partition's are. SDFH has only QN, so a
+# chain inverts once per flop.
 #
 # Where the block names a scan_tail instance (the first partition at the top
 # level), each chain ends on that instance's scan input instead of the scan
@@ -103,31 +104,27 @@ foreach inst [$block getInsts] {
     }
     set clock [lindex [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] 0]
     set domain [expr {$clock eq "" ? "" : [get_property $clock name]}]
-    lappend flops [list $domain $across $along [$inst getName] $inst]
+    set rank [lsearch -exact $scan_clock_order $domain]
+    if {$rank < 0} { error "scan stitch: [$inst getName] has clock '$domain', not in scan_clock_order" }
+    lappend flops [list $rank $across $along [$inst getName] $inst]
 }
-set flops [lsort -index 0 [lsort -integer -index 1 $flops]]
+set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
 
 set count [llength $flops]
 if {$count < $scan_chains} { error "scan stitch: $count flops for $scan_chains chains" }
 
-# Out along the half of the strip nearer its start, back along the other.
-# Flops of a second clock in the strip go in at the turn, so that the chain
-# still starts and ends on flops of the first clock near its edge.
+# Out along the half of the strip nearer its start, back along the other,
+# one clock after the other
 proc out_and_back {members} {
-    set first [lindex $members 0 0]
-    set own {}
-    set others {}
-    foreach member $members {
-        if {[lindex $member 0] eq $first} { lappend own $member } else { lappend others $member }
+    set chain {}
+    foreach rank [lsort -integer -unique [lmap member $members {lindex $member 0}]] {
+        set own [lsearch -all -inline -exact -integer -index 0 $members $rank]
+        set by_across [lsort -integer -index 1 $own]
+        set half [expr {[llength $by_across] / 2}]
+        lappend chain {*}[lsort -integer -increasing -index 2 [lrange $by_across 0 [expr {$half - 1}]]]
+        lappend chain {*}[lsort -integer -decreasing -index 2 [lrange $by_across $half end]]
     }
-    set by_across [lsort -integer -index 1 $own]
-    set half [expr {[llength $by_across] / 2}]
-    set out  [lsort -integer -increasing -index 2 [lrange $by_across 0 [expr {$half - 1}]]]
-    set back [lsort -integer -decreasing -index 2 [lrange $by_across $half end]]
-    if {[llength $others]} {
-        set out [concat $out [out_and_back $others]]
-    }
-    concat $out $back
+    return $chain
 }
 
 # ============================================================================

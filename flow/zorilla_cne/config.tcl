@@ -79,6 +79,7 @@ set part_register_depth  20.0
 set scan_chains          8
 set scan_strips          rows
 set scan_tail            u_sc0
+set scan_clock_order     {clk_mon clk_dsp}
 
 # ============================================================================
 # Clock tree and repair
