@@ -53,6 +53,9 @@ set pin_layer_vertical   M5
 set pin_length           0.5
 set pin_min_tracks       8
 
+# Length of the supply pin segments in the abstract, one M5 strap pitch
+set supply_pin_segment   5.4
+
 # Port groups: name patterns, edge, stretch of that edge as shares
 set pin_regions {
     {tap_data* tap_valid tap_ready}                  bottom  0.02  0.44

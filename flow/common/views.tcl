@@ -23,6 +23,39 @@ if {$stage eq "6_final"} {
 }
 
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
+
+# Supply pins in segments
+# The top's drop analysis draws a block's current at the centre of each of
+# its supply pin shapes. The block's own straps feed each M6 pin along its
+# whole length, so each pin is written as segments of one strap pitch, and
+# the current is drawn along the pin as the block's grid draws it. The
+# metal is the same.
+set block   [ord::get_db_block]
+set segment [expr {round($supply_pin_segment * [$block getDbUnitsPerMicron])}]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        set boxes [lmap box [$pin getBoxes] {
+            list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        odb::dbBPin_destroy $pin
+        set rest [odb::dbBPin_create $bterm]
+        $rest setPlacementStatus FIRM
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            if {$x1 - $x0 <= 2 * $segment} {
+                odb::dbBox_create $rest $layer $x0 $y0 $x1 $y1
+                continue
+            }
+            set strap [odb::dbBPin_create $bterm]
+            $strap setPlacementStatus FIRM
+            for {set x $x0} {$x < $x1} {incr x $segment} {
+                odb::dbBox_create $strap $layer $x $y0 [expr {min($x + $segment, $x1)}] $y1
+            }
+        }
+    }
+}
+
 if {$corner eq "slow"} {
     if {[llength [info procs hook_write_abstract]]} {
         hook_write_abstract $build/views/$design.lef
