@@ -84,4 +84,25 @@ detailed_route -output_drc $build/reports/5_route.drc.rpt \
     -top_routing_layer [lindex $signal_layers end] \
     -verbose 0
 
+# ============================================================================
+# Hold repair on the routed layout
+# ============================================================================
+
+# Detailed routing moves the hold slack of short paths by several ps, and
+# the repair at global routing kept them only hold_margin ahead. A level
+# that sets routed_hold_margin repairs hold once more on the extracted
+# wires, and routes the new buffers alone.
+if {[info exists routed_hold_margin]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $routed_hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/5_route.drc.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end] \
+        -verbose 0
+}
+
 save_stage 5_route

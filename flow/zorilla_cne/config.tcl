@@ -91,6 +91,7 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_buffer_prefix clkbuf
 set clock_max_skew      30
 set hold_margin         10
+set routed_hold_margin  5
 
 # The functional constraints leave the scan ports untimed, so the router's
 # repair also keeps hold in the shift mode.
