@@ -141,8 +141,8 @@ are listed in the following table.
        and the top was sized from it.
      - Minor
      - The outline is derived at 53% (162 um x 108 um) and again from the
-       first synthesis, and the top follows (700 um x 350 um, specification
-       5.1, 6.1).
+       first synthesis, and the top follows (677.376 um x 338.58 um,
+       specification 5.1, 6.1).
      - Floorplan check of utilization and aspect ratio in CI (passed, 53.0% and
        1.493, run P3)
    * - OB-1

@@ -12,7 +12,7 @@ zorilla-cne integration notes
 
 zorilla-cne estimates the residual channel and the noise spectrum of the eight
 subcarriers of the 1.6 Tb/s coherent DSP. It is delivered as one hardened
-block, ``zorilla_cne``, of 700 um x 350 um on ASAP7, which holds eight
+block, ``zorilla_cne``, of 677.376 um x 338.58 um on ASAP7, which holds eight
 placements of the partition ``cne_subcarrier`` and the top logic. The block
 takes the equalizer's tap link at its west edge and the monitor link at its
 east edge. Its behavior at the ports is specified in the *zorilla-cne

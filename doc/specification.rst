@@ -177,7 +177,11 @@ Each macro stands behind a wrapper (``cne_sram_256x128``,
 ``cne_sram_128x64``). Every bank is single-port.
 
 The sizing parameter ``NUM_ENGINES`` is 2: one engine transforms the error
-and one the decisions, side by side.
+and one the decisions, side by side. A single engine, with both transforms in
+turn, was to be taken only if the first synthesis showed two too large. That
+synthesis came within 2% of the planned 26,000 cells (run P1), so the
+single-engine schedule is not implemented, and the RTL asserts that the
+parameter is 2.
 
 5. Partition floorplan
 ======================
@@ -301,9 +305,9 @@ Layer  Direction   Width  Pitch  Use
 =====  ==========  =====  =====  ================================================
 M1     Horizontal  0.018  0.54   Cell rails, VDD and VSS alternating every row
 M2     Horizontal  0.018  0.54   Follows the M1 rails
-M5     Vertical    0.12   4.32   VDD and VSS straps in pairs, across rows and
+M5     Vertical    0.12   5.4    VDD and VSS straps in pairs, across rows and
                                  macros
-M6     Horizontal  0.288  8.64   VDD and VSS straps in pairs, the supply pins
+M6     Horizontal  0.288  5.4    VDD and VSS straps in pairs, the supply pins
 =====  ==========  =====  =====  ================================================
 
 Vias join M1 to M2 along the rails, M2 to M5 and M5 to M6 where they cross. The
@@ -319,24 +323,28 @@ drop of this grid is derived in section 7.3.
 6.1 Outline and rows
 --------------------
 
-The top is a rectangle of 700 um x 350 um, twice as wide as high, routed on M1
-to M7. Partitions ``u_sc0`` to ``u_sc3`` form the north row in orientation N,
-from west to east, and ``u_sc4`` to ``u_sc7`` form the south row in orientation
-MX, from east to west. Each partition's pin edge therefore faces the spine
-between the rows, and the scan chains, which pass ``u_sc0`` to ``u_sc7`` in
-order, step from one partition to its neighbour. The
-sizes follow from the partition outline as listed below.
+The top is a rectangle twice as wide as high, routed on M1 to M7. Partitions
+``u_sc0`` to ``u_sc3`` form the north row in orientation N, from west to east,
+and ``u_sc4`` to ``u_sc7`` form the south row in orientation MX, from east to
+west. Each partition's pin edge therefore faces the spine between the rows, and
+the scan chains, which pass ``u_sc0`` to ``u_sc7`` in order, step from one
+partition to its neighbour. The sizes follow from the partition outline of
+158.112 x 104.76 um (section 5.1, with the cell area of the first synthesis) as
+listed below.
 
 ================  ==========  ====================================================
 Quantity          Value       Derivation
 ================  ==========  ====================================================
-Channel           9.936 um    23 x 0.432 um, the widest grid multiple within 10 um
-Partition pitch   171.936 um  162.0 + 9.936
-West margin       11.232 um   26 x 0.432 um
-Row length        677.808 um  4 x 162.0 + 3 x 9.936
-East margin       10.960 um   700 - 11.232 - 677.808
-Height            350 um      Half the width
-Spine             124.74 um   350 - 2 x 108 - 4.59 - 4.67, 462 rows of 0.27 um
+Channel           8.64 um     20 x 0.432 um, within the 10 um limit
+Partition pitch   166.752 um  158.112 + 8.64
+West margin       9.504 um    22 x 0.432 um
+East margin       9.504 um    Same as the west margin
+Width             677.376 um  2 x 9.504 + 4 x 158.112 + 3 x 8.64
+Height            338.58 um   1,254 rows of 0.27 um, the nearest to half the width
+South margin      2.16 um     8 rows
+North margin      2.70 um     10 rows
+Spine             124.2 um    338.58 - 2.16 - 2.70 - 2 x 104.76, from y = 106.92
+                              to 231.12 um
 ================  ==========  ====================================================
 
 Partition origins lie on a 0.432 um grid in x, the common multiple of the 0.054
@@ -347,23 +355,23 @@ listed below, with the origin at the lower left corner of the placed outline.
 ===========  =====  ===========  ===========  ===========
 Instance     Row    Orientation  x (um)       y (um)
 ===========  =====  ===========  ===========  ===========
-``u_sc0``    North  N            11.232       237.330
-``u_sc1``    North  N            183.168      237.330
-``u_sc2``    North  N            355.104      237.330
-``u_sc3``    North  N            527.040      237.330
-``u_sc4``    South  MX           527.040      4.590
-``u_sc5``    South  MX           355.104      4.590
-``u_sc6``    South  MX           183.168      4.590
-``u_sc7``    South  MX           11.232       4.590
+``u_sc0``    North  N            9.504        231.120
+``u_sc1``    North  N            176.256      231.120
+``u_sc2``    North  N            343.008      231.120
+``u_sc3``    North  N            509.760      231.120
+``u_sc4``    South  MX           509.760      2.160
+``u_sc5``    South  MX           343.008      2.160
+``u_sc6``    South  MX           176.256      2.160
+``u_sc7``    South  MX           9.504        2.160
 ===========  =====  ===========  ===========  ===========
 
-A new partition outline from the first synthesis changes these figures by the
-same steps. The channels stay at most 10 um.
+A new partition outline changes these figures by the same steps. The channels
+stay at most 10 um.
 
 6.2 Spine
 ---------
 
-The spine lies between y = 112.59 um and y = 237.33 um and holds every top unit
+The spine lies between y = 106.92 um and y = 231.12 um and holds every top unit
 and all of the top's standard-cell rows. The channels between partitions and
 the margins around the partition rows are plain and hold no cells. An outline
 twice as wide as high, holding partitions 1.5 times as wide as high, leaves a
@@ -386,23 +394,26 @@ The units are placed as follows.
 6.3 Top pins
 ------------
 
-The tap pins stand on the west edge of the spine and the monitor pins on its
-east edge, on M4 and M6. The groups are listed below.
+The tap, clock and scan pins stand on the west edge of the spine and the
+monitor pins on its east edge, on M4 and M6, within the middle 32% of the
+height (y = 115.1 to 223.5 um). The groups are listed below.
 
 =============  =================================================  =====  ==================================
 Group          Pins                                               Count  Place
 =============  =================================================  =====  ==================================
-Tap, north     ``tap_*`` of subcarriers 0 to 3                    520    West edge, north half of the spine
-Tap, south     ``tap_*`` of subcarriers 4 to 7                    520    West edge, south half of the spine
-Clock, scan    ``clk_dsp``, ``rst_dsp_n``, ``scan_en``,           11     West edge, middle of the spine
-               ``scan_in``
-Monitor        ``mon_cfg_*``, ``mon_res_*``                       102    East edge of the spine
-Clock, scan    ``clk_mon``, ``rst_mon_n``, ``scan_out``           10     East edge of the spine
+Tap            ``tap_*`` of subcarriers 0 to 7                    1,040  West edge, those of subcarriers 0
+                                                                         to 3 mostly in the north half
+Clock, scan    ``clk_dsp``, ``rst_dsp_n``, ``scan_en``,           19     West edge, ``scan_in`` at the north
+               ``scan_in``, ``scan_out``                                 end and ``scan_out`` at the south
+                                                                         end, next to ``u_sc7``
+Monitor        ``mon_cfg_*``, ``mon_res_*``                       102    East edge
+Clock, reset   ``clk_mon``, ``rst_mon_n``                         2      East edge
 =============  =================================================  =====  ==================================
 
-On the 124.74 um west edge of the spine, pins on every third M4 track (0.144
-um) and every fourth M6 track (0.256 um) give 866 + 487 places, about 1,310
-after the M6 straps, for 1,051 pins.
+Pins stand at least three tracks apart on each layer, 0.144 um on M4 and 0.192
+um on M6. The 108.4 um stretch of the west edge gives 752 places on M4 and 564
+on M6, fewer where the spine's M6 straps stand, for 1,059 pins. The layout puts
+648 of them on M4 and 411 on M6.
 
 6.4 Reserved M7 tracks and supply straps
 ----------------------------------------
@@ -476,14 +487,14 @@ between them. The drops along one path are listed below, per rail.
 ==================================  ===================================  =======
 Part                                Derivation                           Drop
 ==================================  ===================================  =======
-M1 and M2 rails between M5 straps   4.2 uA/um x 27.9 ohm/um x 4.32^2/8   0.28 mV
-Via stack from M2 to M5             18 uA x 46 ohm                       0.85 mV
-M5 strap between M6 straps          34 uA/um x 3.86 ohm/um x 8.64^2/8    1.22 mV
-Vias from M5 to M6, two cuts        293 uA x 11.8 ohm / 2                1.73 mV
-Total                                                                    4.1 mV
+M1 and M2 rails between M5 straps   4.2 uA/um x 27.9 ohm/um x 5.4^2/8    0.43 mV
+Via stack from M2 to M5             23 uA x 46 ohm                       1.06 mV
+M5 strap between M6 straps          43 uA/um x 3.86 ohm/um x 5.4^2/8     0.60 mV
+Vias from M5 to M6, two cuts        230 uA x 11.8 ohm / 2                1.36 mV
+Total                                                                    3.5 mV
 ==================================  ===================================  =======
 
-The estimate is 0.65% against the partition's 2.0%. The remaining 8.5 mV covers
+The estimate is 0.55% against the partition's 2.0%. The remaining 9.1 mV covers
 the spread of power across the partition, which the sign-off analysis measures.
 
 7.4 Top drop and feed points
@@ -503,6 +514,16 @@ n um (n = 0 to 8). Between them a strap drops 0.87 uA/um x 12.5 ohm/um x 40^2 /
 top's analysis places its sources at these points, and the chip grid must feed
 the straps there (*zorilla-cne integration notes*, section 4). The partition's
 analysis places its sources on its M6 supply pins.
+
+The top's analysis takes one strap in 16 of each net at every feed row, each
+source on the V6 via nearest to the row and at most 2.7 um from it, because
+its run time grows with the number of sources. Fewer sources than the chip
+grid gives can only raise the drop. It draws each partition's power, 62.5 mW
+from the partition's own sign-off run, at the centre of each of the
+partition's supply pin shapes. The partition's M5 straps draw current from
+each M6 pin every 5.4 um along its length, so the partition's abstract gives
+each pin as segments of that length. Drawn at three points of each pin, as
+one shape with two end stubs, the same power read 3.5% at the top.
 
 8. Timing budgets
 =================
@@ -655,9 +676,12 @@ Level               Chains  Order
 
 The stitching follows these rules.
 
-* The top's flip-flops are shared evenly among the eight chains. In the top's
-  segment of a chain the ``clk_mon`` flip-flops come first and the ``clk_dsp``
-  flip-flops follow. Each chain then crosses between the two clock trees once.
+* The top's flip-flops are sorted by clock, ``clk_mon`` first, and cut into
+  eight chains whose lengths differ by at most one flip-flop. Each clock's
+  part of a chain runs out from the west edge and back. A chain therefore
+  holds ``clk_mon`` flip-flops, ``clk_dsp`` flip-flops or both in that order,
+  and it crosses from the ``clk_mon`` tree to the ``clk_dsp`` tree at most
+  once, in the top's segment or at ``u_sc0``.
 * In shift mode ``scan_en`` is 1 and both clocks run at 10 ns in phase, from
   one source.
 * No chain, and no top segment of a chain, ends on the first stage of a
