@@ -19,9 +19,11 @@ help:
 	@echo "Stages per level (LEVEL = $(PART) or $(TOP)):"
 	@echo "  make LEVEL-synth | -floorplan | -place | -cts | -route | -finish | -gds"
 	@echo "  make LEVEL-picture STAGE=3_place    layout picture of a stage"
+	@echo "  make doc-picture                    the README's picture of the routed top"
 	@echo "  make LEVEL-place-check              constraints, macros and supplies at placement"
 	@echo "  make LEVEL-floorplan-check          floorplan and scan targets"
 	@echo "  make $(PART)-views             abstract and timing views for the top"
+	@echo "  make handoff                        GDS, LEF, Liberty, netlists, SPEF, SDC and scan chains"
 	@echo "  make ci-flow                        partition to placement, checked and proved"
 	@echo "  make floorplan-check-test           the check must fail on a bad layout"
 
@@ -109,7 +111,7 @@ MACRO_LEFS_$(PART) := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/le
 MACRO_LEFS_$(TOP) := $(BUILD)/$(PART)/views/$(PART).lef
 BLOCK_GDS_$(TOP)  := $(BUILD)/$(PART)/6_final.gds
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/def2gds.py
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/def2gds.py $$(BLOCK_GDS_$$*)
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* $(PYTHON_EXE) flow/common/def2gds.py $(MACRO_LEFS_$*) $(BLOCK_GDS_$*) \
 	    > $(BUILD)/$*/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_final_gds.log ; exit 1 ; }
 	tail -1 $(BUILD)/$*/logs/6_final_gds.log
@@ -121,6 +123,40 @@ $(BUILD)/$(PART)/views.sig: $(BUILD)/$(PART)/$(VIEWS_STAGE).odb FORCE
 $(VIEWS_$(TOP)) &: $(BUILD)/$(PART)/views.sig
 	VIEWS_STAGE=$(VIEWS_STAGE) VIEW_CORNER=slow $(call pnr_stage,$(PART),views,views_slow)
 	VIEWS_STAGE=$(VIEWS_STAGE) VIEW_CORNER=fast $(call pnr_stage,$(PART),views,views_fast)
+
+# ============================================================================
+# Hand-off views of the top
+# ============================================================================
+
+# Abstract and timing views of the finished top, written as the partition's
+# are, one corner a session
+VIEWS_OUT_$(TOP) := $(BUILD)/$(TOP)/views/$(TOP).lef \
+                    $(BUILD)/$(TOP)/views/$(TOP)_slow.lib \
+                    $(BUILD)/$(TOP)/views/$(TOP)_fast.lib
+
+$(BUILD)/$(TOP)/views.sig: $(BUILD)/$(TOP)/6_final.odb FORCE
+	$(call signature,$(BUILD)/$(TOP)/6_final.def $(call flow_files,$(TOP),views.tcl),6_final)
+
+$(VIEWS_OUT_$(TOP)) &: $(BUILD)/$(TOP)/views.sig
+	VIEWS_STAGE=6_final VIEW_CORNER=slow $(call pnr_stage,$(TOP),views,views_slow)
+	VIEWS_STAGE=6_final VIEW_CORNER=fast $(call pnr_stage,$(TOP),views,views_fast)
+
+# GDS, LEF, Liberty, netlists, parasitics, constraints and scan chains in one
+# folder, with their checksums
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(BUILD)/$(TOP)/6_final.gds $(VIEWS_OUT_$(TOP)) $(BUILD)/$(PART)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/$(TOP)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(VIEWS_OUT_$(TOP)) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF)/
+	for level in $(PART) $(TOP) ; do \
+	    cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v ; \
+	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef ; \
+	    cp $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$$level.scan_chains.txt ; \
+	done
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 # ============================================================================
 # Targets per level
@@ -146,6 +182,12 @@ STAGE ?= 3_place
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen \
 	openroad -threads $(NUM_THREADS) -no_splash -exit flow/common/picture.tcl \
 	    > $(BUILD)/$*/logs/picture_$(STAGE).log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture_$(STAGE).log ; exit 1 ; }
+
+# The README's picture of the routed top, reduced to 720 pixels and 64 colours
+.PHONY: doc-picture
+doc-picture:
+	$(MAKE) $(TOP)-picture STAGE=6_final
+	convert $(BUILD)/$(TOP)/reports/6_final.png -resize 720x -colors 64 PNG8:doc/images/$(TOP)_routed.png
 
 %-clean:
 	rm -rf $(BUILD)/$*

@@ -30,27 +30,29 @@ write_timing_model -library_name ${design}_$corner $build/views/${design}_$corne
 # whole length, so each pin is written as segments of one strap pitch, and
 # the current is drawn along the pin as the block's grid draws it. The
 # metal is the same.
-set block   [ord::get_db_block]
-set segment [expr {round($supply_pin_segment * [$block getDbUnitsPerMicron])}]
-foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
-    foreach pin [$bterm getBPins] {
-        set boxes [lmap box [$pin getBoxes] {
-            list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }]
-        odb::dbBPin_destroy $pin
-        set rest [odb::dbBPin_create $bterm]
-        $rest setPlacementStatus FIRM
-        foreach box $boxes {
-            lassign $box layer x0 y0 x1 y1
-            if {$x1 - $x0 <= 2 * $segment} {
-                odb::dbBox_create $rest $layer $x0 $y0 $x1 $y1
-                continue
-            }
-            set strap [odb::dbBPin_create $bterm]
-            $strap setPlacementStatus FIRM
-            for {set x $x0} {$x < $x1} {incr x $segment} {
-                odb::dbBox_create $strap $layer $x $y0 [expr {min($x + $segment, $x1)}] $y1
+set block [ord::get_db_block]
+if {[info exists supply_pin_segment]} {
+    set segment [expr {round($supply_pin_segment * [$block getDbUnitsPerMicron])}]
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            set boxes [lmap box [$pin getBoxes] {
+                list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }]
+            odb::dbBPin_destroy $pin
+            set rest [odb::dbBPin_create $bterm]
+            $rest setPlacementStatus FIRM
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                if {$x1 - $x0 <= 2 * $segment} {
+                    odb::dbBox_create $rest $layer $x0 $y0 $x1 $y1
+                    continue
+                }
+                set strap [odb::dbBPin_create $bterm]
+                $strap setPlacementStatus FIRM
+                for {set x $x0} {$x < $x1} {incr x $segment} {
+                    odb::dbBox_create $strap $layer $x $y0 [expr {min($x + $segment, $x1)}] $y1
+                }
             }
         }
     }
@@ -62,4 +64,27 @@ if {$corner eq "slow"} {
     } else {
         write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
     }
+}
+
+# Open layers
+# A layer listed in abstract_open_layers holds only supply pins, and its
+# free tracks belong to the chip, so its obstructions are taken out.
+if {$corner eq "slow" && [info exists abstract_open_layers]} {
+    set file [open $build/views/$design.lef]
+    set lines [split [read $file] \n]
+    close $file
+    set in_obstructions 0
+    set open 0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obstructions 1 }
+        if {$in_obstructions && [regexp {^\s*END\s*$} $line]} { set in_obstructions 0 ; set open 0 }
+        if {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set open [expr {$layer in $abstract_open_layers}]
+        }
+        if {!$open} { lappend kept $line }
+    }
+    set file [open $build/views/$design.lef w]
+    puts -nonewline $file [join $kept \n]
+    close $file
 }

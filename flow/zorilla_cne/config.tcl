@@ -58,6 +58,11 @@ set pin_regions {
     {mon_* clk_mon rst_mon_n}                                   right  0.34  0.66
 }
 
+# The hand-off abstract leaves M7 open apart from the supply straps, which
+# are the block's supply pins, so that the chip's bus can use the reserved
+# tracks.
+set abstract_open_layers {M7}
+
 # ============================================================================
 # Routing
 # ============================================================================
