@@ -12,7 +12,7 @@ CHECK_TIMEOUT ?= 3600
 # $(call field,RUN,N): word N of a run name such as func-slow
 field = $(word $(2),$(subst -, ,$(1)))
 
-OWN_CHECKS := check-floorplan check-slvt check-scan check-fourstate check-flat-timing check-clock-slew check-m7-tracks
+OWN_CHECKS := check-floorplan check-slvt check-scan check-fourstate check-flat-timing check-clock-slew check-m7-tracks check-feed-points
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
 
@@ -195,6 +195,21 @@ check-m7-tracks:
 	@$(call verdict,$(CHECKS)/m7_tracks/$(TOP).log,$(call m7_tracks,$(M7_DEF)),^PASS)
 
 # ============================================================================
+# IR-drop feed points
+# ============================================================================
+
+# The top's sign-off sources follow its final DEF. make feed-points writes
+# them, and the check finds a list that the layout has left behind.
+feed_points = python3 scripts/feed_points.py $(1) $(2)
+
+.PHONY: feed-points
+feed-points: $(BUILD)/$(TOP)/6_final.odb
+	$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).toml)
+
+check-feed-points: $(BUILD)/$(TOP)/6_final.odb
+	@$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).toml) --check
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -243,3 +258,10 @@ check-clock-slew-fault:
 
 check-m7-tracks-fault:
 	$(call expect_fault,m7-tracks,FAIL: reserved tracks .*shapes on reserved,$(call m7_tracks,tests/cases/m7_tracks_bad.def))
+
+check-floorplan-fault:
+	$(call expect_fault,floorplan,FAIL: pins .* apart,$(call floorplan_check,$(PART),placed,tests/cases/floorplan_bad.def,tests/cases/floorplan_bad_chains.txt))
+
+# One source moved by one strap
+check-feed-points-fault: $(BUILD)/$(TOP)/6_final.odb
+	$(call expect_fault,feed-points,FAIL: the sources .* differ,$(call feed_points,$(BUILD)/$(TOP)/6_final.def,tests/cases/feed_points_bad.toml) --check)
