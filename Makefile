@@ -79,26 +79,26 @@ $(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v $$(VIEWS_$$*) FORCE
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
 	$(call pnr_stage,$*,floorplan,2_floorplan)
 
-$(BUILD)/%/3_place.sig: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call signature,$(BUILD)/$*/2_floorplan.def $(call flow_files,$*,place.tcl scan_swap.tcl scan_stitch.tcl),$(PNR_VERSION))
+$(BUILD)/%/3_place.sig: $(BUILD)/%/2_floorplan.odb $$(VIEWS_$$*) FORCE
+	$(call signature,$(BUILD)/$*/2_floorplan.def $(call flow_files,$*,place.tcl scan_swap.tcl scan_stitch.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sig
 	$(call pnr_stage,$*,place,3_place)
 
-$(BUILD)/%/4_cts.sig: $(BUILD)/%/3_place.odb FORCE
-	$(call signature,$(BUILD)/$*/3_place.def $(call flow_files,$*,cts.tcl),$(PNR_VERSION))
+$(BUILD)/%/4_cts.sig: $(BUILD)/%/3_place.odb $$(VIEWS_$$*) FORCE
+	$(call signature,$(BUILD)/$*/3_place.def $(call flow_files,$*,cts.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sig
 	$(call pnr_stage,$*,cts,4_cts)
 
-$(BUILD)/%/5_route.sig: $(BUILD)/%/4_cts.odb FORCE
-	$(call signature,$(BUILD)/$*/4_cts.def $(call flow_files,$*,route.tcl),$(PNR_VERSION))
+$(BUILD)/%/5_route.sig: $(BUILD)/%/4_cts.odb $$(VIEWS_$$*) FORCE
+	$(call signature,$(BUILD)/$*/4_cts.def $(call flow_files,$*,route.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sig
 	$(call pnr_stage,$*,route,5_route)
 
-$(BUILD)/%/6_final.sig: $(BUILD)/%/5_route.odb FORCE
-	$(call signature,$(BUILD)/$*/5_route.def $(call flow_files,$*,finish.tcl),$(PNR_VERSION))
+$(BUILD)/%/6_final.sig: $(BUILD)/%/5_route.odb $$(VIEWS_$$*) FORCE
+	$(call signature,$(BUILD)/$*/5_route.def $(call flow_files,$*,finish.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sig
 	$(call pnr_stage,$*,finish,6_final)

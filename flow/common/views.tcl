@@ -66,24 +66,62 @@ if {$corner eq "slow"} {
     }
 }
 
-# Open layers
-# A layer listed in abstract_open_layers holds only supply pins, and its
-# free tracks belong to the chip, so its obstructions are taken out.
-if {$corner eq "slow" && [info exists abstract_open_layers]} {
+# Obstructions over the pins and on open layers
+# The abstract repeats each signal pin's own metal as an obstruction, and
+# the top's wire that ends on the pin then breaks the end-of-line keep-out
+# against its own net. Obstructions that lie on a pin, no wider than it,
+# are taken out. A layer listed in abstract_open_layers holds only supply
+# pins, and its free tracks belong to the chip, so its obstructions are
+# taken out as well.
+if {$corner eq "slow"} {
     set file [open $build/views/$design.lef]
     set lines [split [read $file] \n]
     close $file
+
+    set pin_shapes {}
+    set in_pin 0
+    set supply 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s+\S+} $line]} { set in_pin 1 ; set supply 0 }
+        if {$in_pin && [regexp {^\s*END\s+\S+} $line] && ![regexp {^\s*END\s*$} $line]} { set in_pin 0 }
+        if {$in_pin && [regexp {USE\s+(POWER|GROUND)} $line]} { set supply 1 }
+        if {$in_pin && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set pin_layer $layer }
+        if {$in_pin && !$supply && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            dict lappend pin_shapes $pin_layer [list $x0 $y0 $x1 $y1]
+        }
+    }
+
     set in_obstructions 0
-    set open 0
+    set layer ""
     set kept {}
+    set dropped 0
     foreach line $lines {
         if {[regexp {^\s*OBS\s*$} $line]} { set in_obstructions 1 }
-        if {$in_obstructions && [regexp {^\s*END\s*$} $line]} { set in_obstructions 0 ; set open 0 }
+        if {$in_obstructions && [regexp {^\s*END\s*$} $line]} { set in_obstructions 0 ; set layer "" }
         if {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set open [expr {$layer in $abstract_open_layers}]
+            if {[info exists abstract_open_layers] && $layer in $abstract_open_layers} continue
         }
-        if {!$open} { lappend kept $line }
+        if {$in_obstructions && $layer ne ""} {
+            if {[info exists abstract_open_layers] && $layer in $abstract_open_layers} continue
+            if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] && [dict exists $pin_shapes $layer]} {
+                set on_pin 0
+                foreach pin [dict get $pin_shapes $layer] {
+                    lassign $pin px0 py0 px1 py1
+                    if {$x0 >= $px1 || $x1 <= $px0 || $y0 >= $py1 || $y1 <= $py0} continue
+                    if {$px1 - $px0 < $py1 - $py0} {
+                        set on_pin [expr {$x0 >= $px0 - 0.001 && $x1 <= $px1 + 0.001}]
+                    } else {
+                        set on_pin [expr {$y0 >= $py0 - 0.001 && $y1 <= $py1 + 0.001}]
+                    }
+                    if {$on_pin} break
+                }
+                if {$on_pin} { incr dropped ; continue }
+            }
+        }
+        lappend kept $line
     }
+    puts "abstract: $dropped obstructions over signal pins taken out"
+
     set file [open $build/views/$design.lef w]
     puts -nonewline $file [join $kept \n]
     close $file
