@@ -32,6 +32,17 @@ T4     worktree    zorilla_cne     6_final, GDS     +42.0    0     +6.0   0     
 TS4    worktree    zorilla_cne     sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
 TS5    0dc9d0e     zorilla_cne     sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
 S5     0dc9d0e     zorilla_cne     sign-off, whole  pass     0     pass   n/a       0      136,757  s5_top_signoff.rst
+P5     cd25cdf     cne_subcarrier  6_final, GDS     +21.7    0     +8.9   0         0      9,925    p5_partition_pins.rst
+S6     cd25cdf     cne_subcarrier  sign-off, whole  +29.4    0     +8.7   n/a       0      9,861    p5_partition_pins.rst
+TI1    trial       zorilla_cne     sign-off piece   n/a      n/a   n/a    n/a       n/a    136,757  t5_top_ir_drop.rst
+T5     worktree    zorilla_cne     6_final, GDS     +69.7    0     -2.7   0         0      136,430  t5_top_ir_drop.rst
+TS6    worktree    zorilla_cne     sign-off piece   +82.0    0     -1.1   n/a       n/a    136,430  t5_top_ir_drop.rst
+T6     cd25cdf     zorilla_cne     6_final, GDS     +69.7    0     +10.2  0         0      136,450  t5_top_ir_drop.rst
+TS7    cd25cdf     zorilla_cne     sign-off piece   +82.0    0     +8.5   n/a       n/a    136,450  t5_top_ir_drop.rst
+S7     cd25cdf     zorilla_cne     sign-off, whole  +82.0    0     +8.5   n/a       1,216  136,450  t5_top_ir_drop.rst
+T7     7dc6a37     zorilla_cne     6_final, GDS     +34.4    0     +10.9  0         0      136,453  t5_top_ir_drop.rst
+TS8    7dc6a37     zorilla_cne     sign-off piece   +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
+S8     7dc6a37     zorilla_cne     sign-off, whole  running  n/a   n/a    n/a       n/a    136,453  t5_top_ir_drop.rst
 =====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -49,3 +60,16 @@ every edge with free tracks. Their DRC counts are the router's own markers.
 TS3 and TS4 are sign-off pieces timed with a typical view of the partition
 that was written for them, and TS4 found no router marker. TS5 ran the
 pieces with the committed configuration: all passed but the IR drop.
+
+P5 and S6 ran on the work tree whose content commits 39120f5 to cd25cdf
+carry, and the partition rebuilt at cd25cdf gave the same final DEF. S6 is
+the partition's current sign-off, and its folder is the one that the top's
+sign-off reads. TI1 ran only the IR-drop check, on the layout of T4 with a
+trial abstract of the partition. The setup figures of T5 and T6 are those
+of global routing, because the flow's final report of the functional mode
+also lists paths that the shift mode's input delays leave behind (record
+``t5_top_ir_drop.rst``). Their hold figures are those of the final report.
+S7 is the top's sign-off on the layout of T6, which failed on router
+markers at the partition pins, and S8 that on the layout of T7, which was
+still running at the commit that added its row.
+

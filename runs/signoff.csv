@@ -1,15 +1,15 @@
 name,figure,value
 cne_subcarrier,bench_block_cycles,2286
-cne_subcarrier,cell_area_um2,4827.04
+cne_subcarrier,cell_area_um2,4844.72
 cne_subcarrier,core_area_um2,16563.8
 cne_subcarrier,die_area_um2,16563.8
 cne_subcarrier,excepted_endpoints,128
 cne_subcarrier,exceptions,3
-cne_subcarrier,hold_slack_ns,0.006705
+cne_subcarrier,hold_slack_ns,0.008713
 cne_subcarrier,max_delays_ns,0.93
 cne_subcarrier,period_ns,1
-cne_subcarrier,power_mw,62.457
-cne_subcarrier,setup_slack_ns,0.022219
+cne_subcarrier,power_mw,62.5225
+cne_subcarrier,setup_slack_ns,0.029381
 cne_subcarrier,synth_cells,25343
 cne_subcarrier,timed_endpoints,23556
-cne_subcarrier,wire_length_um,192081
+cne_subcarrier,wire_length_um,197877

@@ -12,70 +12,77 @@ placed eight times under the top `zorilla_cne`.
 
 ![Routed zorilla_cne top](doc/images/zorilla_cne_routed.png)
 
-The routed top (run T4): eight partitions in two rows facing the spine,
-which carries the tap pipeline from the west edge and the configuration,
-gather and monitor logic toward the east edge.
+The routed top (run T7, picture by `make doc-picture`): eight partitions in
+two rows facing the spine, which carries the tap pipeline from the west edge
+and the configuration, gather and monitor logic toward the east edge.
 
 ## Targets and measured results
 
-The figures come from the runs named in the last column. `runs/runs.rst`
-gives each run's commit, and a record in `runs/` describes it.
+The figures come from the runs named in the last column: the partition of
+commit cd25cdf (run P5) and the top of commit 7dc6a37 (run T7). `runs/runs.rst` gives
+each run's commit, and a record in `runs/` describes it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | S4 |
-| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | S4 |
-| Top size | about 14,000 cells | 12,989 cells | T4 |
-| clk_dsp, partition, SS setup and FF hold | met at sign-off | +22.2 ps, +6.7 ps | S4 |
-| clk_dsp and clk_mon, top | met at sign-off | +56.1 ps, +9.0 ps (sign-off piece) | TS4 |
-| Partition outline | 3:2 at 53% | 157.2 x 105.3 um, 53.0% at the floorplan | P3 |
-| Top outline | 2:1, channels at most 10 um | 677.4 x 338.6 um, 8.64 um channels | T4 |
-| SLVT share | at most 35% of cells | 6.8% partition, 3.3% top | own check, T4 |
-| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | S4 |
-| Static IR drop, top | at most 1.0% | VDD 2.11 to 3.52% with the partitions' power: fails | TS5 |
-| Clock slew at TT | at most 60 ps | 38.0 ps partition, 30.7 ps top | S4, TS4 |
-| Stepping-B setup margin at the noise sums | at least 75 ps | 91.8 ps | P4 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18, top 29 and 16 | S4, verification runs |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S4, verification runs |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (S4); top: IR drop fails, record open, the rest passed or was fixed | S4, S5, TS5 |
+| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | S6 |
+| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | S6 |
+| Top size | about 14,000 cells | 12,989 cells | S8 |
+| clk_dsp, partition, SS setup and FF hold | met at sign-off | +29.4 ps, +8.7 ps | S6 |
+| clk_dsp and clk_mon, top, SS setup and FF hold | met at sign-off | +46.8 ps, +11.0 ps | S8 |
+| Partition outline | 3:2 at 53% | 158.1 x 104.8 um (1.509), 52.9% at the floorplan | P5 |
+| Top outline | 2:1, channels at most 10 um | 677.4 x 338.6 um, 8.64 um channels | T7 |
+| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | own check on P5, T7 |
+| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | S6 |
+| Static IR drop, top | at most 1.0% | VDD 0.89%; VSS 0.86% on T6 | S8, S7 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition; top passed, figure in S8's report | S6, S8 |
+| Stepping-B setup margin at the noise sums | at least 75 ps | 98.6 ps | own check on P5 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18; top passed with one and four survivors | S6, S8 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top passed | S6, S8 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (S6); top: every check finished so far passed, IR drop and routing still running | S6, S8, TS8 |
 
 ## Status
 
-The partition `cne_subcarrier` of stepping A is signed off (run S4, SIGNOFF
-PASS). The top `zorilla_cne` is routed, finished and streamed to GDS with
-the partition merged. Its first whole sign-off run (S5) passed timing,
-clocks, crossings, gate-level simulation, routing, power, DRC, LVS,
-coverage and mutants. Its equivalence checks failed on the partition's scan
-inputs, which the configuration now holds at 0 in shift-only use, and both
-passed when run again alone. Its IR-drop check fails (VDD 2.11 to 3.52% against
-1.0%, run TS5), and the top has no recorded figures yet, so the top is not
-signed off, and the design as a whole is not signed off.
+Stepping A of both levels is laid out to GDS. The partition
+`cne_subcarrier` is signed off (run S6, SIGNOFF PASS). The top's whole
+sign-off run S8, on the layout of T7, was still running when this was
+written: every check that had finished passed (among them slack, clocks,
+crossings, equivalence, gate-level simulation, mutants, coverage, DRC and
+LVS), and its IR-drop check had read 0.89% on VDD. Its routing check and
+the rest of its IR-drop check had not finished. The routing check passed
+alone on the same layout (run TS8), and VSS read 0.86% on the layout of T6
+(run S7). Until S8 ends, the top is not signed off.
 
 Closed:
 
 - Specification, interface document, design review and integration notes in
   `doc/`, a bit-exact reference model, and both testbenches checking every
   record against it. The RTL was frozen at commit 3d82a07.
-- Partition from RTL to a signed-off layout, with 91.8 ps of setup margin
-  left for the stepping-B change.
-- Constraints per mode, the layout flow of both levels, the floorplan check,
-  and the project's own checks (SLVT share, scan shift through every chain,
-  four-state simulation, flat timing, reserved M7 tracks, stepping-B
-  margin), each seen to fail on a bad input.
+- Both levels from RTL through layout and GDS, and the partition through its
+  whole sign-off, with 98.6 ps of setup margin left at the noise sums for
+  the stepping-B change.
+- Constraints per mode, the layout flow of both levels, and the project's
+  own checks (floorplan, SLVT share, scan shift through every chain,
+  four-state simulation, flat timing, reserved M7 tracks, clock-path slew,
+  stepping-B margin, IR-drop feed points), each seen to fail on a bad
+  input. `make check-own` passed all eight on the layouts of P5 and T7.
+- The partition abstract: its supply pins are written in segments of one
+  strap pitch, which brought the top's drop from 3.52% to under 0.9%, and
+  its obstructions neither merge over the pins nor repeat the pins' own
+  metal, which removed the router's 64 markers at the top and sign-off's
+  1,216.
 
 Open:
 
-- The top's IR drop (VDD 2.11 to 3.52% against 1.0%): the partition's current
-  model or the feed plan must change.
-- A whole sign-off run of the top on the committed configuration, with
-  `--record`.
-- The partition abstract merges each pin group in its M5 obstructions, which
-  gives the 64 router markers; regenerating it clears them.
-- The router's own checker still flags 64 markers at the partition pins of
-  the top, which the sign-off routing check does not count.
-- The single-engine partition (`NUM_ENGINES` = 1) is not built, so its cell
-  count for the sizing comparison is missing.
 - Stepping B (the noise-accumulator saturation ECO) has not started.
+- The flow's own final timing report of the top's functional mode lists
+  paths of -3 ns from `scan_in` that the shift mode's input delays leave
+  behind in the one session. Sign-off times each mode alone and passes.
+- The top's IR-drop analysis takes one M7 strap in 16 of each net as a feed
+  point, since its run time grows with the number of points. The chip grid
+  feeds every strap, so the figure is pessimistic.
+- Flat timing of the whole hierarchy passes between registers (setup 26.4
+  ps, hold 8.8 ps). On the port paths, which each level's sign-off judges
+  against its own budgets, it reads hold down to -15.9 ps at FF.
 
 Items that the sign-off command reports as missed stand in
 `signoff/pending` with their figures.
@@ -94,6 +101,9 @@ lists, and OpenROAD, OpenSTA, Verilator and KLayout.
 | `make zorilla_cne-gds` | Top from RTL to the finished layout, with the partition's GDS merged |
 | `make check-own` | The project's own checks on the final layouts |
 | `make signoff` | Every level from a clean checkout through the sign-off command and the project's checks |
+| `make handoff` | The top's GDS, LEF, slow and fast Liberty, both netlists and SPEF files, SDC of each mode and scan chains in `build/handoff/` |
+| `make feed-points` | The top's IR-drop sources in its sign-off configuration, from its final DEF |
+| `make doc-picture` | The picture of the routed top in this README |
 
 `build/` holds every generated file and can be a link to a folder outside
 the checkout. A stage reruns when the content of its inputs changes.
@@ -110,5 +120,6 @@ the checkout. A stage reruns when the content of its inputs changes.
 | `flow/` | Layout flow: setup, floorplan, power grid, placement, clock tree, routing, finish, views |
 | `tools/` | Tool commands, synthesis script, equivalence job |
 | `checks/`, `tests/` | The project's own checks, their benches and their bad inputs |
+| `scripts/` | Generators of the twiddle ROM and of the top's IR-drop feed points |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `runs/` | Table of runs and their records |
