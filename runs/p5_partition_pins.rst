@@ -53,6 +53,12 @@ Mutants, all / control   30 / 30     100 % / 90 %
 Coverage, lines          99.8 %      99.8 %
 =======================  ==========  ==========
 
+The timing views are written one corner a session, with the clock port's
+driving cell replaced by an ideal transition. A fast view written with no
+driving cell on any input was identical, table for table, to the one that
+the flow writes, so the data inputs' driving cells in the SDC do not reach
+the views.
+
 The noise-sum margin is the project's own check (``make
 check-noise-margin``), run on the layout of P5. What was not run here: the
 project's checks that need the top as well (flat timing and the scan shift
