@@ -134,8 +134,9 @@ are listed in the following table.
      - Minimum-width M7 straps on both free tracks of every group, sources at
        a 40 um pitch, and that pitch required of the chip grid (specification
        6.4, 7.4, integration notes 4).
-     - Static IR drop in the top's sign-off with those sources, and the
-       floorplan check of the reserved tracks in the top layout (planned)
+     - Static IR drop in the top's sign-off with those sources (VDD 0.89%,
+       run S8), and the project's check of the reserved tracks in the top
+       layout (passed on run T7)
    * - DR-10
      - A partition of 165 um x 110 um gives 50.8% utilization instead of 53%,
        and the top was sized from it.
@@ -152,14 +153,15 @@ are listed in the following table.
      - Open
      - About 0.44 ns of insertion delay at those registers, which the top's
        tree reaches early (specification 8.5).
-     - Placed timing of the top after its clock tree (planned)
+     - The top's sign-off slack and clock checks, which hold the port
+       registers within 50 ps of the mean arrival (passed, run S8)
    * - OB-2
      - Open budget. Hold at the 868 macro inputs of a partition at the fast
        corner, against 50 ps hold from the typical-only views (an estimate).
      - Open
      - Hold buffers in the 8 um pin channels (specification 5.3, 8.4).
-     - Hold of the partition at FF in its sign-off (passed by 1.5 ps, an
-       estimate, run S3)
+     - Hold of the partition at FF in its sign-off (passed by 8.7 ps, an
+       estimate, run S6)
    * - DR-11
      - A reset in mid-burst. The source, which obeys ready on every beat,
        sends the rest of the burst after the reset, and the partition would
@@ -190,8 +192,8 @@ are listed in the following table.
        period, the routed partition must show at least 75 ps of margin there, and the change is tried on a trial stepping-A
        database before stepping A is frozen (specification 10.2).
      - The project's noise-sum margin check, which failed on the layout of
-       run S3 (23.6 ps) and passes on run P4 (91.8 ps). The trial change is
-       planned.
+       run S3 (23.6 ps) and passes on runs P4 (91.8 ps) and P5 (98.6 ps).
+       The trial change is planned.
    * - DR-14
      - A write of a new window exponent in mid-window would leave the
        accumulators at the old scale, and the next results would be wrong by

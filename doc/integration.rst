@@ -47,19 +47,24 @@ supply straps are frozen. Stepping B's top netlist, LEF and SDC are therefore
 the same as stepping A's, and a difference between them is a fault. Its GDS,
 partition netlist, SPEF, Liberty and scan description are new.
 
-No level has been signed off at the time of writing. The figures that the chip
-team needs are listed below and are filled in from the signed-off run of each
-stepping.
+The figures that the chip team needs are listed below, from the sign-off
+runs of stepping A named in the project's run table (S6 for the partition,
+S8 for the top). Stepping B has not been built.
 
 =================================  ==========================================  ==========================================
 Figure                             Stepping A                                  Stepping B
 =================================  ==========================================  ==========================================
-Cells per partition, at the top    To be filled from the signed-off run        To be filled from the signed-off run
-Worst setup slack, SS              To be filled from the signed-off run        To be filled from the signed-off run
-Worst hold slack, SS and FF        To be filled from the signed-off run        To be filled from the signed-off run
-Static IR drop, partition, top     To be filled from the signed-off run        To be filled from the signed-off run
-Power at the workload              To be filled from the signed-off run        To be filled from the signed-off run
-Scan chain lengths                 To be filled from the signed-off run        To be filled from the signed-off run
+Cells per partition, at the top    25,343 per partition and 12,989 at the      Not built
+                                   top, after synthesis
+Worst setup slack, SS              +29.4 ps partition, +46.8 ps top            Not built
+Worst hold slack, FF               +8.7 ps partition, +11.0 ps top             Not built
+Static IR drop, partition, top     0.535% in the partition, VDD TOP_IR at the  Not built
+                                   top
+Power at the workload              62.5 mW per partition, TOP_POWER mW at the  Not built
+                                   top with all eight
+Scan chain lengths                 6,091 or 6,092 flip-flops, of which 675     Not built
+                                   or 676 at the top and 677 in each
+                                   partition
 =================================  ==========================================  ==========================================
 
 3. Placement and orientation

@@ -516,14 +516,15 @@ the straps there (*zorilla-cne integration notes*, section 4). The partition's
 analysis places its sources on its M6 supply pins.
 
 The top's analysis takes one strap in 16 of each net at every feed row, each
-source on the V6 via nearest to the row and at most 2.7 um from it, because
-its run time grows with the number of sources. Fewer sources than the chip
+source where the net's M6 line nearest to the row crosses the strap, at most
+2.7 um from the row, because its run time grows with the number of sources. Fewer sources than the chip
 grid gives can only raise the drop. It draws each partition's power, 62.5 mW
 from the partition's own sign-off run, at the centre of each of the
 partition's supply pin shapes. The partition's M5 straps draw current from
 each M6 pin every 5.4 um along its length, so the partition's abstract gives
 each pin as segments of that length. Drawn at three points of each pin, as
-one shape with two end stubs, the same power read 3.5% at the top.
+one shape with two end stubs, the same power read 3.5% at the top in the
+analysis's first solve, against 0.9% with the segments.
 
 8. Timing budgets
 =================

@@ -23,8 +23,8 @@ end stubs, and the analysis draws a hardened block's power at the centre of
 each pin shape. The partition itself draws current from each M6 pin through
 its M5 straps every 5.4 um. The abstract now gives each pin as segments of
 that length, the same metal in 30 pieces. On the layout of T4 with the
-committed feed points, that abstract alone took VDD from 3.52% to 0.91%
-(trial TI1).
+committed feed points, that abstract alone took the solver's first report
+of VDD from 3.52% to 0.91% (trial TI1).
 
 .. code-block:: text
 
@@ -67,9 +67,9 @@ synchronizers, which the shift mode's input delays leave behind when both
 modes are read into one session. Sign-off reads each mode alone and finds
 no such path.
 
-The whole sign-off of T6 (run S7) passed every check that had finished by
-the time the abstract was next changed, IR drop on VDD among them (0.80%),
-but failed the routing check:
+The whole sign-off of T6 (run S7) passed the checks of timing, function,
+power, DRC and LVS, and its IR-drop check measured 0.357% (below), but it
+failed the routing check:
 
 .. code-block:: text
 
@@ -90,18 +90,28 @@ the whole sign-off S8 ran on it. S8 was still running when this record was
 first written. By then it had passed lock, size, structure, design,
 placement, equivalence, parasitics, electrical, slack, corners, power,
 bench, rtl, grid, macros, coverage, gate-level simulation, LVS, exceptions,
-clocks, constraints, SDC, mutants and DRC, and its IR-drop check had read
-0.89% on VDD:
+clocks, constraints, SDC, mutants and DRC, and the first solve of its
+IR-drop check had read 0.89% on VDD:
 
 .. code-block:: text
 
    Worstcase IR drop: 6.25e-03 V
    Percentage drop  : 0.89 %
 
-The IR-drop check spends most of a whole run: about 80 minutes after the
-solver's first pass over a net before it solves that net again, and about
-20 more before the next net, one core each. S7 read 0.86% on VSS for the
-layout of T6.
+The IR-drop check spends most of a whole run. It solves each net twice,
+about 70 minutes apart with 1,989 sources and 18 minutes apart with 504
+(one strap in 64, a trial), and reports the second solve, which reads well
+below the first: on T6 (S7) the first solves read 0.80% on VDD and 0.86% on
+VSS, the second 0.33% and 0.36%, and the check's figure was 0.357%. The
+drops quoted above for TS5 and TI1 are first solves, since neither run
+reached the second. S7 failed on routing, and on its stale pending rows for
+the IR drop and the record, under which nothing failed:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 12210 s
+           fail pending/*: nothing fails under the pending row zorilla_cne:ir: remove the row
+   SIGNOFF FAIL zorilla_cne (not signed off): 26 passed; failed: routing, ir, record
 
 ===========================  ==========  ==========
 Figure                       T6, S7      T7, TS8

@@ -33,12 +33,12 @@ each run's commit, and a record in `runs/` describes it.
 | Top outline | 2:1, channels at most 10 um | 677.4 x 338.6 um, 8.64 um channels | T7 |
 | SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | own check on P5, T7 |
 | Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | S6 |
-| Static IR drop, top | at most 1.0% | VDD 0.89%; VSS 0.86% on T6 | S8, S7 |
+| Static IR drop, top | at most 1.0% | 0.357% on T6 (VDD 0.33%, VSS 0.36%); S8 on T7 still running | S7 |
 | Clock slew at TT | at most 60 ps | 34.3 ps partition; top passed, figure in S8's report | S6, S8 |
 | Stepping-B setup margin at the noise sums | at least 75 ps | 98.6 ps | own check on P5 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18; top passed with one and four survivors | S6, S8 |
 | Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top passed | S6, S8 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (S6); top: every check finished so far passed, IR drop and routing still running | S6, S8, TS8 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (S6); top: every check finished so far passed, IR drop still running | S6, S8 |
 
 ## Status
 
@@ -46,11 +46,10 @@ Stepping A of both levels is laid out to GDS. The partition
 `cne_subcarrier` is signed off (run S6, SIGNOFF PASS). The top's whole
 sign-off run S8, on the layout of T7, was still running when this was
 written: every check that had finished passed (among them slack, clocks,
-crossings, equivalence, gate-level simulation, mutants, coverage, DRC and
-LVS), and its IR-drop check had read 0.89% on VDD. Its routing check and
-the rest of its IR-drop check had not finished. The routing check passed
-alone on the same layout (run TS8), and VSS read 0.86% on the layout of T6
-(run S7). Until S8 ends, the top is not signed off.
+crossings, equivalence, gate-level simulation, mutants, coverage, routing,
+DRC and LVS), and its IR-drop check had not finished. On the layout of T6,
+which differs only in its routing at the partition pins, the IR-drop check
+measured 0.357% (run S7). Until S8 ends, the top is not signed off.
 
 Closed:
 
@@ -66,7 +65,8 @@ Closed:
   stepping-B margin, IR-drop feed points), each seen to fail on a bad
   input. `make check-own` passed all eight on the layouts of P5 and T7.
 - The partition abstract: its supply pins are written in segments of one
-  strap pitch, which brought the top's drop from 3.52% to under 0.9%, and
+  strap pitch, which brought the first solve of the top's drop from 3.52%
+  to under 0.9% (the check's figure is 0.357% on T6), and
   its obstructions neither merge over the pins nor repeat the pins' own
   metal, which removed the router's 64 markers at the top and sign-off's
   1,216.
