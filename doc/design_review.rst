@@ -134,9 +134,9 @@ are listed in the following table.
      - Minimum-width M7 straps on both free tracks of every group, sources at
        a 40 um pitch, and that pitch required of the chip grid (specification
        6.4, 7.4, integration notes 4).
-     - Static IR drop in the top's sign-off with those sources (VDD 0.89%,
-       run S8), and the project's check of the reserved tracks in the top
-       layout (passed on run T7)
+     - Static IR drop in the top's sign-off with those sources (passed,
+       0.365%, run S8), and the project's check of the reserved tracks in
+       the top layout (passed on run T7)
    * - DR-10
      - A partition of 165 um x 110 um gives 50.8% utilization instead of 53%,
        and the top was sized from it.

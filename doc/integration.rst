@@ -58,11 +58,10 @@ Cells per partition, at the top    25,343 per partition and 12,989 at the      N
                                    top, after synthesis
 Worst setup slack, SS              +29.4 ps partition, +46.8 ps top            Not built
 Worst hold slack, FF               +8.7 ps partition, +11.0 ps top             Not built
-Static IR drop, partition, top     0.535% in the partition, 0.357% at the      Not built
-                                   top (S7, on the same layout before its
-                                   last routing change)
-Power at the workload              62.5 mW per partition, 504.4 mW at the      Not built
-                                   top with all eight (S7)
+Static IR drop, partition, top     0.535% in the partition, 0.365% at the      Not built
+                                   top
+Power at the workload              62.5 mW per partition, 504.6 mW at the      Not built
+                                   top with all eight
 Scan chain lengths                 6,091 or 6,092 flip-flops, of which 675     Not built
                                    or 676 at the top and 677 in each
                                    partition

@@ -42,7 +42,7 @@ TS7    cd25cdf     zorilla_cne     sign-off piece   +82.0    0     +8.5   n/a   
 S7     cd25cdf     zorilla_cne     sign-off, whole  +82.0    0     +8.5   n/a       1,216  136,450  t5_top_ir_drop.rst
 T7     7dc6a37     zorilla_cne     6_final, GDS     +34.4    0     +10.9  0         0      136,453  t5_top_ir_drop.rst
 TS8    7dc6a37     zorilla_cne     sign-off piece   +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
-S8     7dc6a37     zorilla_cne     sign-off, whole  running  n/a   n/a    n/a       n/a    136,453  t5_top_ir_drop.rst
+S8     7dc6a37     zorilla_cne     sign-off, whole  +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
 =====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -70,6 +70,6 @@ of global routing, because the flow's final report of the functional mode
 also lists paths that the shift mode's input delays leave behind (record
 ``t5_top_ir_drop.rst``). Their hold figures are those of the final report.
 S7 is the top's sign-off on the layout of T6, which failed on router
-markers at the partition pins, and S8 that on the layout of T7, which was
-still running at the commit that added its row.
+markers at the partition pins, and S8 that on the layout of T7, which gave
+SIGNOFF PASS and is the top's current sign-off.
 

@@ -13,3 +13,16 @@ cne_subcarrier,setup_slack_ns,0.029381
 cne_subcarrier,synth_cells,25343
 cne_subcarrier,timed_endpoints,23556
 cne_subcarrier,wire_length_um,197877
+zorilla_cne,cell_area_um2,3734.77
+zorilla_cne,core_area_um2,84130.1
+zorilla_cne,die_area_um2,229346
+zorilla_cne,excepted_endpoints,384
+zorilla_cne,exceptions,15
+zorilla_cne,hold_slack_ns,0.010956
+zorilla_cne,max_delays_ns,1
+zorilla_cne,period_ns,1
+zorilla_cne,power_mw,504.592
+zorilla_cne,setup_slack_ns,0.046818
+zorilla_cne,synth_cells,12898
+zorilla_cne,timed_endpoints,24270
+zorilla_cne,wire_length_um,608856

@@ -86,17 +86,37 @@ that lies on a signal pin and is no wider than it (208 in the partition).
 The top's later stages had not been rebuilt, because their signatures did
 not include the partition's views; they now do, and T7 is the top routed on
 the new abstract. Its sign-off pieces TS8 (routing and slack) passed, and
-the whole sign-off S8 ran on it. S8 was still running when this record was
-first written. By then it had passed lock, size, structure, design,
-placement, equivalence, parasitics, electrical, slack, corners, power,
-bench, rtl, grid, macros, coverage, gate-level simulation, LVS, exceptions,
-clocks, constraints, SDC, mutants and DRC, and the first solve of its
-IR-drop check had read 0.89% on VDD:
+the whole sign-off S8 ran on it and passed:
 
 .. code-block:: text
 
-   Worstcase IR drop: 6.25e-03 V
-   Percentage drop  : 0.89 %
+   PASS  routing      6 of 6 items passed, 6112 s
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS zorilla_cne: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Its main figures are listed below. The run wrote them to
+``runs/signoff.csv``.
+
+===========================  ==========
+Figure                       Run S8
+===========================  ==========
+Setup slack, SS              +46.8 ps
+Hold slack, FF               +11.0 ps
+Static IR drop               0.365 %
+Power (workload)             504.6 mW
+Clock slew at TT             31.6 ps
+Port skew                    28.8 ps
+Router markers, DRC          0, 0
+Mutants, all / control       29 / 30, 16 / 20
+Coverage, lines / branches   99.7 % / 99.6 %
+Cells (synthesis)            12,898
+===========================  ==========
+
+The first solve of S8's IR-drop check read 0.89% on VDD and 0.85% on VSS,
+and the second, which the check reports, 0.36% and 0.35%. The second solve
+takes larger source boxes than the first, which reach further along the
+straps.
 
 The IR-drop check spends most of a whole run. It solves each net twice,
 about 70 minutes apart with 1,989 sources and 18 minutes apart with 504

@@ -26,38 +26,35 @@ each run's commit, and a record in `runs/` describes it.
 |---|---|---|---|
 | Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | S6 |
 | Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | S6 |
-| Top size | about 14,000 cells | 12,989 cells | S8 |
+| Top size | about 14,000 cells | 12,898 cells | S8 |
 | clk_dsp, partition, SS setup and FF hold | met at sign-off | +29.4 ps, +8.7 ps | S6 |
 | clk_dsp and clk_mon, top, SS setup and FF hold | met at sign-off | +46.8 ps, +11.0 ps | S8 |
 | Partition outline | 3:2 at 53% | 158.1 x 104.8 um (1.509), 52.9% at the floorplan | P5 |
 | Top outline | 2:1, channels at most 10 um | 677.4 x 338.6 um, 8.64 um channels | T7 |
 | SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | own check on P5, T7 |
 | Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | S6 |
-| Static IR drop, top | at most 1.0% | 0.357% on T6 (VDD 0.33%, VSS 0.36%); S8 on T7 still running | S7 |
-| Clock slew at TT | at most 60 ps | 34.3 ps partition; top passed, figure in S8's report | S6, S8 |
+| Static IR drop, top | at most 1.0% | 0.365% (VDD 0.36%, VSS 0.35%) | S8 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | S6, S8 |
 | Stepping-B setup margin at the noise sums | at least 75 ps | 98.6 ps | own check on P5 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18; top passed with one and four survivors | S6, S8 |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top passed | S6, S8 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (S6); top: every check finished so far passed, IR drop still running | S6, S8 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18, top 29 and 16 | S6, S8 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S6, S8 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, stepping A | S6, S8 |
 
 ## Status
 
 Stepping A of both levels is laid out to GDS. The partition
-`cne_subcarrier` is signed off (run S6, SIGNOFF PASS). The top's whole
-sign-off run S8, on the layout of T7, was still running when this was
-written: every check that had finished passed (among them slack, clocks,
-crossings, equivalence, gate-level simulation, mutants, coverage, routing,
-DRC and LVS), and its IR-drop check had not finished. On the layout of T6,
-which differs only in its routing at the partition pins, the IR-drop check
-measured 0.357% (run S7). Until S8 ends, the top is not signed off.
+`cne_subcarrier` is signed off (run S6, SIGNOFF PASS), and so is the top
+`zorilla_cne` (run S8 on the layout of T7, SIGNOFF PASS, figures recorded
+in `runs/signoff.csv`). Stepping A is therefore signed off at both levels.
+Stepping B has not started.
 
 Closed:
 
 - Specification, interface document, design review and integration notes in
   `doc/`, a bit-exact reference model, and both testbenches checking every
   record against it. The RTL was frozen at commit 3d82a07.
-- Both levels from RTL through layout and GDS, and the partition through its
-  whole sign-off, with 98.6 ps of setup margin left at the noise sums for
+- Both levels of stepping A from RTL through layout, GDS and their whole
+  sign-off runs, with 98.6 ps of setup margin left at the noise sums for
   the stepping-B change.
 - Constraints per mode, the layout flow of both levels, and the project's
   own checks (floorplan, SLVT share, scan shift through every chain,
@@ -66,7 +63,7 @@ Closed:
   input. `make check-own` passed all eight on the layouts of P5 and T7.
 - The partition abstract: its supply pins are written in segments of one
   strap pitch, which brought the first solve of the top's drop from 3.52%
-  to under 0.9% (the check's figure is 0.357% on T6), and
+  to under 0.9% (the check's figure is 0.365%, run S8), and
   its obstructions neither merge over the pins nor repeat the pins' own
   metal, which removed the router's 64 markers at the top and sign-off's
   1,216.
