@@ -76,7 +76,9 @@ Open:
   behind in the one session. Sign-off times each mode alone and passes.
 - The top's IR-drop analysis takes one M7 strap in 16 of each net as a feed
   point, since its run time grows with the number of points. The chip grid
-  feeds every strap, so the figure is pessimistic.
+  feeds every strap, so the figure is pessimistic. Even so, a whole sign-off
+  of the top took 3 hours 20 minutes (run S8), most of it in that check,
+  which solves each net twice, about 70 minutes apart.
 - Flat timing of the whole hierarchy passes between registers (setup 26.4
   ps, hold 8.8 ps). On the port paths, which each level's sign-off judges
   against its own budgets, it reads hold down to -15.9 ps at FF.
@@ -88,7 +90,8 @@ Items that the sign-off command reports as missed stand in
 
 The sign-off command `signoff` is a required tool, as are the synthesis,
 place-and-route, simulation and equivalence tools that `tools/README.rst`
-lists, and OpenROAD, OpenSTA, Verilator and KLayout.
+lists, and OpenROAD, OpenSTA, Verilator and KLayout (ImageMagick for
+`make doc-picture`).
 
 | Command | What it does |
 |---|---|
