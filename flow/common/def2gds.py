@@ -54,5 +54,9 @@ for path in block_layouts:
 
 top = layout.top_cell()
 missing = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != top.name]
-layout.write(os.path.join(build, f"{stage}.gds"))
+# The header's times are written as zero, so that a layout streamed again
+# from the same DEF has the same checksum.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(build, f"{stage}.gds"), save)
 print(f"gds: {stage}.gds with {layout.cells()} cells, top {top.name}; empty cells: {' '.join(missing) or 'none'}")
