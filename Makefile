@@ -65,6 +65,13 @@ endef
 # Stages
 # ============================================================================
 
+# Timing of a saved stage in each mode, a session for each mode:
+# $(call mode_reports,LEVEL,STAGE)
+define mode_reports
+	REPORT_STAGE=$(2) REPORT_MODE=func $(call pnr_stage,$(1),report,$(2)_func)
+	REPORT_STAGE=$(2) REPORT_MODE=shift $(call pnr_stage,$(1),report,$(2)_shift)
+endef
+
 .SECONDEXPANSION:
 
 $(BUILD)/%/1_synth.sig: $$(VIEWS_$$*) FORCE
@@ -80,28 +87,32 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
 	$(call pnr_stage,$*,floorplan,2_floorplan)
 
 $(BUILD)/%/3_place.sig: $(BUILD)/%/2_floorplan.odb $$(VIEWS_$$*) FORCE
-	$(call signature,$(BUILD)/$*/2_floorplan.def $(call flow_files,$*,place.tcl scan_swap.tcl scan_stitch.tcl) $(VIEWS_$*),$(PNR_VERSION))
+	$(call signature,$(BUILD)/$*/2_floorplan.def $(call flow_files,$*,place.tcl scan_swap.tcl scan_stitch.tcl report.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sig
 	$(call pnr_stage,$*,place,3_place)
+	$(call mode_reports,$*,3_place)
 
 $(BUILD)/%/4_cts.sig: $(BUILD)/%/3_place.odb $$(VIEWS_$$*) FORCE
-	$(call signature,$(BUILD)/$*/3_place.def $(call flow_files,$*,cts.tcl) $(VIEWS_$*),$(PNR_VERSION))
+	$(call signature,$(BUILD)/$*/3_place.def $(call flow_files,$*,cts.tcl report.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sig
 	$(call pnr_stage,$*,cts,4_cts)
+	$(call mode_reports,$*,4_cts)
 
 $(BUILD)/%/5_route.sig: $(BUILD)/%/4_cts.odb $$(VIEWS_$$*) FORCE
-	$(call signature,$(BUILD)/$*/4_cts.def $(call flow_files,$*,route.tcl) $(VIEWS_$*),$(PNR_VERSION))
+	$(call signature,$(BUILD)/$*/4_cts.def $(call flow_files,$*,route.tcl report.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sig
 	$(call pnr_stage,$*,route,5_route)
+	$(call mode_reports,$*,5_global_route)
 
 $(BUILD)/%/6_final.sig: $(BUILD)/%/5_route.odb $$(VIEWS_$$*) FORCE
-	$(call signature,$(BUILD)/$*/5_route.def $(call flow_files,$*,finish.tcl) $(VIEWS_$*),$(PNR_VERSION))
+	$(call signature,$(BUILD)/$*/5_route.def $(call flow_files,$*,finish.tcl report.tcl) $(VIEWS_$*),$(PNR_VERSION))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sig
 	$(call pnr_stage,$*,finish,6_final)
+	$(call mode_reports,$*,6_final)
 
 # GDS by KLayout, from the final DEF and the cell layouts
 MACRO_LEFS_$(PART) := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

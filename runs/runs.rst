@@ -43,6 +43,8 @@ S7     cd25cdf     zorilla_cne     sign-off, whole  +82.0    0     +8.5   n/a   
 T7     7dc6a37     zorilla_cne     6_final, GDS     +34.4    0     +10.9  0         0      136,453  t5_top_ir_drop.rst
 TS8    7dc6a37     zorilla_cne     sign-off piece   +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
 S8     7dc6a37     zorilla_cne     sign-off, whole  +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
+P6     worktree    cne_subcarrier  6_final          +21.7    0     +8.9   0         0      9,925    r1_mode_reports.rst
+T8     worktree    zorilla_cne     6_final          +34.3    0     +10.9  0         0      136,453  r1_mode_reports.rst
 =====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -72,4 +74,10 @@ also lists paths that the shift mode's input delays leave behind (record
 S7 is the top's sign-off on the layout of T6, which failed on router
 markers at the partition pins, and S8 that on the layout of T7, which gave
 SIGNOFF PASS and is the top's current sign-off.
+
+P6 and T8 rebuilt both levels with the timing of each mode reported from a
+session of its own, and gave the same final DEFs as P5 and T7. From these
+rows on, WNS, TNS and hold are the worse of the two modes' final reports.
+The setup figure of T8 is that of the final report, where T5 to T7 gave
+that of global routing.
 

@@ -123,5 +123,4 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $build/reports/4_cts.skew.txt
-report_stage 4_cts
 save_stage 4_cts

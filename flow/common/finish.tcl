@@ -15,14 +15,6 @@ check_placement -verbose
 # Extraction, one set of rules for both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-
-# Timing in each mode, shift first: the functional exceptions would stay
-# behind in a later mode.
-foreach mode {shift func} {
-    read_constraints $mode
-    report_stage 6_final_$mode
-}
 
 save_stage 6_final
 write_verilog $build/6_final.v

@@ -37,7 +37,5 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
-report_stage 3_place
 save_stage 3_place
 write_verilog $build/3_place.v

@@ -72,8 +72,13 @@ detailed_placement
 check_placement -verbose
 
 global_route -congestion_report_file $build/reports/5_route.congestion.rpt
+
+# The detailed router reads these estimates, and routes otherwise without
+# them.
 estimate_parasitics -global_routing
-report_stage 5_global_route
+
+# Globally routed layout, for the timing reports of each mode
+write_db $build/5_global_route.odb
 
 # ============================================================================
 # Detailed routing
