@@ -204,10 +204,10 @@ feed_points = python3 scripts/feed_points.py $(1) $(2)
 
 .PHONY: feed-points
 feed-points: $(BUILD)/$(TOP)/6_final.odb
-	$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).toml)
+	$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).feed_points.toml)
 
 check-feed-points: $(BUILD)/$(TOP)/6_final.odb
-	@$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).toml) --check
+	@$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).feed_points.toml) --check
 
 # ============================================================================
 # Bad inputs
