@@ -152,22 +152,36 @@ $(VIEWS_OUT_$(TOP)) &: $(BUILD)/$(TOP)/views.sig
 	VIEWS_STAGE=6_final VIEW_CORNER=slow $(call pnr_stage,$(TOP),views,views_slow)
 	VIEWS_STAGE=6_final VIEW_CORNER=fast $(call pnr_stage,$(TOP),views,views_fast)
 
-# GDS, LEF, Liberty, netlists, parasitics, constraints and scan chains in one
-# folder, with their checksums
+# GDS, LEF, Liberty, netlists, parasitics, constraints and scan chains of
+# each stepping in a folder of its own, with their checksums. Stepping B
+# shares the top's layout, netlist, views and constraints with stepping A,
+# and the hand-off stops if they differ.
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff
-handoff: $(BUILD)/$(TOP)/6_final.gds $(VIEWS_OUT_$(TOP)) $(BUILD)/$(PART)/6_final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/$(TOP)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(VIEWS_OUT_$(TOP)) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF)/
-	for level in $(PART) $(TOP) ; do \
-	    cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v ; \
-	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef ; \
-	    cp $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$$level.scan_chains.txt ; \
+# $(call handoff_folder,FOLDER,TOP GDS,PARTITION FOLDER,PARTITION FUNCTIONAL SDC)
+define handoff_folder
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2) $(1)/$(TOP).gds
+	cp $(VIEWS_OUT_$(TOP)) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(1)/
+	cp $(4) $(1)/$(PART).func.sdc
+	cp constraints/$(PART).shift.sdc $(1)/$(PART).shift.sdc
+	for file in 6_final.v:v 6_final.spef:spef scan_chains.txt:scan_chains.txt ; do \
+	    cp $(BUILD)/$(TOP)/$${file%%:*} $(1)/$(TOP).$${file#*:} ; \
+	    cp $(3)/$${file%%:*} $(1)/$(PART).$${file#*:} ; \
 	done
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	cd $(1) && sha256sum * > SHA256SUMS
+endef
+
+.PHONY: handoff
+handoff: $(BUILD)/$(TOP)/6_final.gds $(VIEWS_OUT_$(TOP)) $(BUILD)/$(PART)/6_final.gds \
+         $(BUILD)/$(TOP)_b/6_final.gds $(BUILD)/$(PART)_b/6_final.odb
+	$(call handoff_folder,$(HANDOFF)/a,$(BUILD)/$(TOP)/6_final.gds,$(BUILD)/$(PART),constraints/$(PART).func.sdc)
+	$(call handoff_folder,$(HANDOFF)/b,$(BUILD)/$(TOP)_b/6_final.gds,$(BUILD)/$(PART)_b,$(BUILD)/stepping_b/constraints/$(PART).func.sdc)
+	for file in $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc ; do \
+	    cmp $(HANDOFF)/a/$$file $(HANDOFF)/b/$$file || { echo "handoff: stepping B's $$file differs from stepping A's" ; exit 1 ; } ; \
+	done
+	cmp -s $(HANDOFF)/a/$(TOP).gds $(HANDOFF)/b/$(TOP).gds && { echo "handoff: stepping B's GDS is stepping A's" ; exit 1 ; } || true
 
 # ============================================================================
 # Targets per level
@@ -239,6 +253,8 @@ ci-flow: $(PART)-place-check $(PART)-floorplan-check
 # ============================================================================
 # Verification, sign-off and integration targets
 # ============================================================================
+
+include mk/stepping_b.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk

@@ -42,13 +42,37 @@ ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(PART)/views/$(PART)_typica
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/early_$(TOP)
 
 # ============================================================================
-# Whole sign-off of every level
+# Whole sign-off of every level and stepping
 # ============================================================================
 
-signoff: $(PART)-gds $(PART)-views $(TOP)-gds
-	$(SIGNOFF) run signoff/$(PART).toml -j $(NUM_THREADS)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS)
-	$(MAKE) check-own check-noise-margin
+# Both steppings are built to GDS first. The two partitions are then signed
+# off side by side, then the two tops, whose check of the levels reads the
+# partitions' runs, side by side with the project's own checks. Each run
+# that fails leaves the others going, and make fails at the end. The wall
+# time goes to the build folder. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS  := $(PART) $(PART_B) $(TOP) $(TOP_B)
+
+.PHONY: signoff signoff-layouts signoff-all $(addprefix signoff-,$(SIGNOFF_RUNS))
+
+signoff:
+	@mkdir -p $(BUILD)
+	@date -u +"start %F %T UTC on $$(nproc) cores" > $(BUILD)/signoff_wall.txt
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory -k -j 4 signoff-all
+	@date -u +"end %F %T UTC" >> $(BUILD)/signoff_wall.txt
+	@cat $(BUILD)/signoff_wall.txt
+
+signoff-layouts: $(PART)-gds $(PART)-views $(TOP)-gds stepping-b-source $(PART_B)-synth $(PART_B)-gds $(PART_B)-views $(TOP_B)-gds
+
+signoff-all: $(addprefix signoff-,$(SIGNOFF_RUNS)) check-own check-own-b check-noise-margin check-noise-margin-b
+
+$(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1 ; \
+	    status=$$? ; tail -3 $(BUILD)/signoff_$*.log ; exit $$status
+
+signoff-$(TOP): signoff-$(PART)
+signoff-$(TOP_B): signoff-$(PART_B)
 
 # ============================================================================
 # Continuous integration
@@ -65,9 +89,14 @@ ci:
 
 noise_margin = BUILD_DIR=$(BUILD)/$(PART) MARGIN_PS=$(1) sta -no_splash -exit checks/noise_margin.tcl
 
-.PHONY: check-noise-margin check-noise-margin-fault
+.PHONY: check-noise-margin check-noise-margin-b check-noise-margin-fault
 check-noise-margin: $(BUILD)/$(PART)/6_final.odb
 	$(call noise_margin,75)
+
+# Stepping B's layout, where the saturation has taken the margin, keeps the
+# setup slack that the figure gives
+check-noise-margin-b: $(B_DIR)/6_final.odb
+	BUILD_DIR=$(B_DIR) MARGIN_PS=0 sta -no_splash -exit checks/noise_margin.tcl
 
 # The same layout must fail a margin that it cannot have
 check-noise-margin-fault: $(BUILD)/$(PART)/6_final.odb
