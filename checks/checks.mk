@@ -12,7 +12,7 @@ CHECK_TIMEOUT ?= 3600
 # $(call field,RUN,N): word N of a run name such as func-slow
 field = $(word $(2),$(subst -, ,$(1)))
 
-OWN_CHECKS := check-floorplan check-slvt check-scan check-fourstate check-flat-timing check-clock-slew check-m7-tracks check-feed-points
+OWN_CHECKS := check-floorplan check-slvt check-scan check-fourstate check-flat-timing check-clock-figures check-clock-slew check-m7-tracks check-feed-points
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
 
@@ -144,19 +144,52 @@ FLAT_TARGETS := $(addprefix check-flat-timing-,$(FLAT_RUNS))
 .PHONY: $(FLAT_TARGETS)
 check-flat-timing: $(FLAT_TARGETS)
 
-# $(call flat_run,MODE,CORNER,WORK) for this design
-flat_run = export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(3) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PART) \
+# $(call flat_env,MODE,CORNER,WORK): netlists, parasitics and constraints of
+# a flat session of this design
+flat_env = export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(3) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PART) \
     FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) FLAT_PARTITION_NETLIST=$(call flat_netlist,$(PART)) \
     FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(2)) FLAT_PARTITION_SPEF=$(call flat_spef,$(PART),$(2)) \
-    FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_PARTITION_SDC=constraints/$(PART).$(1).sdc ; $(flat_timing)
+    FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_PARTITION_SDC=constraints/$(PART).$(1).sdc
+
+# $(call flat_run,MODE,CORNER,WORK) for this design. The top alone, with the
+# partition's views, gives the clock reference of the port budgets first.
+flat_run = $(call flat_env,$(1),$(2),$(3)) \
+    FLAT_PARTITION_LEF=$(BUILD)/$(PART)/views/$(PART).lef FLAT_PARTITION_LIB=$(BUILD)/$(PART)/views/$(PART)_$(2).lib \
+    FLAT_REFERENCE=$(3)/top_reference.tcl ; $(flat_reference) && $(flat_timing)
 
 # Inputs in the FLAT_ variables of the environment
-flat_timing = timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(NUM_THREADS) -exit checks/flat_timing.tcl
+flat_reference = timeout $(CHECK_TIMEOUT) openroad -no_splash -threads $(NUM_THREADS) -exit checks/flat_reference.tcl
+flat_timing    = timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(NUM_THREADS) -exit checks/flat_timing.tcl
 
 $(FLAT_TARGETS): check-flat-timing-%:
 	@mkdir -p $(CHECKS)/flat/$*
 	@$(call verdict,$(CHECKS)/flat/$*/sta.log,$(call flat_run,$(call field,$*,1),$(call field,$*,2),$(CHECKS)/flat/$*),^PASS)
 	@grep -E '^flat timing' $(CHECKS)/flat/$*/sta.log
+
+# ============================================================================
+# Clock insertion delay and skew
+# ============================================================================
+
+# Insertion delay from the top's clock ports to every register and macro
+# clock pin of both levels, loaded as for flat timing, one session for each
+# mode and corner. The check fails on a sink that no clock reaches and
+# otherwise prints the figures, which have no limit.
+CLOCK_TARGETS := $(addprefix check-clock-figures-,$(FLAT_RUNS))
+CLOCK_COLUMNS := mode,corner,clock,sinks,min_ps,mean_ps,max_ps,skew_ps,copies,partition_min_ps,partition_mean_ps,partition_max_ps,boundary_wire_ps
+.PHONY: $(CLOCK_TARGETS)
+
+clock_figures = timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(NUM_THREADS) -exit checks/clock_figures.tcl
+
+check-clock-figures: $(CLOCK_TARGETS)
+	@{ echo $(CLOCK_COLUMNS) ; cat $(foreach run,$(FLAT_RUNS),$(CHECKS)/clock/$(run)/figures.csv) ; } > $(CHECKS)/clock_figures.csv
+	@column -t -s , $(CHECKS)/clock_figures.csv > $(CHECKS)/clock_figures.txt
+	@cat $(CHECKS)/clock_figures.txt
+
+$(CLOCK_TARGETS): check-clock-figures-%:
+	@mkdir -p $(CHECKS)/clock/$*
+	@rm -f $(CHECKS)/clock/$*/figures.csv
+	@$(call verdict,$(CHECKS)/clock/$*/sta.log,$(call flat_env,$(call field,$*,1),$(call field,$*,2),$(CHECKS)/clock/$*) ; $(clock_figures),^PASS)
+	@grep -E '^clock figures' $(CHECKS)/clock/$*/sta.log
 
 # ============================================================================
 # Clock-path slew
@@ -244,14 +277,27 @@ check-scan-fault:
 check-fourstate-fault:
 	$(call expect_fault,fourstate,FOURSTATE FAIL: .* unknown,$(call simulate,fourstate_tb,tests/cases/fourstate_bad.sv tests/fourstate_tb.sv))
 
-flat_fault = export FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(FAULTS)/flat \
+# $(call flat_fault,SDC,WORK): the bad netlists under one of the bad
+# constraints, a clock too fast between registers or an output hold missed
+flat_fault = export FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(2) FLAT_REFERENCE=$(2)/top_reference.tcl \
     FLAT_TOP=flat_bad_top FLAT_PARTITION=flat_bad_part \
     FLAT_TOP_NETLIST=tests/cases/flat_bad_top.v FLAT_PARTITION_NETLIST=tests/cases/flat_bad_part.v \
     FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef FLAT_PARTITION_SPEF=tests/cases/flat_bad_part.spef \
-    FLAT_SDC=tests/cases/flat_bad.sdc FLAT_PARTITION_SDC=tests/cases/flat_bad_part.sdc ; $(flat_timing)
+    FLAT_SDC=$(1) FLAT_PARTITION_SDC=tests/cases/flat_bad_part.sdc ; $(flat_reference) && $(flat_timing)
 
 check-flat-timing-fault:
-	$(call expect_fault,flat-timing,FAIL: flat timing .*negative slack,$(flat_fault))
+	$(call expect_fault,flat-timing,FAIL: flat timing .*negative slack between registers,$(call flat_fault,tests/cases/flat_bad.sdc,$(FAULTS)/flat))
+	$(call expect_fault,flat-timing-ports,FAIL: flat timing .*negative slack on port paths,$(call flat_fault,tests/cases/flat_bad_ports.sdc,$(FAULTS)/flat_ports))
+
+# The second partition copy's clock pin left open at the top
+clock_fault = export FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(FAULTS)/clock \
+    FLAT_TOP=clock_figures_bad_top FLAT_PARTITION=flat_bad_part \
+    FLAT_TOP_NETLIST=tests/cases/clock_figures_bad_top.v FLAT_PARTITION_NETLIST=tests/cases/flat_bad_part.v \
+    FLAT_TOP_SPEF=tests/cases/clock_figures_bad_top.spef FLAT_PARTITION_SPEF=tests/cases/flat_bad_part.spef \
+    FLAT_SDC=tests/cases/flat_bad.sdc FLAT_PARTITION_SDC=tests/cases/flat_bad_part.sdc ; $(clock_figures)
+
+check-clock-figures-fault:
+	$(call expect_fault,clock-figures,FAIL: clock figures .*reached by no clock,$(clock_fault))
 
 check-clock-slew-fault:
 	$(call expect_fault,clock-slew,FAIL: .*limits the clock-path slew,$(call clock_slew_guard,tests/cases/clock_slew_bad.sdc))

@@ -45,6 +45,8 @@ TS8    7dc6a37     zorilla_cne     sign-off piece   +46.8    0     +11.0  n/a   
 S8     7dc6a37     zorilla_cne     sign-off, whole  +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
 P6     worktree    cne_subcarrier  6_final          +21.7    0     +8.9   0         0      9,925    r1_mode_reports.rst
 T8     worktree    zorilla_cne     6_final          +34.3    0     +10.9  0         0      136,453  r1_mode_reports.rst
+F1     worktree    both, flat      flat timing      +26.4    0     +8.8   n/a       n/a    n/a      f1_flat_ports.rst
+C1     worktree    both, flat      clock figures    n/a      n/a   n/a    0         n/a    n/a      c1_clock_figures.rst
 =====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -81,3 +83,11 @@ rows on, WNS, TNS and hold are the worse of the two modes' final reports.
 The setup figure of T8 is that of the final report, where T5 to T7 gave
 that of global routing.
 
+F1 is the project's flat timing check on the final layouts of P5 and T7,
+the first run that judges the top's port paths. Its WNS and hold are the
+worst over all paths of its four runs, both modes at SS and FF.
+
+C1 measured the clock trees of the final layouts of P5 and T7 with the
+project's clock check, both modes at SS and FF, and routed the partition's
+final placement globally again for the floorplan pictures of the
+specification. Its overflow is that of this global routing.
