@@ -214,6 +214,16 @@ doc-picture:
 	$(MAKE) $(TOP)-picture STAGE=6_final
 	convert $(BUILD)/$(TOP)/reports/6_final.png -resize 720x -colors 64 PNG8:doc/images/$(TOP)_routed.png
 
+# The specification's pictures of the routed partition and of its global
+# routing congestion, reduced in the same way
+.PHONY: doc-pictures-partition
+doc-pictures-partition: $(BUILD)/$(PART)/6_final.odb
+	DESIGN=$(PART) BUILD_DIR=$(BUILD)/$(PART) STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(NUM_THREADS) -no_splash -exit flow/common/picture_congestion.tcl \
+	    > $(BUILD)/$(PART)/logs/picture_congestion.log 2>&1 || { tail -20 $(BUILD)/$(PART)/logs/picture_congestion.log ; exit 1 ; }
+	convert $(BUILD)/$(PART)/reports/6_final.png -resize 720x -colors 64 PNG8:doc/images/$(PART)_routed.png
+	convert $(BUILD)/$(PART)/reports/6_final_congestion.png -resize 720x -colors 64 PNG8:doc/images/$(PART)_congestion.png
+
 %-clean:
 	rm -rf $(BUILD)/$*
 
