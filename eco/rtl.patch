@@ -77,7 +77,7 @@ status bit, as a patch on stepping A's RTL. The build applies it to a copy.
    // The reserved bits leave from flip-flops as well, so that every status pin
 -  // has a clocked arc at the top and bit 12 already has its output register.
 +  // has a clocked arc at the top. Bit 12 now carries noise_overflow, and the
-+  // reserved flip-flop of that bit stays, unread, in its place on the layout.
++  // reserved flip-flop of that bit is left without a load.
 +  /* verilator lint_off UNUSEDSIGNAL */
    logic [7:0] reserved_q;
 +  /* verilator lint_on UNUSEDSIGNAL */

@@ -104,3 +104,8 @@ $(TOP_B_DIR)/6_final.gds: $(BUILD)/$(TOP)/6_final.odb $(B_DIR)/6_final.gds $(VIE
 
 .PHONY: $(TOP_B)-gds
 $(TOP_B)-gds: $(TOP_B_DIR)/6_final.gds ;
+
+# The project's own proof that the ECO's netlist equals the patched RTL
+.PHONY: $(PART_B)-equiv
+$(PART_B)-equiv: $(B_DIR)/6_final.odb $(B_DIR)/1_synth.v
+	tools/equiv.sh $(PART) $(B_DIR) $(B_DIR)/6_final.v $(RTL_B)

@@ -18,7 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Start state of every cell, to count what the change adds and moves
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 # ============================================================================
@@ -411,6 +411,24 @@ set flag_out [pin_net $flag QN]
 move_pin $status_output $flag_out
 join_chain $flag $flag_neighbour
 
+# The reserved bit-12 flip-flop has no load left in the changed RTL, so it
+# and its tie cell go, and its chain closes over it.
+lassign [chain_of [$status_register getName]] chain position
+set members [lindex $chains $chain]
+set next [find_inst [lindex $members [expr {$position + 1}]]]
+move_pin [$next findITerm SI] [pin_net $status_register SI]
+set tie_net [pin_net $status_register D]
+set tie [lindex [lmap iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm getInst } else continue
+}] 0]
+set dropped_net [pin_net $status_register QN]
+dict unset touched_nets [$dropped_net getName]
+odb::dbInst_destroy $status_register
+odb::dbInst_destroy $tie
+odb::dbNet_destroy $dropped_net
+odb::dbNet_destroy $tie_net
+lset chains $chain [lreplace $members $position $position]
+
 lassign [inst_centre $flag] flag_x flag_y
 set keep [add_cell eco_flag_keep NOR2x1_ASAP7_75t_R [list A $flag_out B $clear_status] $flag_x $flag_y]
 set flag_clear [add_cell eco_flag_clear NOR3x1_ASAP7_75t_R \
@@ -460,13 +478,19 @@ foreach inst [$block getInsts] {
     if {![dict exists $start_cells $name]} {
         incr added
         if {[regexp $fill_pattern [[$inst getMaster] getName]]} { incr added_fill }
-    } elseif {[dict get $start_cells $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    } elseif {[lrange [dict get $start_cells $name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
         incr moved
     }
 }
-set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
-set summary [format "eco: %d cells added (%d of them fill), %d moved, %d removed (fill), %d nets rerouted" \
-    $added $added_fill $moved $removed [dict size $touched_nets]]
+set removed 0
+set removed_fill 0
+dict for {name place} $start_cells {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    if {[regexp $fill_pattern [lindex $place 3]]} { incr removed_fill }
+}
+set summary [format "eco: %d cells added (%d of them fill), %d moved, %d removed (%d of them fill), %d nets rerouted" \
+    $added $added_fill $moved $removed $removed_fill [dict size $touched_nets]]
 puts $summary
 set file [open $build/reports/6_eco.cells.txt w]
 puts $file $summary
