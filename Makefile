@@ -265,6 +265,7 @@ ci-flow: $(PART)-place-check $(PART)-floorplan-check
 # ============================================================================
 
 include mk/stepping_b.mk
+include mk/stepping_b_test.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk

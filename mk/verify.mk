@@ -8,7 +8,7 @@ SIGNOFF  ?= signoff
 CI_OUT   := $(BUILD)/ci
 LEVELS   := $(PART) $(TOP)
 
-.PHONY: test signoff ci ci-bench-$(PART) ci-bench-$(TOP) ci-early-$(PART) ci-early-$(TOP)
+.PHONY: test signoff ci ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-early-$(PART) ci-early-$(TOP)
 
 # ============================================================================
 # Testbenches, mutants and coverage
@@ -16,7 +16,7 @@ LEVELS   := $(PART) $(TOP)
 
 # The sign-off command runs both testbenches in Verilator, with mutants and
 # coverage, exactly as the sign-off run does.
-test: ci-bench-$(PART) ci-bench-$(TOP)
+test: ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit
 
 bench_checks := lock,design,bench,mutants,coverage
 
@@ -26,6 +26,14 @@ ci-bench-$(PART):
 
 ci-bench-$(TOP):
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(bench_checks) -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(TOP)
+
+# Stepping B's benches run on the patched copy. The top's mutants, which
+# take ten minutes, are left to the whole sign-off of stepping B.
+ci-bench-$(PART_B): stepping-b-source
+	$(SIGNOFF) run signoff/$(PART_B).toml --only $(bench_checks) -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(PART_B)
+
+ci-bench-$(TOP_B): stepping-b-source
+	$(SIGNOFF) run signoff/$(TOP_B).toml --only lock,design,bench,coverage -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(TOP_B)
 
 # The bad layout of the reserved-track check places the partition by its
 # abstract.
@@ -65,7 +73,7 @@ signoff:
 
 signoff-layouts: $(PART)-gds $(PART)-views $(TOP)-gds stepping-b-source $(PART_B)-synth $(PART_B)-gds $(PART_B)-views $(TOP_B)-gds
 
-signoff-all: $(addprefix signoff-,$(SIGNOFF_RUNS)) check-own check-own-b check-noise-margin check-noise-margin-b
+signoff-all: $(addprefix signoff-,$(SIGNOFF_RUNS)) check-own check-own-b check-noise-margin check-noise-margin-b $(PART_B)-equiv
 
 $(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1 ; \
@@ -78,7 +86,8 @@ signoff-$(TOP_B): signoff-$(PART_B)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-flow floorplan-check-test check-own-faults ci-early-$(PART) ci-early-$(TOP)
+CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit test-b-unit-fault \
+            ci-flow floorplan-check-test check-own-faults ci-early-$(PART) ci-early-$(TOP)
 
 ci:
 	@bash .ci/steps.sh $(CI_STEPS)
