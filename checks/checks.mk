@@ -4,10 +4,37 @@
 
 include tools/sim.mk
 
-CHECKS        := $(BUILD)/checks
 CHECK_LEVELS  := $(PART) $(TOP)
-SIM_MODELS     = $(sort $(wildcard tb/models/*.sv))
 CHECK_TIMEOUT ?= 3600
+
+# Stepping under check, a or b. Stepping B reads its own partition build,
+# RTL, models and functional constraints, and stepping A's top.
+STEPPING ?= a
+ifeq ($(STEPPING),b)
+CHECKS        := $(BUILD)/checks_b
+PART_DIR      := $(BUILD)/$(PART)_b
+SOURCES       := $(BUILD)/stepping_b/
+CHECK_RTL     := $(RTL_B)
+PART_FUNC_SDC := $(BUILD)/stepping_b/constraints/$(PART).func.sdc
+else
+CHECKS        := $(BUILD)/checks
+PART_DIR      := $(BUILD)/$(PART)
+SOURCES       :=
+CHECK_RTL     := $(RTL_$(PART))
+PART_FUNC_SDC := constraints/$(PART).func.sdc
+endif
+TOP_DIR    := $(BUILD)/$(TOP)
+SIM_MODELS  = $(sort $(wildcard $(SOURCES)tb/models/*.sv))
+
+# $(call level_dir,LEVEL): the build folder of a level in this stepping
+level_dir = $(if $(filter $(PART),$(1)),$(PART_DIR),$(TOP_DIR))
+
+# $(call level_sdc,LEVEL,MODE)
+level_sdc = $(if $(filter $(PART)-func,$(1)-$(2)),$(PART_FUNC_SDC),constraints/$(1).$(2).sdc)
+
+.PHONY: check-own-b
+check-own-b:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-own STEPPING=b
 
 # $(call field,RUN,N): word N of a run name such as func-slow
 field = $(word $(2),$(subst -, ,$(1)))
@@ -44,19 +71,24 @@ endef
 # ============================================================================
 
 # Outline, macros, partition rows and channels, pin sides and pitch, routing
-# layers and scan chains of both levels, placed and routed
-check-floorplan: $(PART)-floorplan-check $(TOP)-floorplan-check $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(TOP)/6_final.odb
-	$(call floorplan_check,$(PART),routed,$(BUILD)/$(PART)/6_final.def,)
-	$(call floorplan_check,$(TOP),routed,$(BUILD)/$(TOP)/6_final.def,)
+# layers and scan chains of both levels, placed and routed. Stepping B has
+# only a routed layout of its own.
+ifeq ($(STEPPING),b)
+check-floorplan: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+else
+check-floorplan: $(PART)-floorplan-check $(TOP)-floorplan-check $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+endif
+	$(call floorplan_check,$(PART),routed,$(PART_DIR)/6_final.def,)
+	$(call floorplan_check,$(TOP),routed,$(TOP_DIR)/6_final.def,)
 
 # ============================================================================
 # SLVT share
 # ============================================================================
 
 check-slvt:
-	@status=0 ; for level in $(CHECK_LEVELS) ; do \
-	    python3 checks/slvt_share.py $$level --build $(BUILD) || status=1 ; \
-	done ; exit $$status
+	@status=0 ; $(foreach level,$(CHECK_LEVELS),\
+	    python3 checks/slvt_share.py $(level) --file $(call level_dir,$(level))/6_final.v || status=1 ;) \
+	exit $$status
 
 # ============================================================================
 # Scan shift simulation
@@ -67,7 +99,7 @@ check-slvt:
 # descriptions.
 SCAN_NETLISTS_$(PART) := $(PART)
 SCAN_NETLISTS_$(TOP)  := $(PART) $(TOP)
-SCAN_CHAINS_$(TOP)    := --top $(BUILD)/$(TOP)/scan_chains.txt
+SCAN_CHAINS_$(TOP)    := --top $(TOP_DIR)/scan_chains.txt
 SCAN_DEFINES_$(TOP)   := +define+SCAN_TOP
 
 SCAN_STAGE   ?= 6_final
@@ -81,10 +113,8 @@ scan_files = $(SCAN_DEFINES_$(1)) $(SIM_GATE_OPTIONS) $(SIM_MODELS) \
 
 $(SCAN_TARGETS): check-scan-%:
 	@mkdir -p $(CHECKS)/scan/$*
-	@for level in $(SCAN_NETLISTS_$*) ; do \
-	    python3 checks/gate_netlist.py $(BUILD)/$$level/$(SCAN_STAGE).v $(CHECKS)/scan/$*/$$level.v || exit 1 ; \
-	done
-	@python3 checks/scan_chains.py --partition $(BUILD)/$(PART)/scan_chains.txt $(SCAN_CHAINS_$*) \
+	@$(foreach level,$(SCAN_NETLISTS_$*),python3 checks/gate_netlist.py $(call level_dir,$(level))/$(SCAN_STAGE).v $(CHECKS)/scan/$*/$(level).v || exit 1 ;)
+	@python3 checks/scan_chains.py --partition $(PART_DIR)/scan_chains.txt $(SCAN_CHAINS_$*) \
 	    --out $(CHECKS)/scan/$*/chains.f
 	@$(call verdict,$(CHECKS)/scan/$*/shift.log,$(call simulate,scan_shift_tb,$(call scan_files,$*)),^SCAN PASS)
 
@@ -96,8 +126,8 @@ $(SCAN_TARGETS): check-scan-%:
 # holds the partition's whole RTL, where synthesis sees only its ports.
 FOURSTATE_NETLISTS ?= 1_synth 6_final
 
-FOURSTATE_RTL_$(PART)    = $(RTL_$(PART))
-FOURSTATE_RTL_$(TOP)     = $(RTL_$(PART)) $(sort $(wildcard rtl/top/*.sv))
+FOURSTATE_RTL_$(PART)    = $(CHECK_RTL)
+FOURSTATE_RTL_$(TOP)     = $(CHECK_RTL) $(sort $(wildcard rtl/top/*.sv))
 FOURSTATE_LEVELS_$(PART) := $(PART)
 FOURSTATE_LEVELS_$(TOP)  := $(PART) $(TOP)
 FOURSTATE_DEFINES_$(TOP) := +define+FOURSTATE_TOP
@@ -115,9 +145,8 @@ fourstate_files = $(FOURSTATE_DEFINES_$(1)) $(SIM_MODELS) \
 
 $(FOURSTATE_TARGETS): check-fourstate-%:
 	@mkdir -p $(CHECKS)/fourstate/$*
-	@if [ $(call field,$*,2) != rtl ] ; then for netlist in $(FOURSTATE_LEVELS_$(call field,$*,1)) ; do \
-	    python3 checks/gate_netlist.py $(BUILD)/$$netlist/$(call field,$*,2).v $(CHECKS)/fourstate/$*/$$netlist.v || exit 1 ; \
-	done ; fi
+	@$(if $(filter rtl,$(call field,$*,2)),,$(foreach level,$(FOURSTATE_LEVELS_$(call field,$*,1)),\
+	    python3 checks/gate_netlist.py $(call level_dir,$(level))/$(call field,$*,2).v $(CHECKS)/fourstate/$*/$(level).v || exit 1 ;))
 	@echo "$(call field,$*,1), $(call field,$*,2):"
 	@$(call verdict,$(CHECKS)/fourstate/$*/run.log,$(call simulate,fourstate_tb,$(call fourstate_files,$(call field,$*,1),$(call field,$*,2),$(CHECKS)/fourstate/$*)),^FOURSTATE PASS)
 
@@ -132,11 +161,11 @@ $(FOURSTATE_TARGETS): check-fourstate-%:
 FLAT_PARASITICS ?= flow
 
 ifeq ($(FLAT_PARASITICS),signoff)
-flat_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-flat_spef    = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_netlist = $(BUILD)/signoff/$(notdir $(call level_dir,$(1)))/layout/final.v
+flat_spef    = $(BUILD)/signoff/$(notdir $(call level_dir,$(1)))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 else
-flat_netlist = $(BUILD)/$(1)/6_final.v
-flat_spef    = $(BUILD)/$(1)/6_final.spef
+flat_netlist = $(call level_dir,$(1))/6_final.v
+flat_spef    = $(call level_dir,$(1))/6_final.spef
 endif
 
 FLAT_RUNS    := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
@@ -149,12 +178,12 @@ check-flat-timing: $(FLAT_TARGETS)
 flat_env = export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(3) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PART) \
     FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) FLAT_PARTITION_NETLIST=$(call flat_netlist,$(PART)) \
     FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(2)) FLAT_PARTITION_SPEF=$(call flat_spef,$(PART),$(2)) \
-    FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_PARTITION_SDC=constraints/$(PART).$(1).sdc
+    FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_PARTITION_SDC=$(call level_sdc,$(PART),$(1))
 
 # $(call flat_run,MODE,CORNER,WORK) for this design. The top alone, with the
 # partition's views, gives the clock reference of the port budgets first.
 flat_run = $(call flat_env,$(1),$(2),$(3)) \
-    FLAT_PARTITION_LEF=$(BUILD)/$(PART)/views/$(PART).lef FLAT_PARTITION_LIB=$(BUILD)/$(PART)/views/$(PART)_$(2).lib \
+    FLAT_PARTITION_LEF=$(PART_DIR)/views/$(PART).lef FLAT_PARTITION_LIB=$(PART_DIR)/views/$(PART)_$(2).lib \
     FLAT_REFERENCE=$(3)/top_reference.tcl ; $(flat_reference) && $(flat_timing)
 
 # Inputs in the FLAT_ variables of the environment
