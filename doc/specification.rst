@@ -48,6 +48,41 @@ In shift mode ``scan_en`` is 1 and every clock runs at 10 ns. Clock gates are
 the library's integrated clock-gating cells behind the wrapper
 ``cne_clock_gate``, with the test enable tied to ``scan_en``.
 
+Each level has its own clock tree, and the top's ``clk_dsp`` tree ends at the
+clock pins of the eight partitions. The insertion delay runs from a clock port
+of ``zorilla_cne`` to every flip-flop and RAM clock pin of the top and the
+eight partitions together. It is the late arrival of the rising edge in flat
+timing of both final netlists with the layout flow's parasitics, without the
+OCV derates, and with the port driven as the constraints assume (a BUFx4).
+The figures of run C1 are listed below, in ps. The shift mode gives the same
+figures.
+
+===========  ======  ======  =======  =====  =======  =====
+Clock        Corner  Sinks   Minimum  Mean   Maximum  Skew
+===========  ======  ======  =======  =====  =======  =====
+``clk_dsp``  SS      48,338  507.8    533.1  604.3    96.5
+``clk_dsp``  FF      48,338  298.6    316.2  359.3    60.7
+``clk_mon``  SS      484     187.3    193.6  198.5    11.2
+``clk_mon``  FF      484     109.9    112.1  115.1    5.2
+===========  ======  ======  =======  =====  =======  =====
+
+The ``clk_dsp`` sinks include the 88 RAM clock pins, 11 in each partition,
+which take the clock from a leaf of the register tree through a buffer of
+their own. The latest sink is the capture RAM of ``u_sc1`` (604.3 ps at SS),
+and the latest flip-flop, in the top's result gather, follows 3.3 ps earlier.
+The partition's own share is listed below in ps, counted from its clock root
+buffer, the only load of its clock pin. The top's tree reaches those buffers
+314.8 to 327.3 ps after the port at SS and 188.9 to 199.7 ps at FF. The wire
+from the top's last buffer to a partition's root buffer, which passes the
+partition pin, takes at most 6.6 ps and counts as the top's.
+
+======  =======  =====  =======  ===================
+Corner  Minimum  Mean   Maximum  Means of the copies
+======  =======  =====  =======  ===================
+SS      188.7    207.1  281.2    204.6 to 208.9
+FF      106.8    118.5  162.6    116.7 to 119.6
+======  =======  =====  =======  ===================
+
 3. Processing
 =============
 
@@ -317,6 +352,56 @@ straps of each net. The M6 straps run from the west edge to the east edge and
 are the partition's supply pins, which the top joins from M7 (section 6.4). The
 drop of this grid is derived in section 7.3.
 
+5.7 Routed layout
+-----------------
+
+The routed partition of run P5 is shown below, north up, with the signal pins
+along the south edge. Supply nets and tracks are hidden.
+
+.. figure:: images/cne_subcarrier_routed.png
+
+   Routed ``cne_subcarrier`` (run P5)
+
+The three macro columns stand against the north edge as placed in section 5.2,
+and the datapath fills the channels between them and the band to the south.
+The registers of the error transform engine lie south of the E banks, east of
+the capture macro (median position 40 um, 37 um), those of the decision
+transform engine at the south end of the middle column (59 um, 58 um), and
+those of the spectra paths around the X banks (91 um, 49 um). The Y
+cross-spectrum update paths fill the channel east of the Y banks. Capture
+control, the sequencer and the configuration registers stand along the south
+edge, next to their pins. The last 12 um at the east edge hold no logic.
+
+The second picture shows the congestion of a global routing of the same
+placement by OpenROAD, with the flow's layer settings (M2 to M6 for signals,
+25% of each layer held back) and the detailed wires removed from the session
+(run C1). The colour gives the share of each routing cell's capacity in use.
+The macros read about 90% throughout, because they obstruct M1 to M4, and the
+regular grid of lighter cells is the supply straps.
+
+.. figure:: images/cne_subcarrier_congestion.png
+
+   Global-route congestion of ``cne_subcarrier`` (run C1 on the layout of P5)
+
+Routing is tightest in the channel between the D banks and the X banks, whose
+pin edges both face it. Above y = 60 um its routing cells are 71% used on
+average, and 35% of them are used to 80% or more. The channel
+between the capture macro and the E banks, which also face each other, follows
+at 64% (19% of its cells at 80% or more). East of the Y banks the mean is 50%,
+and the band south of the columns reads 58% to 62%. No routing cell overflows.
+The use of each layer is listed below.
+
+=====  =========
+Layer  Use
+=====  =========
+M2     33.8%
+M3     33.1%
+M4     20.2%
+M5     14.9%
+M6     6.0%
+All    22.2%
+=====  =========
+
 6. Top floorplan
 ================
 
@@ -581,7 +666,9 @@ early derate, rounded down, and the minimum output delay of -10 ps is the top
 register's hold at the fast corner. At least 820 ps of each cycle remain inside
 the partition. The skew between the top's clock tree and the partition's is not
 part of these budgets, and flat timing across the hierarchy checks it on the
-real paths.
+real paths. The flat check judges the top's port paths as well, with their
+budgets counted from the mean clock arrival at the top's own registers, as
+the top's sign-off counts them.
 
 The longest tap hop runs from the west-edge registers to the bank beside the
 tap pins of ``u_sc3`` or ``u_sc7``, about 600 um east and 50 um north or south.
@@ -708,9 +795,9 @@ and stand in its scan description.
 Stepping A accepts windows up to 2^15 blocks, and a noise accumulator can wrap
 above 2^12 (section 3.3). Stepping B saturates the noise accumulators at full
 scale and flags it. In each noise update path the new value is 2^32 - 1 when
-``noise_sum_carry`` is set, and the low 32 bits of d + q otherwise. The cross
-and decision-power accumulators do not change. Stepping B uses status bit 12 as
-listed below.
+``noise_sum_carry`` is set, and the low 32 bits of d + q otherwise. A clearing
+update takes d as 0, so it never saturates. The cross and decision-power
+accumulators do not change. Stepping B uses status bit 12 as listed below.
 
 =====  ====================  ====================================================
 Bit    Field                 Meaning
@@ -719,13 +806,15 @@ Bit    Field                 Meaning
                              0 in stepping A.
 =====  ====================  ====================================================
 
-The bit is set in a cycle in which a noise update of either polarization writes
-a saturated value. It is cleared by ``CONTROL.clear_status`` and by reset, and
-a saturation in the cycle of a clear wins, as for the other sticky bits. Its
-flip-flop joins an existing ungated clock leaf, such as the status register's,
-so that a clear is never lost behind a closed clock gate. Bit 12 reaches the
-monitor without a change at the top, which copies the status word into each
-record header.
+Each noise update path registers beside its sums whether either packed bin of
+the word saturated (``sum_saturated``). The flag is set in the cycle after the
+bank write of a saturated word, of either polarization, so the set does not
+wait on the carry, which ends the adder's longest path. It is cleared by
+``CONTROL.clear_status`` and by reset. Reset wins over a set, and a set wins
+over a clear in the same cycle, as for the other sticky bits. The flag's
+flip-flop is on an ungated clock leaf, so that neither a set nor a clear is
+lost behind a closed clock gate. Bit 12 reaches the monitor without a change at
+the top, which copies the status word into each record header.
 
 10.2 Provisions in stepping A
 -----------------------------
@@ -733,31 +822,61 @@ record header.
 Stepping A is built so that stepping B stays small and local.
 
 * ``noise_sum_carry`` exists as a named net in each noise update path and is
-  kept through synthesis and layout.
+  kept through synthesis. Timing repair in the layout restructured the last
+  stage of the Y path's high-bin adder and removed that net there, so the ECO
+  takes that carry as difference[31] AND NOT sum[31], which is exact because
+  the term is below 2^20.
 * Status bit 12 is reserved and ``CONTROL.clear_status`` already clears the
   sticky bits.
 * Placement keeps at least 60 um2 free within 10 um of each noise update path,
-  twice the area of 300 cells at about 0.1 um2 each.
+  twice the area of 300 cells at about 0.1 um2 each. The free area holds fill
+  cells in stepping A.
 * The noise-sum registers close with at least 75 ps of setup margin beyond
-  the clock's. In stepping B the carry drives 32 OR inputs per adder through
-  about two buffer levels and one OR gate, 60 to 75 ps at the slow corner
-  (estimate). The functional constraints hold these paths 70 ps inside the
+  the clock's. The functional constraints hold these paths 70 ps inside the
   period, and a check of the project's own measures the margin against the
-  clock on the routed partition.
-* The change is tried on a trial stepping-A database before stepping A is
-  frozen.
+  clock on the routed partition (98.6 ps, run P5). Stepping B's functional
+  constraints drop that hold-in, since the saturation now uses it.
 
-10.3 Limits of the change
--------------------------
+10.3 The change
+---------------
 
 Stepping B is a script on stepping A's routed partition database, with the RTL
-change as a patch on stepping A's RTL. Macros, the clock tree and the pins are
-frozen, and the top is not touched. At most 300 cells per partition are added
-or moved. A noise adder gains 32 OR cells, and with two packed bins per word
-and two polarizations a partition has at most four such adders, or 128 cells.
-The sticky bit adds about 5 cells. New flip-flops join existing clock leaves
-and scan chains. The sticky flip-flop joins the chain that holds the status
-register, which becomes one flip-flop longer in stepping B's scan description.
+change and stepping B's functional constraints as patches on stepping A's
+files. Macros, the clock tree and the pins are frozen, and the top is not
+touched. At most 300 cells per partition are added or moved. New cells take
+the place of fill near the cells that they serve, so no cell of stepping A
+moves. The change adds the cells listed below and removes two (run B1).
+
+==================================  =====  =========================================
+Function                            Cells  Cells used
+==================================  =====  =========================================
+Saturating OR, one per sum bit        128  OR2x2 (SLVT)
+Carry buffers, named carries           15  one BUFx8 and four BUFx4 per adder (SLVT)
+Derived carry, Y high bins              6  INVx4, INVx1, four AND2x4 (SLVT)
+Saturation registers and their OR       4  two SDFHx1, two OR2x2
+Flag set, clear and hold                9  SDFHx1, five NOR2, NOR3, AND4, AND2
+Total                                 162
+==================================  =====  =========================================
+
+The carries drive their OR gates through two buffer levels, and the carry ends
+the adder's longest path, so these cells are SLVT. The routed stepping B
+leaves 22.2 ps of setup slack at the noise-sum registers at SS (run B1).
+
+The three new flip-flops join existing clock leaves and scan chains. Each
+saturation register takes the gated leaf of its sums and follows a sum
+register in its chain. The flag takes the ungated leaf of ``window_active_q``
+and follows it in the chain that holds the status register. Each chain takes
+one new flip-flop at most. The changed RTL leaves the reserved bit-12
+flip-flop of stepping A without a load, so the ECO takes it and its tie cell
+out, and its chain closes over it. Chains 5 and 7 therefore hold 678
+flip-flops in stepping B, and the others, the status register's chain 6
+among them, 677. At the top, chains 5 and 7 become 8 flip-flops longer.
+
+The status output's inverter and buffer stand within 2 um of the south edge,
+where the partition's abstract draws the layout in detail. Its obstructions
+there therefore differ from stepping A's, and its outline and pins are the
+same. The top's sign-off of stepping B checks the merged layout at that edge.
+
 Stepping B is proved equivalent to the changed RTL and passes sign-off again
 with the same limits. Stepping A ships unchanged, and both steppings are
 delivered.
@@ -771,3 +890,173 @@ and the partition passed sign-off. A later change to the files under
 ``rtl/`` needs a reason from a report, a review or a failing test, and the
 commit message gives it. The stepping-B change stands apart from the frozen
 RTL, as a patch applied to a copy.
+
+12. Verification
+================
+
+Each level has a self-checking testbench, which compares every result beat
+with the reference model and checks the ports against the *zorilla-cne
+interface* document. The sign-off's mutant check plants one-bit faults in the
+RTL, one at a time, and counts a mutant as caught when a testbench run fails or
+hangs. The partition's sign-off (run S6) caught 30 of 30 mutants drawn over all
+modules and 18 of 20 drawn in control logic. The top's sign-off (run S8)
+caught 29 of 30 and 16 of 20. Three other mutants of the top were proved
+equivalent and one was set aside by the check's rule for RAM pins, and each
+was replaced by a new draw. The mutant check run alone on the RTL and
+testbenches of commit 6b5590f drew the same mutants and left the same
+survivors.
+
+The survivors are listed below by the check's numbers, with lines of the
+stepping-A RTL. Mutant 12 of the top comes from the draw over all modules and
+the others from the draw in control logic.
+
+=========  ======  ====================  ================================  ==========================================
+Level      Mutant  Module and line       Change                            Why no port test sees it
+=========  ======  ====================  ================================  ==========================================
+Partition  99      ``cne_cross_update``  ``update_write`` inverted in      The window-end schedule starts one cycle
+                   74, path YO           ``busy``. The path reads as idle  early, in the cycle of the last YO write,
+                                         in the cycle of its last write    and ``window_end`` and the four records
+                                         and as busy when idle.            follow one cycle early. The readout still
+                                                                           starts after that write. Interface 4.3
+                                                                           gives no cycle for the rise of
+                                                                           ``window_end``.
+Partition  109     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equivalent. The power update adds
+                   160                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
+                                         which then loads at the start of  stage starts, when the Y transform has
+                                         the Y, cross and noise            started and loaded it again. That load
+                                         transforms instead of X.          sees the same block and the same capture
+                                                                           sums, which change only when the burst is
+                                                                           released after block B.
+Top        12      ``cne_ir_scale`` 76   ``!sample_valid_a`` stuck at 1    Equivalent. A record has 64 samples, and
+                                         in ``pipe_empty``. A header       while its last sample is in that stage
+                                         could be taken while a record's   sample 62 is in the second stage or held,
+                                         last sample is in the first       which keeps ``pipe_empty`` low.
+                                         multiplier stage.
+Top        90      ``cne_spectra`` 403,  ``path_busy != 0`` inverted in    ``u_sc7`` ends each window three cycles
+                   ``u_sc7``             ``busy``. The window-end drain    early, while its paths still write, and
+                                         ends once the last bin has left   its readout starts after the last write.
+                                         the bin pipeline.                 The gather can then take its record ahead
+                                                                           of the others. Interface 5.2 leaves the
+                                                                           order between subcarriers free.
+Top        97      ``cne_spectra`` 220,  ``!feed_cross`` stuck at 1. XN    Equivalent. The noise feed registers are
+                   ``u_sc1``             and YN are also read during the   loaded again before the noise readout
+                                         cross readout at window end.      marks its first sample valid, and no
+                                                                           update runs during the window-end
+                                                                           schedule.
+Top        101     ``cne_last_stage``    ``count == 127`` stuck at 0. In   Equivalent. The engine's bin strobe and
+                   58, decision engine   forward mode the last stage       index are left open, its done flag feeds
+                   of ``u_sc4``          keeps reading its bank every      only the assertion that both engines run
+                                         other cycle until its next        in step, which the check leaves out. Stage
+                                         start.                            accesses take the bank address first. The
+                                                                           extra bins follow the last one through the
+                                                                           term pipeline, where no update takes them.
+                                                                           The next inverse start ends the reads, and
+                                                                           no forward last stage runs during a
+                                                                           readout, because the next transform's
+                                                                           stage 1 waits for the held bank.
+Top        105     ``cne_sequencer``     ``beat == 0`` stuck at 1. A       Equivalent. An extra read at an odd beat
+                   380, ``u_sc1``        result word is read on every      repeats the address of the beat before,
+                                         beat of a record instead of       and those at beats 64 and 65 load word 0,
+                                         beats 0, 2 and on to 62.          which the engine's next record reads again
+                                                                           before using it. Only the held result bank
+                                                                           is accessed during a readout, so no other
+                                                                           access is displaced.
+=========  ======  ====================  ================================  ==========================================
+
+Mutants 99 and 90 change only the cycle in which a partition ends its window,
+and with it the cycles of its records. The other five change no port, but the
+check's proof did not finish within its time limit, because each argument needs
+an invariant that spans many cycles.
+
+12.1 Stepping B
+---------------
+
+Stepping B is verified on the sources that its build patches, which are the
+RTL, the reference model and both testbenches. The reference model saturates
+each noise accumulator as section 10.1 specifies and holds ``noise_overflow``.
+It sets the bit in the block in which the sum of either bin of a word carries,
+and it gives each record the bit as it stands once the record's window has
+ended. The partition writes no noise bank between a window's last block and the
+last beat of its fourth record, so each header leaves with that value unless
+``CONTROL.clear_status`` is written in between.
+
+A saturation needs a window of 2^14 or 2^15 blocks, because full-scale errors
+give a noise term of at most 2^18 and the leak of a full accumulator is
+2^(32 - w). From cleared accumulators the sum takes thousands of blocks to come
+near full scale. The testbench's model of the ``fakeram7_128x64`` macro therefore
+has a load that only tests use. The plusarg ``+ram_load`` names the instances,
+and each of them writes the 64-bit ``+ram_load_word`` into every word right
+after its 128th write, which ends the first block's clearing update. The
+reference model takes the same value after the same block. The testbenches
+reach no other part of the design, and the load is off in every run that does
+not name it. Both saturation runs load 0xFFFC0000 into both bins of every word
+of XN and YN. Their stimulus has full-scale errors, constant on X and
+alternating on Y, which saturate bin 0 of X from the second block after the
+load and bin 128 of Y from the third, and keep both at full scale.
+
+The runs added for stepping B are listed below.
+
+==================  ========================  ===========================================================
+Testbench           Run                       Checks
+==================  ========================  ===========================================================
+Partition           ``+test=saturate``        At w = 15 the bit sets with the first saturated update,
+                                              and ``clear_status`` clears it. With ``clear_status``
+                                              written in every cycle over four blocks, each saturated
+                                              update still sets the bit for one cycle, and the cycles
+                                              must equal the model's count of saturated updates. The
+                                              count holds only while both words stay at 2^32 - 1, so
+                                              it also checks the saturated value. A window at w = 4
+                                              after run is set again sends four headers with the bit
+                                              set. Reset clears it, and the next window's headers have
+                                              it clear.
+Top                 ``+test=overflow``        Subcarrier 5 saturates at w = 15. Its next window at
+                                              w = 4 reaches the monitor with status bit 12 set in four
+                                              headers, while subcarrier 4 beside it sends its headers
+                                              with the bit clear. After ``clear_status`` the next
+                                              window's headers have it clear.
+Noise update path   ``cne_noise_update_tb``   Unit testbench in the simulator, four-state, by
+                                              ``make test-b-unit``
+==================  ========================  ===========================================================
+
+Every other run keeps its stepping-A plusargs. In every partition run the bit
+must read 0 while the model has seen no saturated update, and it is compared
+with the model wherever the status word is checked and at every record header.
+The top compares it in every header.
+
+The unit testbench drives ``cne_noise_update`` alone, with its own bank. It
+checks every bank write against a 33-bit reference of its own and against the
+model's noise update, and it checks ``saturated`` in every cycle, which must be
+high in exactly the bank writes of words in which either bin carried. Its
+corner words carry in the low bin, the high bin, both or neither, reach exactly
+2^32, or end at 2^32 - 1 without a carry. Words at full scale stay there over
+repeated passes at w = 15, each of which saturates them again, and no
+full-scale word carries at w = 12 or 4. Random passes follow, with random
+windows, terms and words biased towards full scale, random even gaps between
+reads, clearing passes and resets between passes. The block-exponent magnitude
+and the window-end readout are checked as well.
+
+The results are listed below (run VB1). Each sign-off figure comes from the
+sign-off command run on stepping B's design descriptions with the check named,
+and the unit figures from ``make test-b-unit``.
+
+====================================  ===============================================
+Run                                   Result
+====================================  ===============================================
+Partition, design, bench, coverage    11 of 11 runs pass. Lines 99.8% (1,066 of
+                                      1,068), branches 99.6% (511 of 513)
+Partition, mutants                    30 of 30 caught over all modules, 18 of 20 in
+                                      control logic. The survivors are 99 and 109
+                                      of section 12.
+Top, design, bench, coverage          8 of 8 runs pass. Lines 99.7% (1,459 of 1,463),
+                                      branches 99.6% (677 of 680)
+Unit testbench                        Pass. 8,574 updates, 1,631 saturated. Carry in
+                                      no bin 6,472, the low bin 336, the high bin
+                                      396, both 899
+====================================  ===============================================
+
+A bad case keeps the flag but lets the sums wrap as in stepping A. Applied
+after stepping B's patches, it fails the partition's ``+test=saturate`` run,
+which sees the bit in no cycle under the clears where the model saturates
+eight updates, while the ten other runs pass, and it fails the unit testbench
+at its first corner word. The top's ``+test=overflow`` run fails on stepping A's
+RTL, whose headers carry bit 12 clear.
