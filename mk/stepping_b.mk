@@ -73,7 +73,7 @@ VIEWS_B := $(B_DIR)/views/$(PART).lef $(B_DIR)/views/$(PART)_slow.lib $(B_DIR)/v
 
 lef_pins = awk '/^  OBS/ { skip = 1 } /^  END$$/ && skip { skip = 0 ; next } !skip' $(1)
 
-$(VIEWS_B) &: $(B_DIR)/6_final.odb flow/common/views.tcl
+$(VIEWS_B) &: $(B_DIR)/6_final.odb flow/common/views.tcl $(BUILD)/$(PART)/views/$(PART).lef
 	VIEWS_STAGE=6_final VIEW_CORNER=slow $(call pnr_script,$(PART),$(B_DIR),flow/common/views.tcl,views_slow)
 	VIEWS_STAGE=6_final VIEW_CORNER=fast $(call pnr_script,$(PART),$(B_DIR),flow/common/views.tcl,views_fast)
 	cmp <($(call lef_pins,$(B_DIR)/views/$(PART).lef)) <($(call lef_pins,$(BUILD)/$(PART)/views/$(PART).lef)) || \
