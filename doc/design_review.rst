@@ -14,7 +14,10 @@ Before design work the plan was reviewed by readers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and kept only faults that they could show. Two budgets
 could not be recomputed without a clock tree and stay open (OB-1, OB-2). A
-second reading of the plan added DR-11 to DR-14. The fixes stand in the
+second reading of the plan added DR-11 to DR-14. Stepping B's change
+(specification 10) was read again, by a reader who had no part in it and had
+the requirements and the sections that it cites, which added DR-15 to DR-26.
+DR-27 was found when the change was first tried on the routed layout. The fixes stand in the
 *zorilla-cne specification* and the *zorilla-cne interface* document, cited as
 specification and interface with their sections. A covering test or run is
 marked planned until it has run, and otherwise names the run or commit at
@@ -112,9 +115,9 @@ are listed in the following table.
      - Stepping A forms d = acc - (acc >> w) and then the 33-bit sum d + q,
        whose carry is the named net ``noise_sum_carry`` (specification 3.3).
        The sticky flip-flop joins an ungated clock leaf (specification 10.1).
-     - Stepping-B equivalence and sign-off, its cell count against 300, and
-       a stepping-B partition testbench run at w = 14, which wraps in stepping
-       A and saturates in stepping B (planned)
+     - Stepping-B equivalence and cell count (162 of 300, run B1), and the
+       stepping-B partition testbench run ``+test=saturate`` at w = 15, which
+       fails with the sums wrapping as in stepping A (passed, run VB1)
    * - DR-8
      - Read, select, two multiplies, add, reorder and write in separate cycles
        put the last write of a stage 8 cycles after its last read, against the
@@ -193,7 +196,7 @@ are listed in the following table.
        database before stepping A is frozen (specification 10.2).
      - The project's noise-sum margin check, which failed on the layout of
        run S3 (23.6 ps) and passes on runs P4 (91.8 ps) and P5 (98.6 ps).
-       The trial change is planned.
+       The change on the frozen layout leaves 22.2 ps (run B1).
    * - DR-14
      - A write of a new window exponent in mid-window would leave the
        accumulators at the old scale, and the next results would be wrong by
@@ -204,3 +207,118 @@ are listed in the following table.
        specification 3.3).
      - Partition testbench run ``+test=window``, with the exponent changed in
        mid-window (passed, run S3)
+   * - DR-15
+     - Stepping A holds the noise-sum registers 70 ps inside the period. With
+       98.6 ps against the clock that leaves 28.6 ps, and the saturation
+       adds 60 to 90 ps, so stepping B fails setup under stepping A's
+       constraints.
+     - Serious
+     - Stepping B's functional constraints are stepping A's without that
+       hold-in, as a patch in ``eco/`` (specification 10.2).
+     - Setup at the noise sums of stepping B, +22.2 ps (run B1), and the
+       sign-off of stepping B (runs SB1, SB2)
+   * - DR-16
+     - The flag's set path starts at the carry, which ends the adder's
+       longest path, and crosses at least 33 um to the status register,
+       about 110 to 150 ps where less than 99 ps is left.
+     - Serious
+     - Each polarization registers beside its sums whether its word
+       saturated, and the flag is set from that register in the cycle after
+       the bank write (specification 10.1).
+     - Trial 2 of the ECO failed on this path (-83.8 ps); the change as built
+       meets it (run B1)
+   * - DR-17
+     - A set taken from the bare carry repeats in every cycle while the
+       adder's operands hold, so a clear during the window end is lost, and
+       after power-up the flag is unknown.
+     - Moderate
+     - The set is qualified by the bank write, whose register is reset, and
+       reset wins over a set (specification 10.1).
+     - Unit testbench, ``saturated`` in exactly the saturated bank writes,
+       partition run ``+test=saturate`` with clears in every cycle (passed,
+       run VB1), and the four-state check of stepping B (``make check-own-b``)
+   * - DR-18
+     - A clearing update (first block after reset, after ``CONTROL.run`` or
+       at a new window) must write the term alone, but a word at full scale
+       plus a term of 2^17 carries.
+     - Moderate
+     - The clearing update takes d as 0 ahead of the adder, so it never
+       carries (specification 10.1).
+     - Clearing passes of the unit testbench on words at full scale (passed,
+       run VB1)
+   * - DR-19
+     - The set and clear cycles are not tied to the ports, so two correct
+       designs can differ for a whole block at ``status`` and in headers.
+     - Moderate
+     - The flag sets in the cycle after the bank write of a saturated word,
+       and a set wins over a clear in the same cycle (specification 10.1,
+       interface 4.3).
+     - Unit testbench cycle by cycle, and the partition's status checks
+       against the model (passed, run VB1)
+   * - DR-20
+     - A status register on a gated leaf loses a set as well as a clear
+       while its gate is closed.
+     - Moderate
+     - The ECO script follows the flag's clock leaf back to the root and
+       stops unless it meets buffers alone.
+     - The ECO run (run B1)
+   * - DR-21
+     - The chain that gains the flag may break the rule that chain lengths
+       differ by one at most, and the reserved bit-12 flip-flop may stay,
+       go or be reused, with other lengths and equivalence each time.
+     - Moderate
+     - Each chain takes one new flip-flop at most. The reserved flip-flop,
+       which the changed RTL leaves without a load, is taken out. Chains 5
+       and 7 hold 678 flip-flops and the others 677 (specification 10.3).
+     - Scan shift through every chain of stepping B at both levels
+       (``make check-own-b``) and the project's equivalence job (run B1)
+   * - DR-22
+     - The top is not touched, yet both steppings must pass at the top, and
+       the top's chains and the partition's status arc change.
+     - Moderate
+     - The top has its own stepping-B configuration with stepping B's
+       partition views and GDS. The top's testbench checks that bit 12
+       reaches a record header.
+     - Top run ``+test=overflow`` (passed, run VB1) and the top's sign-off of
+       stepping B (run TB1)
+   * - DR-23
+     - 75 ps of margin fits the plan's own upper estimate with nothing to
+       spare, and RVT cells or BUFx4 trees need more.
+     - Moderate
+     - The saturation uses SLVT cells and two buffer levels per carry
+       (specification 10.3).
+     - Setup at the noise sums, +22.2 ps (run B1)
+   * - DR-24
+     - Within the tap link's input range the noise term stays at or below
+       2^18, so a noise accumulator wraps only at w = 14 and 15, after more
+       than 22,000 blocks, which no sign-off testbench run reaches.
+     - Moderate
+     - Specification 3.3 gives the bound. The testbench's RAM model loads the
+       noise banks near full scale after the first block, as a test-only
+       load (specification 12.1).
+     - Partition run ``+test=saturate`` and top run ``+test=overflow``
+       (passed, run VB1)
+   * - DR-25
+     - The top forms a record's header up to about 2,200 cycles after its
+       window ends, so bit 12 in a header can show a saturation of the next
+       window or miss one that a clear took away.
+     - Moderate
+     - Interface 4.3 states what bit 12 in a header covers, and that the
+       monitor clears status only after the fourth record of a window.
+     - None. The top's frozen layout cannot mark each record, and no
+       testbench run clears status between a window's end and its headers.
+   * - DR-26
+     - The cell and flip-flop counts of section 10.3 were out of date.
+     - Minor
+     - Section 10.3 lists the cells as built.
+     - The frozen check's cell count in the sign-off of stepping B (runs
+       SB1, SB2)
+   * - DR-27
+     - Timing repair restructured the last stage of the Y path's high-bin
+       adder and removed its ``noise_sum_carry`` net, which the plan kept
+       for the change.
+     - Moderate
+     - The ECO takes that carry as difference[31] AND NOT sum[31], exact
+       because the term is below 2^20 (specification 10.2).
+     - The project's equivalence job and the sign-off's equivalence check of
+       stepping B (run B1)

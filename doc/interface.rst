@@ -231,9 +231,19 @@ Bits   Field                 Meaning
 7:4    ``window``            The window exponent in force
 11:8   reserved              0
 12     ``noise_overflow``    0 in stepping A. Sticky in stepping B: a noise
-                             accumulator saturated.
+                             accumulator saturated since the last clear.
+                             Set in the cycle after the bank write of a
+                             saturated word.
 15:13  reserved              0
 =====  ====================  ================================================
+
+A record header carries the status word of the cycle in which the top forms
+it, and the top may form the headers of a window's records up to about 2,200
+``clk_dsp`` cycles after the window ends, when the monitor link is busy. Bit
+12 in a header therefore covers every saturation from the last clear up to
+that cycle. To tell which window saturated, the monitor writes
+``CONTROL.clear_status`` only after it has received the fourth record of a
+window.
 
 5. Result link
 ==============

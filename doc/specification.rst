@@ -144,7 +144,10 @@ per block:
 
 A cross accumulator settles at most at 2^14 x 2^15, so it cannot wrap at any
 accepted window. A noise accumulator settles at most at 2^(20 + w) - 1, which
-fits 32 bits up to w = 12 and can wrap above.
+fits 32 bits up to w = 12 and can wrap above. Within the input range of the
+tap link the term stays at or below 2^18 (every symbol at full scale in one
+bin), so a noise accumulator wraps only at w = 14 and 15, and from a clear it
+takes more than 22,000 blocks to do so.
 
 Accumulators are cleared (the update writes the new term alone) in the first
 block after the partition's reset, after ``CONTROL.run`` is set, and in the
@@ -793,7 +796,7 @@ and stand in its scan description.
 ---------------------
 
 Stepping A accepts windows up to 2^15 blocks, and a noise accumulator can wrap
-above 2^12 (section 3.3). Stepping B saturates the noise accumulators at full
+at the longest windows (section 3.3). Stepping B saturates the noise accumulators at full
 scale and flags it. In each noise update path the new value is 2^32 - 1 when
 ``noise_sum_carry`` is set, and the low 32 bits of d + q otherwise. A clearing
 update takes d as 0, so it never saturates. The cross and decision-power

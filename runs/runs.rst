@@ -13,41 +13,43 @@ uncertainty) unless the row says sign-off. Area is standard-cell and macro
 area in um2. A record in this folder describes each run that decided
 something.
 
-=====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
-Run    Commit      Level           Stage reached    WNS      TNS   Hold   Overflow  DRC    Area     Record
-=====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
-P1     67eaa51     cne_subcarrier  synthesis        +9       0     n/a    n/a       n/a    8,563    p1_first_synthesis.rst
-P2     968fe5e     cne_subcarrier  6_final          +17.7    0     +8.0   0         0      9,759    p2_partition_route.rst
-S1     968fe5e     cne_subcarrier  sign-off, full   +23.6    0     +8.3   n/a       n/a    9,759    s1_partition_signoff.rst
-T1     968fe5e     zorilla_cne     5_route          +37.7    0     +10.0  0         28     136,050  t1_top_route.rst
-P3     5a6581c     cne_subcarrier  6_final          +15.8    0     +2.6   0         0      n/r      s3_partition_signoff.rst
-S2     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       n/a    n/r      s3_partition_signoff.rst
-S3     5a6581c     cne_subcarrier  sign-off, full   +22.6    0     +1.5   n/a       0      n/r      s3_partition_signoff.rst
-P4     0dc9d0e     cne_subcarrier  6_final          +14.8    0     +6.9   0         0      9,908    s4_noise_margin.rst
-S4     0dc9d0e     cne_subcarrier  sign-off, full   +22.2    0     +6.7   n/a       0      9,908    s4_noise_margin.rst
-T2     worktree    zorilla_cne     5_route          +30.4    0     +11.4  0         16     136,694  t2_top_pin_access.rst
-T3     worktree    zorilla_cne     6_final          +12.6    0     +7.6   0         16     136,411  t3_top_constraints.rst
-TS3    worktree    zorilla_cne     sign-off piece   +31.9    0     +3.3   n/a       n/a    136,411  t3_top_constraints.rst
-T4     worktree    zorilla_cne     6_final, GDS     +42.0    0     +6.0   0         64     136,757  t4_top_finish.rst
-TS4    worktree    zorilla_cne     sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
-TS5    0dc9d0e     zorilla_cne     sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
-S5     0dc9d0e     zorilla_cne     sign-off, whole  pass     0     pass   n/a       0      136,757  s5_top_signoff.rst
-P5     cd25cdf     cne_subcarrier  6_final, GDS     +21.7    0     +8.9   0         0      9,925    p5_partition_pins.rst
-S6     cd25cdf     cne_subcarrier  sign-off, whole  +29.4    0     +8.7   n/a       0      9,861    p5_partition_pins.rst
-TI1    trial       zorilla_cne     sign-off piece   n/a      n/a   n/a    n/a       n/a    136,757  t5_top_ir_drop.rst
-T5     worktree    zorilla_cne     6_final, GDS     +69.7    0     -2.7   0         0      136,430  t5_top_ir_drop.rst
-TS6    worktree    zorilla_cne     sign-off piece   +82.0    0     -1.1   n/a       n/a    136,430  t5_top_ir_drop.rst
-T6     cd25cdf     zorilla_cne     6_final, GDS     +69.7    0     +10.2  0         0      136,450  t5_top_ir_drop.rst
-TS7    cd25cdf     zorilla_cne     sign-off piece   +82.0    0     +8.5   n/a       n/a    136,450  t5_top_ir_drop.rst
-S7     cd25cdf     zorilla_cne     sign-off, whole  +82.0    0     +8.5   n/a       1,216  136,450  t5_top_ir_drop.rst
-T7     7dc6a37     zorilla_cne     6_final, GDS     +34.4    0     +10.9  0         0      136,453  t5_top_ir_drop.rst
-TS8    7dc6a37     zorilla_cne     sign-off piece   +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
-S8     7dc6a37     zorilla_cne     sign-off, whole  +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
-P6     worktree    cne_subcarrier  6_final          +21.7    0     +8.9   0         0      9,925    r1_mode_reports.rst
-T8     worktree    zorilla_cne     6_final          +34.3    0     +10.9  0         0      136,453  r1_mode_reports.rst
-F1     worktree    both, flat      flat timing      +26.4    0     +8.8   n/a       n/a    n/a      f1_flat_ports.rst
-C1     worktree    both, flat      clock figures    n/a      n/a   n/a    0         n/a    n/a      c1_clock_figures.rst
-=====  ==========  ==============  ===============  =======  ====  =====  ========  =====  =======  ============================
+=====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
+Run    Commit      Level             Stage reached    WNS      TNS   Hold   Overflow  DRC    Area     Record
+=====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
+P1     67eaa51     cne_subcarrier    synthesis        +9       0     n/a    n/a       n/a    8,563    p1_first_synthesis.rst
+P2     968fe5e     cne_subcarrier    6_final          +17.7    0     +8.0   0         0      9,759    p2_partition_route.rst
+S1     968fe5e     cne_subcarrier    sign-off, full   +23.6    0     +8.3   n/a       n/a    9,759    s1_partition_signoff.rst
+T1     968fe5e     zorilla_cne       5_route          +37.7    0     +10.0  0         28     136,050  t1_top_route.rst
+P3     5a6581c     cne_subcarrier    6_final          +15.8    0     +2.6   0         0      n/r      s3_partition_signoff.rst
+S2     5a6581c     cne_subcarrier    sign-off, full   +22.6    0     +1.5   n/a       n/a    n/r      s3_partition_signoff.rst
+S3     5a6581c     cne_subcarrier    sign-off, full   +22.6    0     +1.5   n/a       0      n/r      s3_partition_signoff.rst
+P4     0dc9d0e     cne_subcarrier    6_final          +14.8    0     +6.9   0         0      9,908    s4_noise_margin.rst
+S4     0dc9d0e     cne_subcarrier    sign-off, full   +22.2    0     +6.7   n/a       0      9,908    s4_noise_margin.rst
+T2     worktree    zorilla_cne       5_route          +30.4    0     +11.4  0         16     136,694  t2_top_pin_access.rst
+T3     worktree    zorilla_cne       6_final          +12.6    0     +7.6   0         16     136,411  t3_top_constraints.rst
+TS3    worktree    zorilla_cne       sign-off piece   +31.9    0     +3.3   n/a       n/a    136,411  t3_top_constraints.rst
+T4     worktree    zorilla_cne       6_final, GDS     +42.0    0     +6.0   0         64     136,757  t4_top_finish.rst
+TS4    worktree    zorilla_cne       sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
+TS5    0dc9d0e     zorilla_cne       sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
+S5     0dc9d0e     zorilla_cne       sign-off, whole  pass     0     pass   n/a       0      136,757  s5_top_signoff.rst
+P5     cd25cdf     cne_subcarrier    6_final, GDS     +21.7    0     +8.9   0         0      9,925    p5_partition_pins.rst
+S6     cd25cdf     cne_subcarrier    sign-off, whole  +29.4    0     +8.7   n/a       0      9,861    p5_partition_pins.rst
+TI1    trial       zorilla_cne       sign-off piece   n/a      n/a   n/a    n/a       n/a    136,757  t5_top_ir_drop.rst
+T5     worktree    zorilla_cne       6_final, GDS     +69.7    0     -2.7   0         0      136,430  t5_top_ir_drop.rst
+TS6    worktree    zorilla_cne       sign-off piece   +82.0    0     -1.1   n/a       n/a    136,430  t5_top_ir_drop.rst
+T6     cd25cdf     zorilla_cne       6_final, GDS     +69.7    0     +10.2  0         0      136,450  t5_top_ir_drop.rst
+TS7    cd25cdf     zorilla_cne       sign-off piece   +82.0    0     +8.5   n/a       n/a    136,450  t5_top_ir_drop.rst
+S7     cd25cdf     zorilla_cne       sign-off, whole  +82.0    0     +8.5   n/a       1,216  136,450  t5_top_ir_drop.rst
+T7     7dc6a37     zorilla_cne       6_final, GDS     +34.4    0     +10.9  0         0      136,453  t5_top_ir_drop.rst
+TS8    7dc6a37     zorilla_cne       sign-off piece   +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
+S8     7dc6a37     zorilla_cne       sign-off, whole  +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
+P6     worktree    cne_subcarrier    6_final          +21.7    0     +8.9   0         0      9,925    r1_mode_reports.rst
+T8     worktree    zorilla_cne       6_final          +34.3    0     +10.9  0         0      136,453  r1_mode_reports.rst
+F1     worktree    both, flat        flat timing      +26.4    0     +8.8   n/a       n/a    n/a      f1_flat_ports.rst
+C1     worktree    both, flat        clock figures    n/a      n/a   n/a    0         n/a    n/a      c1_clock_figures.rst
+B1     2abfd8f     cne_subcarrier_b  ECO, 6_final     +21.7    0     +8.8   n/a       0      9,941    b1_stepping_b_eco.rst
+VB1    727ad23     both, stepping B  bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12.1
+=====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
 the RAM clock connection. S1 ran on the layout of P2, and S2 and S3 on the
@@ -91,3 +93,9 @@ C1 measured the clock trees of the final layouts of P5 and T7 with the
 project's clock check, both modes at SS and FF, and routed the partition's
 final placement globally again for the floorplan pictures of the
 specification. Its overflow is that of this global routing.
+
+B1 is the ECO of stepping B on the final partition database of P6, with its
+trials in the record. Its WNS and hold are those of its final reports of
+both modes. VB1 ran stepping B's testbenches, mutants and coverage at both
+levels and the unit testbench of the noise update path, with the figures in
+the specification's verification section.
