@@ -141,6 +141,26 @@ Shift mode    100 MHz        Both clocks in phase from one source, with
                              ``scan_en`` at 1
 ============  =============  ================================================
 
+Each clock port starts a tree of the block's own. ``clk_dsp`` enters at the
+west end of the spine and reaches the tap registers at the west edge, the top's
+processing logic and all eight partitions. ``clk_mon`` reaches only the monitor
+logic at the east edge. To balance the chip's tree, each port can be taken as a
+sink whose latency is the block's insertion delay listed below, in ps. The
+figures run from the port to every flip-flop and RAM clock pin of the block,
+partitions included, as the late arrival without OCV derates, with a BUFx4
+driving the port (run C1, on the layouts of the stepping-A sign-off). The
+shift mode gives the same figures, and the chip's own OCV margins apply on top
+of them.
+
+===========  ======  =======  =====  =======  =====
+Clock        Corner  Minimum  Mean   Maximum  Skew
+===========  ======  =======  =====  =======  =====
+``clk_dsp``  SS      507.8    533.1  604.3    96.5
+``clk_dsp``  FF      298.6    316.2  359.3    60.7
+``clk_mon``  SS      187.3    193.6  198.5    11.2
+``clk_mon``  FF      109.9    112.1  115.1    5.2
+===========  ======  =======  =====  =======  =====
+
 ``rst_dsp_n`` and ``rst_mon_n`` are active low and asynchronous, and each is
 synchronized inside the block. Each must be held low for at least 64 cycles of
 ``clk_dsp`` and 32 cycles of ``clk_mon`` with both clocks running, and may be
