@@ -53,7 +53,8 @@
       "+test=reset +seed=7 +cut=93",
       "+test=exponent +seed=8",
       "+test=levels +seed=9",
-      "+test=gaps +seed=10"
+      "+test=gaps +seed=10",
+      "+test=latency +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

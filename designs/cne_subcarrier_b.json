@@ -54,6 +54,7 @@
       "+test=exponent +seed=8",
       "+test=levels +seed=9",
       "+test=gaps +seed=10",
+      "+test=latency +seed=12",
       "+test=saturate +seed=11 +ram_load=u_bank_xn,u_bank_yn +ram_load_word=fffc0000fffc0000"
     ]
   },

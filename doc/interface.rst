@@ -237,6 +237,13 @@ Bits   Field                 Meaning
 15:13  reserved              0
 =====  ====================  ================================================
 
+When the partition takes the burst that holds a window's last block after it
+has processed every earlier block and sent every earlier record,
+``window_end`` rises a fixed time after that burst. If beat 95 of the burst is
+sampled on ``tap_data`` with ``tap_valid`` high at rising edge n of
+``clk_dsp``, ``window_end`` is first sampled high at edge n + 4,463. Otherwise
+the rise can come later.
+
 A record header carries the status word of the cycle in which the top forms
 it, and the top may form the headers of a window's records up to about 2,200
 ``clk_dsp`` cycles after the window ends, when the monitor link is busy. Bit

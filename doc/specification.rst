@@ -909,6 +909,20 @@ was replaced by a new draw. The mutant check run alone on the RTL and
 testbenches of commit 6b5590f drew the same mutants and left the same
 survivors.
 
+Mutant 99 of the partition also survived those runs. It inverts
+``update_write`` in ``busy`` of the YO update path (``cne_cross_update`` line
+74), so the window-end schedule starts one cycle early, in the cycle of the last
+YO write, and ``window_end`` and the four records follow one cycle early. The
+*zorilla-cne interface*, section 4.3, now fixes the rise of ``window_end``
+after a window's last burst. The partition testbench's ``+test=latency`` run
+holds the last burst of one window at w = 4 and of one at w = 5 until every
+earlier block and record is done, with the two bursts in different capture
+halves, and checks that rise in both. With that run added, the sign-off's
+design, bench, coverage and mutant checks passed on both steppings (run
+VB2), and the mutant check caught 99 in ``+test=latency``. The partition then has 30 of 30
+mutants caught over all modules and 19 of 20 in control logic, and 109 is its
+only survivor.
+
 The survivors are listed below by the check's numbers, with lines of the
 stepping-A RTL. Mutant 12 of the top comes from the draw over all modules and
 the others from the draw in control logic.
@@ -916,13 +930,6 @@ the others from the draw in control logic.
 =========  ======  ====================  ================================  ==========================================
 Level      Mutant  Module and line       Change                            Why no port test sees it
 =========  ======  ====================  ================================  ==========================================
-Partition  99      ``cne_cross_update``  ``update_write`` inverted in      The window-end schedule starts one cycle
-                   74, path YO           ``busy``. The path reads as idle  early, in the cycle of the last YO write,
-                                         in the cycle of its last write    and ``window_end`` and the four records
-                                         and as busy when idle.            follow one cycle early. The readout still
-                                                                           starts after that write. Interface 4.3
-                                                                           gives no cycle for the rise of
-                                                                           ``window_end``.
 Partition  109     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equivalent. The power update adds
                    160                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
                                          which then loads at the start of  stage starts, when the Y transform has
@@ -966,8 +973,8 @@ Top        105     ``cne_sequencer``     ``beat == 0`` stuck at 1. A       Equiv
                                                                            access is displaced.
 =========  ======  ====================  ================================  ==========================================
 
-Mutants 99 and 90 change only the cycle in which a partition ends its window,
-and with it the cycles of its records. The other five change no port, but the
+Mutant 90 changes only the cycle in which a partition ends its window, and
+with it the cycles of its records. The other five change no port, but the
 check's proof did not finish within its time limit, because each argument needs
 an invariant that spans many cycles.
 

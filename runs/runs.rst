@@ -49,6 +49,7 @@ F1     worktree    both, flat        flat timing      +26.4    0     +8.8   n/a 
 C1     worktree    both, flat        clock figures    n/a      n/a   n/a    0         n/a    n/a      c1_clock_figures.rst
 B1     2abfd8f     cne_subcarrier_b  ECO, 6_final     +21.7    0     +8.8   n/a       0      9,941    b1_stepping_b_eco.rst
 VB1    727ad23     both, stepping B  bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12.1
+VB2    worktree    cne_subcarrier    bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12
 =====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -99,3 +100,7 @@ trials in the record. Its WNS and hold are those of its final reports of
 both modes. VB1 ran stepping B's testbenches, mutants and coverage at both
 levels and the unit testbench of the noise update path, with the figures in
 the specification's verification section.
+
+VB2 ran the partition's design, bench, coverage and mutant checks of both
+steppings with the ``+test=latency`` run added, on the work tree that the
+commit after 94a8b3f carries.
