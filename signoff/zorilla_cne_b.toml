@@ -8,10 +8,11 @@ design   = "designs/zorilla_cne_b.json"
 patience = 4
 
 # Stepping A's top layout and netlist, with stepping B's partition merged
-# into the GDS
+# into the GDS. The DEF is the copy that the GDS was streamed from, so that
+# the frozen check can compare it with stepping A's own.
 [files]
 synth = "build/zorilla_cne/1_synth.v"
-def   = "build/zorilla_cne/6_final.def"
+def   = "build/zorilla_cne_b/6_final.def"
 gds   = "build/zorilla_cne_b/6_final.gds"
 
 # ============================================================================
