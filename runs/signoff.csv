@@ -13,6 +13,20 @@ cne_subcarrier,setup_slack_ns,0.029381
 cne_subcarrier,synth_cells,25343
 cne_subcarrier,timed_endpoints,23556
 cne_subcarrier,wire_length_um,197877
+cne_subcarrier_b,bench_block_cycles,2286
+cne_subcarrier_b,cell_area_um2,4860.14
+cne_subcarrier_b,core_area_um2,16563.8
+cne_subcarrier_b,die_area_um2,16563.8
+cne_subcarrier_b,eco_cells,162
+cne_subcarrier_b,excepted_endpoints,0
+cne_subcarrier_b,exceptions,2
+cne_subcarrier_b,hold_slack_ns,0.00871
+cne_subcarrier_b,period_ns,1
+cne_subcarrier_b,power_mw,62.5304
+cne_subcarrier_b,setup_slack_ns,0.02691
+cne_subcarrier_b,synth_cells,25632
+cne_subcarrier_b,timed_endpoints,23566
+cne_subcarrier_b,wire_length_um,199134
 zorilla_cne,cell_area_um2,3734.77
 zorilla_cne,core_area_um2,84130.1
 zorilla_cne,die_area_um2,229346
