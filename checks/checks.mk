@@ -40,6 +40,10 @@ check-own-b:
 field = $(word $(2),$(subst -, ,$(1)))
 
 OWN_CHECKS := check-floorplan check-slvt check-scan check-fourstate check-flat-timing check-clock-figures check-clock-slew check-m7-tracks check-feed-points
+# Stepping B's top must be stepping A's outside the partition
+ifeq ($(STEPPING),b)
+OWN_CHECKS += check-top-frozen
+endif
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
 
@@ -272,6 +276,22 @@ check-feed-points: $(BUILD)/$(TOP)/6_final.odb
 	@$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).feed_points.toml) --check
 
 # ============================================================================
+# Stepping B's top against stepping A's
+# ============================================================================
+
+# The sign-off command's frozen check compares stepping B's top netlist and
+# clock tree with stepping A's, but refuses a start DEF that equals the final
+# one, which stepping B's top is. This check compares the two streamed top
+# layouts instead: every cell that the top reaches outside the partition,
+# shape by shape and instance by instance, and the partition's outline.
+top_frozen = $(PYTHON_EXE) checks/top_frozen.py $(1) $(2) --free $(PART)
+
+.PHONY: check-top-frozen check-top-frozen-fault
+check-top-frozen: $(BUILD)/$(TOP)/6_final.gds $(BUILD)/$(TOP)_b/6_final.gds
+	@mkdir -p $(CHECKS)
+	@$(call verdict,$(CHECKS)/top_frozen.log,$(call top_frozen,$(BUILD)/$(TOP)/6_final.gds,$(BUILD)/$(TOP)_b/6_final.gds),^PASS: top frozen)
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -289,7 +309,7 @@ define expect_fault
 	@echo "$(1): fails on its bad input: $$(grep -m1 -E '$(2)' $(FAULTS)/$(1).log | sed 's/^ *//')"
 endef
 
-FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS))
+FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS)) check-top-frozen-fault
 .PHONY: $(FAULT_TARGETS)
 check-own-faults: $(FAULT_TARGETS)
 
@@ -340,3 +360,9 @@ check-floorplan-fault:
 # One source moved by one strap
 check-feed-points-fault: $(BUILD)/$(TOP)/6_final.odb
 	$(call expect_fault,feed-points,FAIL: the sources .* differ,$(call feed_points,$(BUILD)/$(TOP)/6_final.def,tests/cases/feed_points_bad.toml) --check)
+
+# One logic cell of the top moved by one site
+check-top-frozen-fault: $(BUILD)/$(TOP)/6_final.gds
+	@mkdir -p $(FAULTS)
+	$(PYTHON_EXE) tests/cases/top_frozen_bad.py $(BUILD)/$(TOP)/6_final.gds $(FAULTS)/top_frozen_bad.gds
+	$(call expect_fault,top-frozen,FAIL: top frozen: .* differences,$(call top_frozen,$(BUILD)/$(TOP)/6_final.gds,$(FAULTS)/top_frozen_bad.gds))
