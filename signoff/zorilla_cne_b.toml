@@ -50,9 +50,21 @@ model = ["build/stepping_b/tb/models/fakeram_256x128.sv"]
 # Frozen against stepping A
 # ============================================================================
 
-# The top's layout is stepping A's, byte for byte, and the frozen check
-# refuses a start that is the final layout itself ("frozen.start is the
-# final layout itself"), so this configuration has no [frozen] table. make
-# zorilla_cne_b-gds takes the DEF as a copy of stepping A's, and make
-# handoff stops if the top's netlist, LEF or SDC differ between the
-# steppings.
+# The top's layout is stepping A's, byte for byte. The frozen check
+# compares stepping B's final top netlist with stepping A's: ports, every
+# cell and connection, the clock tree and the logic. It refuses a start DEF
+# that equals the final DEF ("frozen.start is the final layout itself"), so
+# placement, pins, pin order and outline are not judged here; the project's
+# check-top-frozen (make check-own-b) compares the two steppings' streamed
+# top layouts cell by cell outside the partition instead.
+[frozen]
+start  = "build/zorilla_cne/6_final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "stepping B changes the partition alone"
+
+# No cell is added, removed or resized at the top. Cells moved are not
+# measured from a netlist start; check-top-frozen finds a moved cell.
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_removed + cells_resized"
+max    = 0
