@@ -40,3 +40,16 @@ zorilla_cne,setup_slack_ns,0.046818
 zorilla_cne,synth_cells,12898
 zorilla_cne,timed_endpoints,24270
 zorilla_cne,wire_length_um,608856
+zorilla_cne_b,cell_area_um2,3734.77
+zorilla_cne_b,core_area_um2,84130.1
+zorilla_cne_b,die_area_um2,229346
+zorilla_cne_b,excepted_endpoints,384
+zorilla_cne_b,exceptions,15
+zorilla_cne_b,hold_slack_ns,0.010956
+zorilla_cne_b,max_delays_ns,1
+zorilla_cne_b,period_ns,1
+zorilla_cne_b,power_mw,504.592
+zorilla_cne_b,setup_slack_ns,0.046818
+zorilla_cne_b,synth_cells,12898
+zorilla_cne_b,timed_endpoints,24270
+zorilla_cne_b,wire_length_um,608856
