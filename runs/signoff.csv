@@ -43,6 +43,7 @@ zorilla_cne,wire_length_um,608856
 zorilla_cne_b,cell_area_um2,3734.77
 zorilla_cne_b,core_area_um2,84130.1
 zorilla_cne_b,die_area_um2,229346
+zorilla_cne_b,eco_cells,0
 zorilla_cne_b,excepted_endpoints,384
 zorilla_cne_b,exceptions,15
 zorilla_cne_b,hold_slack_ns,0.010956
