@@ -216,7 +216,7 @@ are listed in the following table.
      - Stepping B's functional constraints are stepping A's without that
        hold-in, as a patch in ``eco/`` (specification 10.2).
      - Setup at the noise sums of stepping B, +22.2 ps (run B1), and the
-       sign-off of stepping B (runs SB1, SB2)
+       sign-off of stepping B (runs SB1, SB2, SB3)
    * - DR-16
      - The flag's set path starts at the carry, which ends the adder's
        longest path, and crosses at least 33 um to the status register,
@@ -280,7 +280,7 @@ are listed in the following table.
        partition views and GDS. The top's testbench checks that bit 12
        reaches a record header.
      - Top run ``+test=overflow`` (passed, run VB1) and the top's sign-off of
-       stepping B (run TB1)
+       stepping B (run TB3)
    * - DR-23
      - 75 ps of margin fits the plan's own upper estimate with nothing to
        spare, and RVT cells or BUFx4 trees need more.
@@ -312,7 +312,7 @@ are listed in the following table.
      - Minor
      - Section 10.3 lists the cells as built.
      - The frozen check's cell count in the sign-off of stepping B (runs
-       SB1, SB2)
+       SB1, SB2, SB3)
    * - DR-27
      - Timing repair restructured the last stage of the Y path's high-bin
        adder and removed its ``noise_sum_carry`` net, which the plan kept

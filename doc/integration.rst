@@ -37,35 +37,51 @@ LEF                 ``zorilla_cne``       Outline, signal pins, M7 supply straps
 Liberty             ``zorilla_cne``       One per corner, SS (0.63 V, 100 C) and FF
                                           (0.77 V, 0 C)
 Netlist             Both levels           Scan-stitched Verilog
-SPEF                Both levels           Extracted parasitics, one per corner
-SDC                 ``zorilla_cne``       One per mode, func and shift
-Scan description    ``zorilla_cne``       Chain order, lengths and inversion counts
+SPEF                Both levels           Extracted parasitics, one per level: the kit
+                                          has one set of extraction rules, and
+                                          sign-off reads the same capacitance at SS,
+                                          TT and FF
+SDC                 Both levels           One per mode, func and shift
+Scan description    Both levels           Chain order, lengths and inversion counts
 ==================  ====================  ===============================================
 
 The top is not touched in stepping B, and the partition's outline, pins and
 supply straps are frozen. Stepping B's top netlist, LEF and SDC are therefore
-the same as stepping A's, and a difference between them is a fault. Its GDS,
-partition netlist, SPEF, Liberty and scan description are new.
+the same as stepping A's, and ``make handoff`` stops if they differ. Its top
+GDS, with stepping B's partition merged, and the partition's netlist, SPEF,
+functional SDC and scan description are new. The top's Liberty views of
+stepping B are stepping A's, written from the same top layout. The top's
+ports are registered at the top, apart from the shift-mode paths to
+``scan_out``, which end at chain flip-flops of ``u_sc7`` that stepping B does
+not change.
 
 The figures that the chip team needs are listed below, from the sign-off
-runs of stepping A named in the project's run table (S6 for the partition,
-S8 for the top). Stepping B has not been built.
+release runs named in the project's run table: S11 for stepping A's
+partition and S12 for its top, SB3 for stepping B's partition and TB3 for
+its top.
 
 =================================  ==========================================  ==========================================
 Figure                             Stepping A                                  Stepping B
 =================================  ==========================================  ==========================================
-Cells per partition, at the top    25,343 per partition and 12,989 at the      Not built
-                                   top, after synthesis
-Worst setup slack, SS              +29.4 ps partition, +46.8 ps top            Not built
-Worst hold slack, FF               +8.7 ps partition, +11.0 ps top             Not built
-Static IR drop, partition, top     0.535% in the partition, 0.365% at the      Not built
-                                   top
-Power at the workload              62.5 mW per partition, 504.6 mW at the      Not built
-                                   top with all eight
-Scan chain lengths                 6,091 or 6,092 flip-flops, of which 675     Not built
-                                   or 676 at the top and 677 in each
-                                   partition
+Cells after synthesis              25,343 per partition, 12,898 at the top     25,632 per partition (the patched RTL),
+                                                                               12,898 at the top; the ECO adds 162
+                                                                               cells to stepping A's layout and removes
+                                                                               2
+Worst setup slack, SS              +29.4 ps partition, +46.8 ps top            +26.9 ps partition, +46.8 ps top
+Worst hold slack, FF               +8.7 ps partition, +11.0 ps top             +8.7 ps partition, +11.0 ps top
+Static IR drop                     0.535% partition, 0.365% top                0.535% partition, 0.365% top
+Power at the workload              62.5 mW per partition, 504.6 mW at the      62.5 mW per partition, 504.6 mW at the
+                                   top with all eight                          top with all eight
+Scan chain lengths                 Chain i: 675 or 676 at the top and 677 in   Chains 5 and 7 hold 8 flip-flops more
+                                   each partition                              than in stepping A, 678 in each
+                                                                               partition
+Status bit 12                      Always 0                                    ``noise_overflow``, sticky
 =================================  ==========================================  ==========================================
+
+The two steppings are told apart at the ports in two ways. A scan shift
+through chain 5 or 7 takes 8 more clocks in stepping B, and a window that
+saturates a noise accumulator sets status bit 12 in stepping B only. The
+checksums of each stepping's files stand in its hand-off folder.
 
 3. Placement and orientation
 ============================
@@ -219,9 +235,9 @@ flip-flops have only an inverting output, so a chain inverts at every
 flip-flop, and the scan description of each stepping gives the length and the
 inversion count of every chain. ``scan_en`` must be 0 in functional operation.
 
-Stepping B adds one flip-flop to each partition, in the chain that holds the
-partition's status register. That chain of the block is eight flip-flops longer
-in stepping B, and the scan description of stepping B says which chain it is.
+Stepping B adds three flip-flops to each partition and removes one. Chains 5
+and 7 of the block are eight flip-flops longer in stepping B, and the
+partition's scan description of stepping B gives the order.
 
 10. Known limitations
 =====================
@@ -229,9 +245,10 @@ in stepping B, and the scan description of stepping B says which chain it is.
 The known limitations are listed below.
 
 * In stepping A the window register accepts up to 2^15 blocks, but a noise
-  accumulator can wrap above 2^12 on a noisy link of high power. Firmware for
-  stepping A must keep the window at 2^12 or below. Stepping B saturates the
-  accumulator and sets status bit 12.
+  accumulator can wrap at 2^14 and 2^15 on a noisy link of high power.
+  Firmware for stepping A must keep the window at 2^13 or below. Stepping B
+  saturates the accumulator and sets status bit 12, which covers every
+  saturation since the last clear (interface, section 4.3).
 * The SRAM macros have abstract views only, with timing at the typical corner.
   Their timing at the slow and fast corners is derated from it, and the figures
   that rest on it are estimates (specification, sections 8.3 and 8.4). The kit
@@ -240,5 +257,14 @@ The known limitations are listed below.
   status word of each result record.
 * A reset of either clock loses the packets and records described in the
   interface document, section 6.
-* The power figures are estimates until the workload run gives the activity.
-* Neither stepping has been signed off at the time of writing.
+* The power figures come from one simulated workload (the testbench's
+  ``test=workload`` run at TT), with the RAMs' typical views; other traffic
+  draws other power.
+* Stepping A is signed off at both levels (runs S11 and S12, release runs
+  with SIGNOFF PASS), and so is stepping B's partition (run SB3). Stepping
+  B's top is not signed off: its release run TB3 passed every check but the
+  comparison with the recorded figures, which missed the figure of a goal
+  added after the recording; the figure is now recorded, and a whole run
+  of stepping B's top has not been repeated.
+* The top's DRC at sign-off runs the deck on a sample of 463 of the die's
+  2,312 windows in each run.

@@ -884,6 +884,14 @@ Stepping B is proved equivalent to the changed RTL and passes sign-off again
 with the same limits. Stepping A ships unchanged, and both steppings are
 delivered.
 
+The top's layout of stepping B is stepping A's DEF, with stepping B's
+partition merged into its GDS. The sign-off command's frozen check compares
+the top's final netlist, clock tree and logic with stepping A's and counts
+no cell added, removed or resized. It refuses a start DEF equal to the final
+one, so the project's check-top-frozen compares the two steppings' top GDS
+outside the partition, shape by shape and instance by instance, and the
+partition's outline in it.
+
 11. RTL freeze
 ==============
 
@@ -921,7 +929,8 @@ halves, and checks that rise in both. With that run added, the sign-off's
 design, bench, coverage and mutant checks passed on both steppings (run
 VB2), and the mutant check caught 99 in ``+test=latency``. The partition then has 30 of 30
 mutants caught over all modules and 19 of 20 in control logic, and 109 is its
-only survivor.
+only survivor. The release runs of the partition of both steppings (S11 and
+SB3) gave the same counts.
 
 The survivors are listed below by the check's numbers, with lines of the
 stepping-A RTL. Mutant 12 of the top comes from the draw over all modules and

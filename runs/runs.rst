@@ -49,7 +49,23 @@ F1     worktree    both, flat        flat timing      +26.4    0     +8.8   n/a 
 C1     worktree    both, flat        clock figures    n/a      n/a   n/a    0         n/a    n/a      c1_clock_figures.rst
 B1     2abfd8f     cne_subcarrier_b  ECO, 6_final     +21.7    0     +8.8   n/a       0      9,941    b1_stepping_b_eco.rst
 VB1    727ad23     both, stepping B  bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12.1
-VB2    worktree    cne_subcarrier    bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12
+VB2    5df5c9d     cne_subcarrier    bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12
+S9     2abfd8f     cne_subcarrier    release run      +29.4    0     +8.7   n/a       0      9,861    r2_release.rst
+SB1    2abfd8f     cne_subcarrier_b  record run       +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
+SB2    2abfd8f     cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
+S10    2abfd8f     zorilla_cne       release run      stopped  n/a   n/a    n/a       n/a    n/a      r2_release.rst
+TB1    61e16ba     zorilla_cne_b     record run       stopped  n/a   n/a    n/a       n/a    n/a      r2_release.rst
+L1     3a5bea3     both steppings    6_final, GDS     n/a      n/a   n/a    n/a       n/a    n/a      r2_release.rst
+S11    3a5bea3     cne_subcarrier    release run      +29.4    0     +8.7   n/a       0      9,861    r2_release.rst
+SB3    3a5bea3     cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
+TB2    3a5bea3     zorilla_cne_b     record, pieces   +46.8    0     +11.0  n/a       n/a    136,245  r2_release.rst
+FZ1    trial       zorilla_cne_b     sign-off piece   n/a      n/a   n/a    n/a       n/a    n/a      r2_release.rst
+TR1    trial       cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
+CK1    ce86d30     both steppings    own checks       n/a      n/a   n/a    n/a       n/a    n/a      r2_release.rst
+S12    3a5bea3     zorilla_cne       release run      +46.8    0     +11.0  n/a       0      136,245  r2_release.rst
+TB3    ce86d30     zorilla_cne_b     release run      +46.8    0     +11.0  n/a       0      136,245  r2_release.rst
+TB4    ce86d30     zorilla_cne_b     record, pieces   n/a      n/a   n/a    n/a       n/a    136,245  r2_release.rst
+TB5    7c16ecf     zorilla_cne_b     sign-off piece   n/a      n/a   n/a    n/a       n/a    136,245  r2_release.rst
 =====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -104,3 +120,20 @@ the specification's verification section.
 VB2 ran the partition's design, bench, coverage and mutant checks of both
 steppings with the ``+test=latency`` run added, on the work tree that the
 commit after 94a8b3f carries.
+
+S9 to S12, SB1 to SB3 and TB1 to TB5 are the release runs of both
+steppings, made on two machines (record ``r2_release.rst``). Their area is
+the sign-off's standard-cell and macro area; S9, SB1 and SB2 took their
+figures from the same layouts as S11 and SB3. S10 and TB1 were stopped
+with the first machine before they gave a verdict. L1 rebuilt both
+steppings from a clean clone on the second machine and gave the DEF and GDS
+checksums of the first, so its timing is that of P6, T8 and B1. TB2
+recorded stepping B's top figures with the checks that give them. FZ1 tried
+the frozen check of stepping B's top with two starts, and TR1 was a release
+run of stepping B's partition in a scratch clone with a tool row added to
+its pending list. CK1 ran the project's checks of both steppings, the
+stepping-B equivalence job and the hand-off on the same layouts. S11, SB3
+and S12 gave SIGNOFF PASS with ``--release``. TB3 passed every check but
+record, which missed the figure of the goal that commit aba2907 added; TB4
+recorded it and TB5 passed the record check on the same layout, but no
+whole run of stepping B's top has given SIGNOFF PASS.

@@ -8,118 +8,174 @@ and the error power spectrum over a window of 2^w blocks, and at each
 window's end returns 64 taps of residual impulse response and 64 lags of
 noise autocorrelation per polarization to the link monitor. The partition
 `cne_subcarrier` (two transform engines, 11 SRAMs) is hardened once and
-placed eight times under the top `zorilla_cne`.
+placed eight times under the top `zorilla_cne`. Two steppings are
+delivered: stepping A, and stepping B, which saturates the noise
+accumulators and reports it in status bit 12, built by an ECO on stepping
+A's routed partition.
 
 ![Routed zorilla_cne top](doc/images/zorilla_cne_routed.png)
 
 The routed top (run T7, picture by `make doc-picture`): eight partitions in
 two rows facing the spine, which carries the tap pipeline from the west edge
-and the configuration, gather and monitor logic toward the east edge.
+and the configuration, gather and monitor logic toward the east edge. The
+specification's floorplan section has pictures of the routed partition and
+of its routing congestion (`make doc-pictures-partition`).
 
 ## Targets and measured results
 
-The figures come from the runs named in the last column: the partition of
-commit cd25cdf (run P5) and the top of commit 7dc6a37 (run T7). `runs/runs.rst` gives
-each run's commit, and a record in `runs/` describes it.
+Each figure names its run. `runs/runs.rst` gives each run's commit, and a
+record in `runs/` describes it. Release 1.0 is the state of `main` that
+carries this table: its design, constraints, flow and sign-off
+configurations are those of commit ce86d30, and the commits after it change
+only documents, run records and the recorded figures. Its sign-off runs are
+S11 and S12 (stepping A) and SB3 and TB3 (stepping B), made from clean
+clones of commits 3a5bea3 and ce86d30, which differ only in stepping B's
+top configuration, the pending list and one own check (record
+`runs/r2_release.rst`).
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | S6 |
-| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | S6 |
-| Top size | about 14,000 cells | 12,898 cells | S8 |
-| clk_dsp, partition, SS setup and FF hold | met at sign-off | +29.4 ps, +8.7 ps | S6 |
-| clk_dsp and clk_mon, top, SS setup and FF hold | met at sign-off | +46.8 ps, +11.0 ps | S8 |
-| Partition outline | 3:2 at 53% | 158.1 x 104.8 um (1.509), 52.9% at the floorplan | P5 |
-| Top outline | 2:1, channels at most 10 um | 677.4 x 338.6 um, 8.64 um channels | T7 |
-| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | own check on P5, T7 |
-| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | S6 |
-| Static IR drop, top | at most 1.0% | 0.365% (VDD 0.36%, VSS 0.35%) | S8 |
-| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | S6, S8 |
-| Stepping-B setup margin at the noise sums | at least 75 ps | 98.6 ps | own check on P5 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 18, top 29 and 16 | S6, S8 |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S6, S8 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, stepping A | S6, S8 |
+| Target | Requirement | Stepping A | Stepping B | Runs |
+|---|---|---|---|---|
+| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | S11, SB3 |
+| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | S11, SB3 |
+| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | S12, TB3 |
+| ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | SB3 |
+| Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | S11, SB3 |
+| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | S12, TB3 |
+| Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | S11, SB3 |
+| Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | S12, TB3 |
+| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | own checks, CK1 |
+| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | S11, SB3 |
+| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | S12, TB3 |
+| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | S11, SB3, S12, TB3 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | S11, SB3, S12, TB3 |
+| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | C1 |
+| Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | own checks, CK1 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | S11, SB3, S12, TB3 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S11, SB3, S12, TB3 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release` | partition SIGNOFF PASS with `--release`; top not signed off: TB3 failed the record check alone, on a figure not yet recorded | S11, S12, SB3, TB3 to TB5 |
 
 ## Status
 
-Stepping A of both levels is laid out to GDS. The partition
-`cne_subcarrier` is signed off (run S6, SIGNOFF PASS), and so is the top
-`zorilla_cne` (run S8 on the layout of T7, SIGNOFF PASS, figures recorded
-in `runs/signoff.csv`). Stepping A is therefore signed off at both levels.
-Stepping B has not started.
+Release 1.0 holds both steppings. Stepping A is signed off at both levels:
+release runs S11 (partition) and S12 (top) gave SIGNOFF PASS. Stepping B's
+partition is signed off by its release run SB3 (SIGNOFF PASS). Stepping B's
+top is not signed off, so the design is not signed off as a whole: its
+release run TB3 passed 30 checks, IR drop, DRC, LVS, frozen, levels and
+goals among them, and failed only the record check, because the figure
+`eco_cells` of the top's goal (no cell added, removed or resized), added
+after the top's figures had been recorded, was not in `runs/signoff.csv`.
+TB4 recorded it (0) and TB5 passed the record check on the same layout
+(`--only`, so SIGNOFF PARTIAL). A whole release run of stepping B's top
+takes about 4 hours and did not fit the session after TB3.
+
+The release runs took 4 h 23 min from the start of the layouts to the last
+verdict (21:26 to 01:49 UTC) on a machine of 15 cores and 47 GB, each run
+on 4 threads, the tops side by side (record `runs/r2_release.rst`).
 
 Closed:
 
-- Specification, interface document, design review and integration notes in
-  `doc/`, a bit-exact reference model, and both testbenches checking every
-  record against it. The RTL was frozen at commit 3d82a07.
-- Both levels of stepping A from RTL through layout, GDS and their whole
-  sign-off runs, with 98.6 ps of setup margin left at the noise sums for
-  the stepping-B change.
-- Constraints per mode, the layout flow of both levels, and the project's
-  own checks (floorplan, SLVT share, scan shift through every chain,
-  four-state simulation, flat timing, reserved M7 tracks, clock-path slew,
-  stepping-B margin, IR-drop feed points), each seen to fail on a bad
-  input. `make check-own` passed all eight on the layouts of P5 and T7.
-- The partition abstract: its supply pins are written in segments of one
-  strap pitch, which brought the first solve of the top's drop from 3.52%
-  to under 0.9% (the check's figure is 0.365%, run S8), and
-  its obstructions neither merge over the pins nor repeat the pins' own
-  metal, which removed the router's 64 markers at the top and sign-off's
-  1,216.
+- Specification, interface document, design review (DR-1 to DR-27) and
+  integration notes in `doc/`, a bit-exact reference model of both
+  steppings, and both levels' testbenches checking every record against it.
+  Stepping A's RTL was frozen at commit 3d82a07.
+- Stepping A of both levels from RTL through layout and GDS. A rebuild from
+  a clean clone gives the same final DEFs and the same GDS checksums, on
+  either machine that ran it (runs L1 and the record of the release).
+- Stepping B: the saturating noise accumulators and the sticky
+  `noise_overflow` flag (status bit 12) as patches in `eco/`, and a scripted
+  ECO on stepping A's final partition database that adds 162 cells, moves
+  none and removes the reserved flip-flop and its tie cell, proved equal to
+  the patched RTL by the sign-off command and by the project's own
+  equivalence job. The top's layout is stepping A's, with stepping B's
+  partition merged into its GDS.
+- The project's own checks on both steppings: `make check-own` passed its nine
+  checks on stepping A and `make check-own-b` its ten on stepping B (run
+  CK1): floorplan, SLVT share, scan shift through every chain, four-state
+  simulation, flat timing across the hierarchy between registers and at the
+  ports, clock figures, clock-path slew guard, reserved M7 tracks, IR-drop
+  feed points and, for stepping B, check-top-frozen, which compares its top
+  layout with stepping A's outside the partition. Each fails on its bad
+  input in `make ci`.
+- `make handoff` writes `build/handoff/a` and `build/handoff/b`, and stops if
+  stepping B's top netlist, LEF or SDC differ from stepping A's.
+- The locked limits are copied unchanged, and their outline goals pass at
+  both levels.
 
 Open:
 
-- Stepping B (the noise-accumulator saturation ECO) has not started.
-- The flow's own final timing report of the top's functional mode lists
-  paths of -3 ns from `scan_in` that the shift mode's input delays leave
-  behind in the one session. Sign-off times each mode alone and passes.
+- Stepping B's top has no whole run with SIGNOFF PASS (above). The next step
+  is `signoff run signoff/zorilla_cne_b.toml --release` on the present
+  commit, whose recorded figures now hold `eco_cells`.
+- The release runs were started by hand from clean clones, not by one
+  `make signoff`. A release run compares its figures with recorded ones,
+  stepping B's top had none, and a whole recording run and a whole release
+  run of the top (about 3 h 20 min each, most of it in the IR-drop check)
+  do not fit one session, so run TB2 recorded them check by check. With
+  them committed, `make signoff SIGNOFF_FLAGS=--release` makes all four
+  release runs; that one command has not been run to its end.
+- Stepping B's top: the sign-off command's frozen check refuses a start DEF
+  that equals the final one, and stepping B's top DEF is stepping A's. The
+  check judges the top's ports, netlist, clock tree and logic from stepping
+  A's final netlist; placement, pins, pin order and outline stand in
+  `signoff/pending` as tool items, and check-top-frozen stands in for them.
+- Review finding DR-25: a record header can show a saturation of the next
+  window, or miss one that a clear took away, since the top forms headers
+  up to about 2,200 cycles after a window ends. The interface document
+  (section 4.3) states it; no testbench run clears status between a
+  window's end and its headers.
+- Mutant survivors: 109 of the partition and 12, 90, 97, 101 and 105 of the
+  top, each with its reason in the specification's verification section.
+  Mutant 90 changes only the order of records between subcarriers, which
+  the interface document (section 5.2) leaves free.
 - The top's IR-drop analysis takes one M7 strap in 16 of each net as a feed
   point, since its run time grows with the number of points. The chip grid
-  feeds every strap, so the figure is pessimistic. Even so, a whole sign-off
-  of the top took 3 hours 20 minutes (run S8), most of it in that check,
-  which solves each net twice, about 70 minutes apart.
-- Flat timing of the whole hierarchy passes between registers (setup 26.4
-  ps, hold 8.8 ps). On the port paths, which each level's sign-off judges
-  against its own budgets, it reads hold down to -15.9 ps at FF.
-
-Items that the sign-off command reports as missed stand in
-`signoff/pending` with their figures.
+  feeds every strap, so the figure is pessimistic.
+- The SRAM macros have typical views only: RAM paths, power and drop are
+  estimates.
+- The top's DRC at sign-off runs the deck on a sample of 463 of the die's
+  2,312 windows each run, and leaves 132,493 markers of 11 rules that stock
+  blocks break too unjudged (S12).
+- Stepping B's partition abstract differs from stepping A's in its
+  obstructions within 2 um of the south edge, where the status output was
+  rewired; its outline and pins are the same, and the top's routing, DRC
+  and LVS checks of stepping B read the merged layout.
 
 ## Building and testing
 
-The sign-off command `signoff` is a required tool, as are the synthesis,
-place-and-route, simulation and equivalence tools that `tools/README.rst`
-lists, and OpenROAD, OpenSTA, Verilator and KLayout (ImageMagick for
-`make doc-picture`).
+The sign-off command `signoff` is a required tool, and it alone decides
+what is signed off. So are the synthesis, place-and-route, simulation and
+equivalence tools that `tools/README.rst` lists, and OpenROAD, OpenSTA,
+Verilator and KLayout (ImageMagick for the pictures).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: both testbenches with mutants and coverage, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
-| `make cne_subcarrier-gds` | Partition from RTL to the routed, filled and streamed layout |
-| `make cne_subcarrier-views` | Partition LEF and timing views for the top |
-| `make zorilla_cne-gds` | Top from RTL to the finished layout, with the partition's GDS merged |
-| `make check-own` | The project's own checks on the final layouts |
-| `make signoff` | Every level from a clean checkout through the sign-off command and the project's checks |
-| `make handoff` | The top's GDS, LEF, slow and fast Liberty, both netlists and SPEF files, SDC of each mode and scan chains in `build/handoff/` |
-| `make feed-points` | The top's IR-drop sources in its sign-off configuration, from its final DEF |
-| `make doc-picture` | The picture of the routed top in this README |
+| `make ci` | The test command, run by `.ci/run`: the testbenches of both steppings with mutants and coverage (the stepping-B top without mutants), the unit testbench of the noise update path, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
+| `make cne_subcarrier-gds`, `make zorilla_cne-gds` | Stepping A's partition and top from RTL to the streamed layout |
+| `make cne_subcarrier_b-eco` | Stepping B: the patches of `eco/` applied to a copy, and the ECO on stepping A's final partition database |
+| `make cne_subcarrier_b-gds`, `make zorilla_cne_b-gds` | Stepping B's partition layout, and the top's layout with it merged |
+| `make cne_subcarrier_b-equiv` | Stepping B's netlist proved equal to the patched RTL |
+| `make check-own`, `make check-own-b` | The project's own checks on the final layouts of stepping A and of stepping B |
+| `make signoff` | Both steppings from a clean checkout to GDS, the four sign-off configurations (partitions side by side, then the tops side by side) and the project's checks; `SIGNOFF_FLAGS` takes `--record` or `--release` |
+| `make handoff` | `build/handoff/a` and `build/handoff/b`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
+| `make feed-points` | The top's IR-drop sources, from its final DEF |
 
 `build/` holds every generated file and can be a link to a folder outside
-the checkout. A stage reruns when the content of its inputs changes.
+the checkout. A stage reruns when the content of its inputs changes, and
+both levels rebuild to the same DEF and GDS checksums.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
-| `rtl/` | RTL: `common/` wrappers and package, `partition/`, `top/` |
+| `rtl/` | Stepping A's RTL: `common/` wrappers and package, `partition/`, `top/` |
+| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints |
 | `model/` | Bit-exact reference model |
 | `tb/` | Testbenches and simulation models of the RAMs and the clock gate |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Layout flow: setup, floorplan, power grid, placement, clock tree, routing, finish, views |
+| `flow/` | Layout flow: setup, floorplan, power grid, placement, clock tree, routing, finish, reports, views; `stepping_b/` holds the ECO |
 | `tools/` | Tool commands, synthesis script, equivalence job |
 | `checks/`, `tests/` | The project's own checks, their benches and their bad inputs |
 | `scripts/` | Generators of the twiddle ROM and of the top's IR-drop feed points |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
-| `runs/` | Table of runs and their records |
+| `signoff/` | Sign-off configurations of both steppings, locked limits and pending items |
+| `runs/` | Table of runs and their records, and the recorded sign-off figures |
