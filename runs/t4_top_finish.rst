@@ -73,7 +73,7 @@ which nothing failed, and those rows have since been removed. The 134,286
 markers of the deck that it does not judge lie in rules that stock blocks
 break too.
 
-The sign-off router check passes where laypnr's own checker still flags
+The sign-off router check passes where the router's own checker still flags
 the 64 pin markers, since it reads the partition's obstructions
 differently. The abstract change of T2 remains open all the same.
 

@@ -80,7 +80,7 @@ There were two markers at each of 76 pins in every partition copy. The
 abstract written with its obstructions grown by one factor repeats each
 signal pin's own metal as an M5 obstruction that reaches 15 nm past the
 pin, and the top's wire that ends on the pin then breaks the end-of-line
-keep-out (0.031 um ahead of a line end on M5) against it. laypnr's own
+keep-out (0.031 um ahead of a line end on M5) against it. The router's own
 check did not report them. The abstract now leaves out every obstruction
 that lies on a signal pin and is no wider than it (208 in the partition).
 The top's later stages had not been rebuilt, because their signatures did
