@@ -280,7 +280,7 @@ are listed in the following table.
        partition views and GDS. The top's testbench checks that bit 12
        reaches a record header.
      - Top run ``+test=overflow`` (passed, run VB1) and the top's sign-off of
-       stepping B (run TB3)
+       stepping B (runs TB3 and TB6; TB6 gave SIGNOFF PASS)
    * - DR-23
      - 75 ps of margin fits the plan's own upper estimate with nothing to
        spare, and RVT cells or BUFx4 trees need more.

@@ -56,9 +56,11 @@ ports are registered at the top, apart from the shift-mode paths to
 not change.
 
 The figures that the chip team needs are listed below, from the sign-off
-release runs named in the project's run table: S11 for stepping A's
-partition and S12 for its top, SB3 for stepping B's partition and TB3 for
-its top.
+release runs named in the project's run table: S13 for stepping A's
+partition and S14 for its top, SB4 for stepping B's partition and TB6 for
+its top, the four release runs of one ``make signoff`` (run M1), which
+gave SIGNOFF PASS at all four and the same figures as the earlier release
+runs S11, S12, SB3 and TB3.
 
 =================================  ==========================================  ==========================================
 Figure                             Stepping A                                  Stepping B
@@ -260,11 +262,12 @@ The known limitations are listed below.
 * The power figures come from one simulated workload (the testbench's
   ``test=workload`` run at TT), with the RAMs' typical views; other traffic
   draws other power.
-* Stepping A is signed off at both levels (runs S11 and S12, release runs
-  with SIGNOFF PASS), and so is stepping B's partition (run SB3). Stepping
-  B's top is not signed off: its release run TB3 passed every check but the
-  comparison with the recorded figures, which missed the figure of a goal
-  added after the recording; the figure is now recorded, and a whole run
-  of stepping B's top has not been repeated.
+* Both steppings are signed off at both levels by the release runs of one
+  ``make signoff`` (runs S13, S14, SB4 and TB6, SIGNOFF PASS at all four).
+  That stepping B's top keeps stepping A's placement, pins, pin order and
+  outline is not judged by the sign-off command, whose frozen check refuses
+  a start layout equal to the final one; the project's own check-top-frozen
+  compares the two steppings' top GDS outside the partition instead, and
+  finds them equal.
 * The top's DRC at sign-off runs the deck on a sample of 463 of the die's
   2,312 windows in each run.

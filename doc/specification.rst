@@ -930,7 +930,7 @@ design, bench, coverage and mutant checks passed on both steppings (run
 VB2), and the mutant check caught 99 in ``+test=latency``. The partition then has 30 of 30
 mutants caught over all modules and 19 of 20 in control logic, and 109 is its
 only survivor. The release runs of the partition of both steppings (S11 and
-SB3) gave the same counts.
+SB3, and S13 and SB4 of one ``make signoff``) gave the same counts.
 
 The survivors are listed below by the check's numbers, with lines of the
 stepping-A RTL. Mutant 12 of the top comes from the draw over all modules and

@@ -106,8 +106,9 @@ TB4 recorded it (0), and TB5, run on the same layout with the recorded
 file of commit 7c16ecf, passed the record check, 5 of 5. No whole run of
 stepping B's top has given SIGNOFF PASS: a second release run takes about
 4 hours, most of it in the IR-drop check (14,134 s in S12 and 13,410 s in TB3), and did
-not fit the session after TB3. Stepping B's top is therefore not signed
-off.
+not fit the session after TB3. Stepping B's top was therefore not signed
+off in these runs; run M1 (record ``r3_make_signoff.rst``) later gave it
+SIGNOFF PASS.
 
 3. Figures
 ==========

@@ -66,6 +66,13 @@ S12    3a5bea3     zorilla_cne       release run      +46.8    0     +11.0  n/a 
 TB3    ce86d30     zorilla_cne_b     release run      +46.8    0     +11.0  n/a       0      136,245  r2_release.rst
 TB4    ce86d30     zorilla_cne_b     record, pieces   n/a      n/a   n/a    n/a       n/a    136,245  r2_release.rst
 TB5    7c16ecf     zorilla_cne_b     sign-off piece   n/a      n/a   n/a    n/a       n/a    136,245  r2_release.rst
+FZ2    trial       zorilla_cne_b     sign-off piece   n/a      n/a   n/a    n/a       n/a    n/a      r3_make_signoff.rst
+M1     d6021e9     both steppings    6_final, GDS     n/a      n/a   n/a    n/a       n/a    n/a      r3_make_signoff.rst
+S13    d6021e9     cne_subcarrier    release run      +29.4    0     +8.7   n/a       0      9,861    r3_make_signoff.rst
+SB4    d6021e9     cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r3_make_signoff.rst
+CK2    d6021e9     both steppings    own checks       n/a      n/a   n/a    n/a       n/a    n/a      r3_make_signoff.rst
+S14    d6021e9     zorilla_cne       release run      +46.8    0     +11.0  n/a       0      136,245  r3_make_signoff.rst
+TB6    d6021e9     zorilla_cne_b     release run      +46.8    0     +11.0  n/a       0      136,245  r3_make_signoff.rst
 =====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -135,5 +142,11 @@ its pending list. CK1 ran the project's checks of both steppings, the
 stepping-B equivalence job and the hand-off on the same layouts. S11, SB3
 and S12 gave SIGNOFF PASS with ``--release``. TB3 passed every check but
 record, which missed the figure of the goal that commit aba2907 added; TB4
-recorded it and TB5 passed the record check on the same layout, but no
-whole run of stepping B's top has given SIGNOFF PASS.
+recorded it and TB5 passed the record check on the same layout.
+
+M1 is one ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+d6021e9 with an empty build folder (record ``r3_make_signoff.rst``): it
+rebuilt both steppings to the checksums of L1, and its release runs S13,
+SB4, S14 and TB6 gave SIGNOFF PASS at all four configurations; CK2 is the
+project's checks within it. FZ2 tried the frozen check of stepping B's top
+again with the present sign-off command.

@@ -24,53 +24,52 @@ of its routing congestion (`make doc-pictures-partition`).
 ## Targets and measured results
 
 Each figure names its run. `runs/runs.rst` gives each run's commit, and a
-record in `runs/` describes it. Release 1.0 is the state of `main` that
-carries this table: its design, constraints, flow and sign-off
-configurations are those of commit ce86d30, and the commits after it change
-only documents, run records and the recorded figures. Its sign-off runs are
-S11 and S12 (stepping A) and SB3 and TB3 (stepping B), made from clean
-clones of commits 3a5bea3 and ce86d30, which differ only in stepping B's
-top configuration, the pending list and one own check (record
-`runs/r2_release.rst`).
+record in `runs/` describes it. Release 1.0 is commit d6021e9: its sign-off
+runs S13 and S14 (stepping A) and SB4 and TB6 (stepping B) are the four
+configurations of one `make signoff SIGNOFF_FLAGS=--release`, run M1, made
+from a clean clone of that commit with an empty build folder (record
+`runs/r3_make_signoff.rst`). Commits after d6021e9 change only documents and
+run records. The figures equal those of the earlier release runs S11, SB3,
+S12 and TB3 on the same layouts (record `runs/r2_release.rst`).
 
 | Target | Requirement | Stepping A | Stepping B | Runs |
 |---|---|---|---|---|
-| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | S11, SB3 |
-| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | S11, SB3 |
-| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | S12, TB3 |
-| ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | SB3 |
-| Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | S11, SB3 |
-| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | S12, TB3 |
-| Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | S11, SB3 |
-| Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | S12, TB3 |
-| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | own checks, CK1 |
-| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | S11, SB3 |
-| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | S12, TB3 |
-| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | S11, SB3, S12, TB3 |
-| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | S11, SB3, S12, TB3 |
+| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | S13, SB4 |
+| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | S13, SB4 |
+| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | S14, TB6 |
+| ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | SB4 |
+| Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | S13, SB4 |
+| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | S14, TB6 |
+| Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | S13, SB4 |
+| Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | S14, TB6 |
+| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | own checks, CK2 |
+| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | S13, SB4 |
+| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | S14, TB6 |
+| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | S13, SB4, S14, TB6 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | S13, SB4, S14, TB6 |
 | Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | C1 |
-| Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | own checks, CK1 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | S11, SB3, S12, TB3 |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S11, SB3, S12, TB3 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release` | partition SIGNOFF PASS with `--release`; top not signed off: TB3 failed the record check alone, on a figure not yet recorded | S11, S12, SB3, TB3 to TB5 |
+| Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | own checks, CK2 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | S13, SB4, S14, TB6 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S13, SB4, S14, TB6 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | S13, S14, SB4, TB6 (M1) |
 
 ## Status
 
-Release 1.0 holds both steppings. Stepping A is signed off at both levels:
-release runs S11 (partition) and S12 (top) gave SIGNOFF PASS. Stepping B's
-partition is signed off by its release run SB3 (SIGNOFF PASS). Stepping B's
-top is not signed off, so the design is not signed off as a whole: its
-release run TB3 passed 30 checks, IR drop, DRC, LVS, frozen, levels and
-goals among them, and failed only the record check, because the figure
-`eco_cells` of the top's goal (no cell added, removed or resized), added
-after the top's figures had been recorded, was not in `runs/signoff.csv`.
-TB4 recorded it (0) and TB5 passed the record check on the same layout
-(`--only`, so SIGNOFF PARTIAL). A whole release run of stepping B's top
-takes about 4 hours and did not fit the session after TB3.
+Release 1.0 holds both steppings, and both are signed off at both levels.
+One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+d6021e9 (run M1) rebuilt both steppings from RTL to GDS and gave SIGNOFF
+PASS in all four release runs: S13 (stepping A's partition, 29 passed),
+SB4 (stepping B's partition, 30 passed), S14 (stepping A's top, 30
+passed) and TB6 (stepping B's top, 31 passed). The project's checks of
+both steppings passed in the same command (CK2). `signoff/pending` is not
+empty: it holds four tool items of stepping B's top frozen check (below),
+under which nothing fails.
 
-The release runs took 4 h 23 min from the start of the layouts to the last
-verdict (21:26 to 01:49 UTC) on a machine of 15 cores and 47 GB, each run
-on 4 threads, the tops side by side (record `runs/r2_release.rst`).
+M1 took 3 h 51 min (02:28:55 to 06:20:11 UTC) on a machine of 15 cores
+and 47 GB: the layouts 3.6 minutes, both partitions 15 minutes side by
+side, then both tops side by side, 3 h 26 min and 3 h 32 min, most of it
+in the top's IR-drop check. Each sign-off run used 4 threads (record
+`runs/r3_make_signoff.rst`).
 
 Closed:
 
@@ -80,7 +79,7 @@ Closed:
   Stepping A's RTL was frozen at commit 3d82a07.
 - Stepping A of both levels from RTL through layout and GDS. A rebuild from
   a clean clone gives the same final DEFs and the same GDS checksums, on
-  either machine that ran it (runs L1 and the record of the release).
+  either machine that ran it (runs L1 and M1).
 - Stepping B: the saturating noise accumulators and the sticky
   `noise_overflow` flag (status bit 12) as patches in `eco/`, and a scripted
   ECO on stepping A's final partition database that adds 162 cells, moves
@@ -89,8 +88,8 @@ Closed:
   equivalence job. The top's layout is stepping A's, with stepping B's
   partition merged into its GDS.
 - The project's own checks on both steppings: `make check-own` passed its nine
-  checks on stepping A and `make check-own-b` its ten on stepping B (run
-  CK1): floorplan, SLVT share, scan shift through every chain, four-state
+  checks on stepping A and `make check-own-b` its ten on stepping B (runs
+  CK1 and CK2): floorplan, SLVT share, scan shift through every chain, four-state
   simulation, flat timing across the hierarchy between registers and at the
   ports, clock figures, clock-path slew guard, reserved M7 tracks, IR-drop
   feed points and, for stepping B, check-top-frozen, which compares its top
@@ -98,26 +97,21 @@ Closed:
   input in `make ci`.
 - `make handoff` writes `build/handoff/a` and `build/handoff/b`, and stops if
   stepping B's top netlist, LEF or SDC differ from stepping A's.
+- Sign-off of both steppings at both levels by one clean-checkout
+  `make signoff SIGNOFF_FLAGS=--release` (run M1, above).
 - The locked limits are copied unchanged, and their outline goals pass at
   both levels.
 
 Open:
 
-- Stepping B's top has no whole run with SIGNOFF PASS (above). The next step
-  is `signoff run signoff/zorilla_cne_b.toml --release` on the present
-  commit, whose recorded figures now hold `eco_cells`.
-- The release runs were started by hand from clean clones, not by one
-  `make signoff`. A release run compares its figures with recorded ones,
-  stepping B's top had none, and a whole recording run and a whole release
-  run of the top (about 3 h 20 min each, most of it in the IR-drop check)
-  do not fit one session, so run TB2 recorded them check by check. With
-  them committed, `make signoff SIGNOFF_FLAGS=--release` makes all four
-  release runs; that one command has not been run to its end.
 - Stepping B's top: the sign-off command's frozen check refuses a start DEF
   that equals the final one, and stepping B's top DEF is stepping A's. The
   check judges the top's ports, netlist, clock tree and logic from stepping
   A's final netlist; placement, pins, pin order and outline stand in
   `signoff/pending` as tool items, and check-top-frozen stands in for them.
+  The check was tried again with the present sign-off command (1.6d, run
+  FZ2) and stops as before. TB6 notes that nothing fails under these rows;
+  they stay, since the four items are not judged at all.
 - Review finding DR-25: a record header can show a saturation of the next
   window, or miss one that a clear took away, since the top forms headers
   up to about 2,200 cycles after a window ends. The interface document
@@ -133,8 +127,9 @@ Open:
 - The SRAM macros have typical views only: RAM paths, power and drop are
   estimates.
 - The top's DRC at sign-off runs the deck on a sample of 463 of the die's
-  2,312 windows each run, and leaves 132,493 markers of 11 rules that stock
-  blocks break too unjudged (S12).
+  2,312 windows each run, and leaves 132,493 (stepping A) and 132,524
+  (stepping B) markers of 11 rules that stock blocks break too unjudged
+  (S14, TB6).
 - Stepping B's partition abstract differs from stepping A's in its
   obstructions within 2 um of the south edge, where the status output was
   rewired; its outline and pins are the same, and the top's routing, DRC
