@@ -121,4 +121,6 @@ items, and check-top-frozen stands in for them (CK2 above).
 
 ``.ci/run`` passed on a clean clone of d6021e9 with an empty home folder
 and 4 threads in 24 min 33 s, beside the two top runs of M1 (11 passed,
+0 failed). It passed again on a clean clone of 9e076f4, the commit that
+records M1, with 8 threads in 15 min 41 s on the idle machine (11 passed,
 0 failed).
