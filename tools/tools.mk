@@ -37,6 +37,7 @@ export PNR_HOOKS := tools/pnr_hooks.tcl
 # partition's stages, reached as prerequisites, keep the common one, and is
 # therefore passed on the command line.
 $(BUILD)/$(TOP)/%: private PNR_HOOKS := tools/pnr_hooks_top.tcl
+$(BUILD)/$(TOP)_c/%: private PNR_HOOKS := tools/pnr_hooks_top.tcl
 
 # $(call pnr_script,LEVEL,BUILD_DIR,SCRIPT,LOG): a script of any folder,
 # such as an ECO, on a level's database in another build folder
