@@ -266,6 +266,7 @@ ci-flow: $(PART)-place-check $(PART)-floorplan-check
 
 include mk/stepping_b.mk
 include mk/stepping_b_test.mk
+include mk/stepping_c.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk

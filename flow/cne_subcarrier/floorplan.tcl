@@ -29,6 +29,11 @@ set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {0.54 * round(sqrt($core_area / $core_aspect) / 0.54)}]
 set core_width  [expr {0.432 * round($core_area / $core_height / 0.432)}]
 
+# A later stepping that keeps a released outline gives it in fixed_outline.
+if {[info exists fixed_outline]} {
+    lassign $fixed_outline core_width core_height
+}
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]

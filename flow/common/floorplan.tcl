@@ -10,7 +10,7 @@ read_constraints
 source $platform/setRC.tcl
 
 # Outline and macros
-source flow/$design/floorplan.tcl
+source flow/$level/floorplan.tcl
 
 # Taps
 tapcell -distance 25 \
@@ -20,11 +20,11 @@ tapcell -distance 25 \
     -halo_width_y $macro_row_halo
 
 # Power grid
-source flow/$design/pdn.tcl
+source flow/$level/pdn.tcl
 
 # Routing blockages
-if {[file exists flow/$design/blockages.tcl]} {
-    source flow/$design/blockages.tcl
+if {[file exists flow/$level/blockages.tcl]} {
+    source flow/$level/blockages.tcl
 }
 
 # Pins

@@ -7,7 +7,8 @@ set build    $::env(BUILD_DIR)
 set stage    $::env(STAGE)
 set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
-source flow/$design/config.tcl
+set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+source flow/$level/config.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {

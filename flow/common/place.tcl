@@ -11,8 +11,8 @@ source flow/common/scan_swap.tcl
 global_connect
 
 # Placement regions of the block
-if {[file exists flow/$design/regions.tcl]} {
-    source flow/$design/regions.tcl
+if {[file exists flow/$level/regions.tcl]} {
+    source flow/$level/regions.tcl
 }
 
 read_constraints

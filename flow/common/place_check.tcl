@@ -33,7 +33,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 read_constraints $mode
 foreach query $unmatched {
-    lappend faults "constraints/$design.$mode.sdc: $query matches nothing"
+    lappend faults "[constraint_file $mode]: $query matches nothing"
 }
 
 # ============================================================================

@@ -147,6 +147,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         error "scan stitch: chain $chain ends on a synchronizer"
     }
 
+    # A level that sets scan_end_beside_port ends each chain on the flop of
+    # the last clock nearest its scan output port, after the partitions, so
+    # that the path from the last partition to the port has a register
+    # beside the port.
+    set end_flop {}
+    if {[info exists scan_end_beside_port] && $scan_end_beside_port} {
+        set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set last_rank [expr {[llength $scan_clock_order] - 1}]
+        set best {}
+        set index 0
+        foreach member $members {
+            if {[lindex $member 0] == $last_rank && ![string match *sync_meta* [lindex $member 3]]} {
+                lassign [[lindex $member 4] getLocation] x y
+                set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+                if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $index] }
+            }
+            incr index
+        }
+        if {![llength $best]} { error "scan stitch: chain $chain has no flop to end on" }
+        set end_flop [lindex $members [lindex $best 1]]
+        set members [lreplace $members [lindex $best 1] [lindex $best 1]]
+    }
+
     set net [input_port_net "scan_in\[$chain\]"]
     foreach member $members {
         set inst [lindex $member 4]
@@ -162,7 +187,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set tail "scan_out\[$chain\]"
     }
 
+    if {[llength $end_flop]} {
+        set bterm [$block findBTerm "scan_out\[$chain\]"]
+        set from [$bterm getNet]
+        $bterm disconnect
+        set inst [lindex $end_flop 4]
+        join_input [$inst findITerm SI] $from
+        $bterm connect [output_net [$inst findITerm QN]]
+        lappend members $end_flop
+    }
+
     puts $report [format "%-7d  %5d  %10d  %s" $chain [llength $members] [llength $members] $tail]
+    if {[llength $end_flop]} {
+        puts $report "# chain $chain ends on [lindex $end_flop 3] after the partitions, beside scan_out\[$chain\]"
+    }
     foreach member $members { puts $report "  [lindex $member 3]" }
 }
 close $report

@@ -8,7 +8,13 @@ set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
 file mkdir $build/reports
 
-source flow/$design/config.tcl
+# A stepping with settings of its own names its folder in LEVEL; the
+# module's folder serves otherwise.
+set level $design
+if {[info exists ::env(LEVEL)]} {
+    set level $::env(LEVEL)
+}
+source flow/$level/config.tcl
 
 # Options of the router beyond OpenROAD's commands, where the make include
 # names a file of them
@@ -56,9 +62,17 @@ foreach {corner code} $corners {
 # Procedures shared by the stages
 # ============================================================================
 
-proc read_constraints {{mode func}} {
+# A level's settings may name the constraint file of each mode.
+proc constraint_file {mode} {
     global design
-    read_sdc constraints/$design.$mode.sdc
+    if {[info exists ::constraint_files] && [dict exists $::constraint_files $mode]} {
+        return [dict get $::constraint_files $mode]
+    }
+    return constraints/$design.$mode.sdc
+}
+
+proc read_constraints {{mode func}} {
+    read_sdc [constraint_file $mode]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }

@@ -9,7 +9,8 @@ set build    $::env(BUILD_DIR)
 set stage    $::env(VIEWS_STAGE)
 set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
-source flow/$design/config.tcl
+set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+source flow/$level/config.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -32,7 +33,11 @@ foreach master $macro_masters {
 read_db $build/$stage.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
+if {[info exists constraint_files]} {
+    read_sdc [dict get $constraint_files func]
+} else {
+    read_sdc constraints/$design.func.sdc
+}
 set_propagated_clock [all_clocks]
 
 # The clock port's driving cell would be counted into every arc of the
