@@ -88,6 +88,17 @@ set fifo_reads [get_cells {u_cfg_fifo.read_data* u_res_fifo.read_data*}]
 set_max_delay 909 -ignore_clock_latency -from $fifo_words -to $fifo_reads
 set_false_path -hold -from $fifo_words -to $fifo_reads
 
+# Where a scan chain passes from the clk_mon flops to the clk_dsp flops, the
+# hop ends on a scan input, which only the shift mode reads. The scan inputs
+# of SDFH have setup and hold arcs that scan enable does not turn off, so
+# with scan enable low the hop would be timed between the asynchronous
+# clocks, whose periods of 909 and 2000 ps bring their edges within 1 ps.
+# Synthesis sees the flops before the scan swap, without scan inputs.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} {
+    set_false_path -from [get_clocks clk_mon] -through $scan_inputs -to [get_clocks clk_dsp]
+}
+
 # The reset ports are asynchronous and enter synchronizers in both clocks.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_mon_n}]
 set_false_path -hold -from [get_ports {rst_dsp_n rst_mon_n}]
