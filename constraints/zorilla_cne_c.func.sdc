@@ -90,13 +90,17 @@ set_false_path -hold -from $fifo_words -to $fifo_reads
 
 # Where a scan chain passes from the clk_mon flops to the clk_dsp flops, the
 # hop ends on a scan input, which only the shift mode reads. The scan inputs
-# of SDFH have setup and hold arcs that scan enable does not turn off, so
-# with scan enable low the hop would be timed between the asynchronous
-# clocks, whose periods of 909 and 2000 ps bring their edges within 1 ps.
+# of SDFH have setup and hold arcs that scan enable does not turn off, and
+# the periods of 909 and 2000 ps have no common multiple in reach, so every
+# hop from a clk_mon flop is bounded as a crossing. Between clk_mon flops
+# the bound is tighter than their own period. Their hold is a check at the
+# launching edge, which the shift mode makes on the same wires with the
+# same uncertainty, so it is taken out here.
 # Synthesis sees the flops before the scan swap, without scan inputs.
 set scan_inputs [get_pins -quiet */SI]
 if {[llength $scan_inputs]} {
-    set_false_path -from [get_clocks clk_mon] -through $scan_inputs -to [get_clocks clk_dsp]
+    set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_mon] -to $scan_inputs
+    set_false_path -hold -from [get_clocks clk_mon] -to $scan_inputs
 }
 
 # The reset ports are asynchronous and enter synchronizers in both clocks.

@@ -16,7 +16,7 @@ SDC_TOP_C := constraints/$(TOP_C).func.sdc
 # Scripts and settings that a stage of stepping C reads:
 # $(call c_flow_files,LEVEL,MODULE,SCRIPTS)
 c_flow_files = flow/common/setup.tcl $(PNR_HOOKS) $(addprefix flow/common/,$(3)) \
-               $(sort $(wildcard flow/$(2)/*.tcl flow/$(1)/*.tcl flow/stepping_c/*.tcl)) \
+               $(sort $(wildcard flow/$(2)/*.tcl flow/$(1)/*.tcl) $(filter-out %/path_groups.tcl,$(wildcard flow/stepping_c/*.tcl))) \
                constraints/$(1).func.sdc constraints/$(2).shift.sdc
 
 # $(call c_stage,LEVEL,MODULE,SCRIPT,LOG)
