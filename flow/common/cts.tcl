@@ -106,6 +106,12 @@ foreach iterm $ram_clocks {
 
 global_connect
 
+# Spare cells, for a level whose settings list them. They go in before
+# repair, so that repair places its buffers around them.
+if {[info exists spare_cells]} {
+    source flow/stepping_c/spares.tcl
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -191,6 +191,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set bterm [$block findBTerm "scan_out\[$chain\]"]
         set from [$bterm getNet]
         $bterm disconnect
+
+        # The net keeps the port's name otherwise, and the netlist would
+        # show it as a second driver of the port.
+        $from rename "scan_tail_net_$chain"
         set inst [lindex $end_flop 4]
         join_input [$inst findITerm SI] $from
         $bterm connect [output_net [$inst findITerm QN]]

@@ -30,3 +30,40 @@ set constraint_files {
 # the path from u_sc7 across the spine to scan_out does not meet, so each
 # chain ends on a top flop beside its scan output.
 set scan_end_beside_port 1
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Smaller groups than the partition's, in LVT for the same reason, one in
+# each part of the spine logic. The 5 groups hold 55 cells and 15 ties.
+set spare_cells {
+    INVx2_ASAP7_75t_L     1
+    BUFx4_ASAP7_75t_L     1
+    NAND2x1_ASAP7_75t_L   1
+    NOR2x1_ASAP7_75t_L    1
+    AND2x2_ASAP7_75t_L    1
+    OR2x2_ASAP7_75t_L     2
+    AOI21x1_ASAP7_75t_L   1
+    OAI21x1_ASAP7_75t_L   1
+    AO22x1_ASAP7_75t_L    1
+    SDFHx1_ASAP7_75t_L    1
+}
+
+set spare_regions {
+    u_tap_pipe*   1
+    u_gather*     1
+    u_cfg_*       1
+    u_ir_scale*   1
+    u_mon_*       1
+}
+
+set spare_tie         TIELOx1_ASAP7_75t_R
+set spare_tie_fanout  16
+
+# Distances in um from macros and the die edge, from their pin edges, and
+# between group centres. The clearance is the 8 um macro channel and the
+# 2 um that a group spreads from its centre.
+set spare_halo        2.0
+set spare_clearance   10.0
+set spare_spacing     15.0
