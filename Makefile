@@ -267,6 +267,8 @@ ci-flow: $(PART)-place-check $(PART)-floorplan-check
 include mk/stepping_b.mk
 include mk/stepping_b_test.mk
 include mk/stepping_c.mk
+include mk/spares.mk
+include mk/path_groups.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk

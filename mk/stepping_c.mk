@@ -108,7 +108,7 @@ $(PART_C)-views:     $(VIEWS_C) $(C_DIR)/views/$(PART)_typical.lib ;
 # as a black box read through stepping C's own views.
 RTL_TOP_C := $(patsubst rtl/%,$(STEP_B)/rtl/%,$(RTL_$(TOP)))
 
-$(RTL_TOP_C): $(STEP_B)/source.done ;
+$(filter-out $(RTL_B),$(RTL_TOP_C)): $(STEP_B)/source.done ;
 
 $(TOP_C_DIR)/1_synth.sig: $(STEP_B)/source.done $(VIEWS_C) FORCE
 	$(call signature,$(RTL_TOP_C) $(SDC_TOP_C) tools/synth.tcl $(filter %.lib,$(VIEWS_C)),$(SYNTH_VERSION) $(PART))
