@@ -35,15 +35,15 @@ set scan_end_beside_port 1
 # Spare cells
 # ============================================================================
 
-# Smaller groups than the partition's, in LVT for the same reason, one in
-# each part of the spine logic. The 5 groups hold 55 cells and 15 ties.
+# Smaller groups than the partition's, with the same threshold voltages,
+# one in each part of the spine logic. The 5 groups hold 55 cells and 15 ties.
 set spare_cells {
     INVx2_ASAP7_75t_L     1
-    BUFx4_ASAP7_75t_L     1
+    BUFx4_ASAP7_75t_SL    1
     NAND2x1_ASAP7_75t_L   1
     NOR2x1_ASAP7_75t_L    1
-    AND2x2_ASAP7_75t_L    1
-    OR2x2_ASAP7_75t_L     2
+    AND2x2_ASAP7_75t_SL   1
+    OR2x2_ASAP7_75t_SL    2
     AOI21x1_ASAP7_75t_L   1
     OAI21x1_ASAP7_75t_L   1
     AO22x1_ASAP7_75t_L    1
