@@ -27,6 +27,19 @@ cne_subcarrier_b,setup_slack_ns,0.02691
 cne_subcarrier_b,synth_cells,25632
 cne_subcarrier_b,timed_endpoints,23566
 cne_subcarrier_b,wire_length_um,199134
+cne_subcarrier_c,bench_block_cycles,2286
+cne_subcarrier_c,cell_area_um2,4957.71
+cne_subcarrier_c,core_area_um2,16563.8
+cne_subcarrier_c,die_area_um2,16563.8
+cne_subcarrier_c,excepted_endpoints,0
+cne_subcarrier_c,exceptions,2
+cne_subcarrier_c,hold_slack_ns,0.0065
+cne_subcarrier_c,period_ns,0.909
+cne_subcarrier_c,power_mw,68.6494
+cne_subcarrier_c,setup_slack_ns,0.026798
+cne_subcarrier_c,synth_cells,26185
+cne_subcarrier_c,timed_endpoints,23566
+cne_subcarrier_c,wire_length_um,200561
 zorilla_cne,cell_area_um2,3734.77
 zorilla_cne,core_area_um2,84130.1
 zorilla_cne,die_area_um2,229346
