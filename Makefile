@@ -155,29 +155,61 @@ $(VIEWS_OUT_$(TOP)) &: $(BUILD)/$(TOP)/views.sig
 # GDS, LEF, Liberty, netlists, parasitics, constraints and scan chains of
 # each stepping in a folder of its own, with their checksums. Stepping B
 # shares the top's layout, netlist, views and constraints with stepping A,
-# and the hand-off stops if they differ.
+# and the hand-off stops if they differ. Stepping C has layouts, views and
+# functional constraints of its own at both levels, takes stepping A's
+# shift constraints, and adds the lists of its spare cells.
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_folder,FOLDER,TOP GDS,PARTITION FOLDER,PARTITION FUNCTIONAL SDC)
+# Sources of each folder. Stepping B's and C's variables are set further
+# on, so these are expanded late, and the prerequisites a second time.
+HANDOFF_GDS_a      = $(BUILD)/$(TOP)/6_final.gds
+HANDOFF_GDS_b      = $(TOP_B_DIR)/6_final.gds
+HANDOFF_GDS_c      = $(TOP_C_DIR)/6_final.gds
+HANDOFF_VIEWS_a    = $(VIEWS_OUT_$(TOP))
+HANDOFF_VIEWS_b    = $(VIEWS_OUT_$(TOP))
+HANDOFF_VIEWS_c    = $(VIEWS_OUT_C)
+HANDOFF_TOP_a      = $(BUILD)/$(TOP)
+HANDOFF_TOP_b      = $(BUILD)/$(TOP)
+HANDOFF_TOP_c      = $(TOP_C_DIR)
+HANDOFF_PART_a     = $(BUILD)/$(PART)
+HANDOFF_PART_b     = $(B_DIR)
+HANDOFF_PART_c     = $(C_DIR)
+HANDOFF_TOP_SDC_a  = constraints/$(TOP).func.sdc
+HANDOFF_TOP_SDC_b  = constraints/$(TOP).func.sdc
+HANDOFF_TOP_SDC_c  = $(SDC_TOP_C)
+HANDOFF_PART_SDC_a = constraints/$(PART).func.sdc
+HANDOFF_PART_SDC_b = $(SDC_B)
+HANDOFF_PART_SDC_c = $(SDC_C)
+
+# Files of each level, as FILE:SUFFIX of the copy
+HANDOFF_LEVEL_a    = 6_final.v:v 6_final.spef:spef scan_chains.txt:scan_chains.txt
+HANDOFF_LEVEL_b    = $(HANDOFF_LEVEL_a)
+HANDOFF_LEVEL_c    = $(HANDOFF_LEVEL_a) spare_cells.txt:spare_cells.txt
+
+HANDOFF_INPUTS = $(foreach stepping,a b c,$(HANDOFF_GDS_$(stepping)) $(HANDOFF_VIEWS_$(stepping)) \
+                     $(HANDOFF_TOP_$(stepping))/6_final.odb $(HANDOFF_PART_$(stepping))/6_final.odb) \
+                 $(C_DIR)/spare_cells.txt $(TOP_C_DIR)/spare_cells.txt
+
+# $(call handoff_folder,STEPPING)
 define handoff_folder
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(2) $(1)/$(TOP).gds
-	cp $(VIEWS_OUT_$(TOP)) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(1)/
-	cp $(4) $(1)/$(PART).func.sdc
-	cp constraints/$(PART).shift.sdc $(1)/$(PART).shift.sdc
-	for file in 6_final.v:v 6_final.spef:spef scan_chains.txt:scan_chains.txt ; do \
-	    cp $(BUILD)/$(TOP)/$${file%%:*} $(1)/$(TOP).$${file#*:} ; \
-	    cp $(3)/$${file%%:*} $(1)/$(PART).$${file#*:} ; \
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(HANDOFF_GDS_$(1)) $(HANDOFF)/$(1)/$(TOP).gds
+	cp $(HANDOFF_VIEWS_$(1)) constraints/$(TOP).shift.sdc constraints/$(PART).shift.sdc $(HANDOFF)/$(1)/
+	cp $(HANDOFF_TOP_SDC_$(1)) $(HANDOFF)/$(1)/$(TOP).func.sdc
+	cp $(HANDOFF_PART_SDC_$(1)) $(HANDOFF)/$(1)/$(PART).func.sdc
+	for file in $(HANDOFF_LEVEL_$(1)) ; do \
+	    cp $(HANDOFF_TOP_$(1))/$${file%%:*} $(HANDOFF)/$(1)/$(TOP).$${file#*:} ; \
+	    cp $(HANDOFF_PART_$(1))/$${file%%:*} $(HANDOFF)/$(1)/$(PART).$${file#*:} ; \
 	done
-	cd $(1) && sha256sum * > SHA256SUMS
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
 endef
 
 .PHONY: handoff
-handoff: $(BUILD)/$(TOP)/6_final.gds $(VIEWS_OUT_$(TOP)) $(BUILD)/$(PART)/6_final.gds \
-         $(BUILD)/$(TOP)_b/6_final.gds $(BUILD)/$(PART)_b/6_final.odb
-	$(call handoff_folder,$(HANDOFF)/a,$(BUILD)/$(TOP)/6_final.gds,$(BUILD)/$(PART),constraints/$(PART).func.sdc)
-	$(call handoff_folder,$(HANDOFF)/b,$(BUILD)/$(TOP)_b/6_final.gds,$(BUILD)/$(PART)_b,$(BUILD)/stepping_b/constraints/$(PART).func.sdc)
+handoff: $$(HANDOFF_INPUTS)
+	$(call handoff_folder,a)
+	$(call handoff_folder,b)
+	$(call handoff_folder,c)
 	for file in $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc ; do \
 	    cmp $(HANDOFF)/a/$$file $(HANDOFF)/b/$$file || { echo "handoff: stepping B's $$file differs from stepping A's" ; exit 1 ; } ; \
 	done
@@ -272,6 +304,7 @@ include mk/path_groups.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk
+include mk/signoff.mk
 else
 test signoff ci:
 	@echo "make $@: not yet in this flow" ; exit 1

@@ -8,7 +8,7 @@ SIGNOFF  ?= signoff
 CI_OUT   := $(BUILD)/ci
 LEVELS   := $(PART) $(TOP)
 
-.PHONY: test signoff ci ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-early-$(PART) ci-early-$(TOP)
+.PHONY: test ci ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-early-$(PART) ci-early-$(TOP)
 
 # ============================================================================
 # Testbenches, mutants and coverage
@@ -50,44 +50,11 @@ ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(PART)/views/$(PART)_typica
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/early_$(TOP)
 
 # ============================================================================
-# Whole sign-off of every level and stepping
-# ============================================================================
-
-# Both steppings are built to GDS first. The two partitions are then signed
-# off side by side, then the two tops, whose check of the levels reads the
-# partitions' runs, side by side with the project's own checks. Each run
-# that fails leaves the others going, and make fails at the end. The wall
-# time goes to the build folder. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS  := $(PART) $(PART_B) $(TOP) $(TOP_B)
-
-.PHONY: signoff signoff-layouts signoff-all $(addprefix signoff-,$(SIGNOFF_RUNS))
-
-signoff:
-	@mkdir -p $(BUILD)
-	@date -u +"start %F %T UTC on $$(nproc) cores" > $(BUILD)/signoff_wall.txt
-	$(MAKE) --no-print-directory signoff-layouts
-	$(MAKE) --no-print-directory -k -j 4 signoff-all
-	@date -u +"end %F %T UTC" >> $(BUILD)/signoff_wall.txt
-	@cat $(BUILD)/signoff_wall.txt
-
-signoff-layouts: $(PART)-gds $(PART)-views $(TOP)-gds stepping-b-source $(PART_B)-synth $(PART_B)-gds $(PART_B)-views $(TOP_B)-gds
-
-signoff-all: $(addprefix signoff-,$(SIGNOFF_RUNS)) check-own check-own-b check-noise-margin check-noise-margin-b $(PART_B)-equiv
-
-$(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1 ; \
-	    status=$$? ; tail -3 $(BUILD)/signoff_$*.log ; exit $$status
-
-signoff-$(TOP): signoff-$(PART)
-signoff-$(TOP_B): signoff-$(PART_B)
-
-# ============================================================================
 # Continuous integration
 # ============================================================================
 
 CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit test-b-unit-fault \
-            ci-flow floorplan-check-test check-own-faults ci-early-$(PART) ci-early-$(TOP)
+            ci-flow floorplan-check-test check-own-faults check-released-fault ci-early-$(PART) ci-early-$(TOP)
 
 ci:
 	@bash .ci/steps.sh $(CI_STEPS)

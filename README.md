@@ -150,8 +150,9 @@ Verilator and KLayout (ImageMagick for the pictures).
 | `make cne_subcarrier_b-gds`, `make zorilla_cne_b-gds` | Stepping B's partition layout, and the top's layout with it merged |
 | `make cne_subcarrier_b-equiv` | Stepping B's netlist proved equal to the patched RTL |
 | `make check-own`, `make check-own-b` | The project's own checks on the final layouts of stepping A and of stepping B |
-| `make signoff` | Both steppings from a clean checkout to GDS, the four sign-off configurations (partitions side by side, then the tops side by side) and the project's checks; `SIGNOFF_FLAGS` takes `--record` or `--release` |
-| `make handoff` | `build/handoff/a` and `build/handoff/b`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
+| `make signoff` | The steppings named in `STEPPINGS` (default `a b c`) from a clean checkout to GDS, then their partitions' sign-off side by side, the project's checks, and the tops' sign-off two at a time; the peak memory of each job and of the whole run goes to `build/signoff_memory.txt`; `SIGNOFF_FLAGS` takes `--record` or `--release` |
+| `make check-released` | Stepping A's and B's final DEF and GDS files against the checksums of release 1.0 |
+| `make handoff` | `build/handoff/a`, `b` and `c`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, and for stepping C both levels' spare-cell lists, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
 | `make feed-points` | The top's IR-drop sources, from its final DEF |
 
 `build/` holds every generated file and can be a link to a folder outside
