@@ -1,25 +1,25 @@
 {
   "top": "cne_subcarrier",
   "files": [
-    "build/stepping_b/rtl/common/cne_pkg.sv",
-    "build/stepping_b/rtl/common/cne_clock_gate.sv",
-    "build/stepping_b/rtl/common/cne_sram_128x64.sv",
-    "build/stepping_b/rtl/common/cne_sram_256x128.sv",
-    "build/stepping_b/rtl/common/cne_sync.sv",
-    "build/stepping_b/rtl/partition/cne_block_reader.sv",
-    "build/stepping_b/rtl/partition/cne_butterfly.sv",
-    "build/stepping_b/rtl/partition/cne_capture.sv",
-    "build/stepping_b/rtl/partition/cne_cross_update.sv",
-    "build/stepping_b/rtl/partition/cne_fft_engine.sv",
-    "build/stepping_b/rtl/partition/cne_last_stage.sv",
-    "build/stepping_b/rtl/partition/cne_noise_update.sv",
-    "build/stepping_b/rtl/partition/cne_pair_reorder.sv",
-    "build/stepping_b/rtl/partition/cne_regs.sv",
-    "build/stepping_b/rtl/partition/cne_sequencer.sv",
-    "build/stepping_b/rtl/partition/cne_spectra.sv",
-    "build/stepping_b/rtl/partition/cne_spectra_terms.sv",
-    "build/stepping_b/rtl/partition/cne_subcarrier.sv",
-    "build/stepping_b/rtl/partition/cne_twiddle_rom.sv"
+    "build/stepping_c/rtl/common/cne_pkg.sv",
+    "build/stepping_c/rtl/common/cne_clock_gate.sv",
+    "build/stepping_c/rtl/common/cne_sram_128x64.sv",
+    "build/stepping_c/rtl/common/cne_sram_256x128.sv",
+    "build/stepping_c/rtl/common/cne_sync.sv",
+    "build/stepping_c/rtl/partition/cne_block_reader.sv",
+    "build/stepping_c/rtl/partition/cne_butterfly.sv",
+    "build/stepping_c/rtl/partition/cne_capture.sv",
+    "build/stepping_c/rtl/partition/cne_cross_update.sv",
+    "build/stepping_c/rtl/partition/cne_fft_engine.sv",
+    "build/stepping_c/rtl/partition/cne_last_stage.sv",
+    "build/stepping_c/rtl/partition/cne_noise_update.sv",
+    "build/stepping_c/rtl/partition/cne_pair_reorder.sv",
+    "build/stepping_c/rtl/partition/cne_regs.sv",
+    "build/stepping_c/rtl/partition/cne_sequencer.sv",
+    "build/stepping_c/rtl/partition/cne_spectra.sv",
+    "build/stepping_c/rtl/partition/cne_spectra_terms.sv",
+    "build/stepping_c/rtl/partition/cne_subcarrier.sv",
+    "build/stepping_c/rtl/partition/cne_twiddle_rom.sv"
   ],
   "inc": [],
   "clocks": [

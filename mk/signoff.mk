@@ -31,7 +31,7 @@ endif
 # outlines with stepping A's final layouts.
 SIGNOFF_LAYOUTS_a   := $(PART)-gds $(PART)-views $(TOP)-gds
 SIGNOFF_LAYOUTS_b   := $(PART)-gds $(TOP)-gds stepping-b-source $(PART_B)-synth $(PART_B)-gds $(PART_B)-views $(TOP_B)-gds
-SIGNOFF_LAYOUTS_c   := stepping-b-source $(PART_C)-gds $(PART_C)-views $(TOP_C)-gds $(PART)-finish $(TOP)-finish
+SIGNOFF_LAYOUTS_c   := stepping-b-source stepping-c-source $(PART_C)-gds $(PART_C)-views $(TOP_C)-gds $(PART)-finish $(TOP)-finish
 
 SIGNOFF_PARTITION_a := $(PART)
 SIGNOFF_PARTITION_b := $(PART_B)

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Stepping C implements stepping B's patched RTL again, from synthesis, in
-# stepping A's outlines. Its settings stand in flow/LEVEL_c and read stepping
-# A's; the stage scripts are the common ones.
+# stepping A's outlines, with patches of its own after stepping B's. Its
+# settings stand in flow/LEVEL_c and read stepping A's; the stage scripts
+# are the common ones.
 
 PART_C    := $(PART)_c
 TOP_C     := $(TOP)_c
@@ -29,14 +30,41 @@ define c_reports
 endef
 
 # ============================================================================
+# Sources
+# ============================================================================
+
+# Stepping B's patched RTL, copied and patched once more by the patches of
+# eco/stepping_c in name order. The testbenches and the model stay stepping
+# B's.
+STEP_C    := $(BUILD)/stepping_c
+C_PATCHES  = $(sort $(wildcard eco/stepping_c/*.patch))
+RTL_C     := $(patsubst rtl/%,$(STEP_C)/rtl/%,$(RTL_$(PART)))
+
+.PHONY: stepping-c-source
+stepping-c-source: $(STEP_C)/source.done
+
+$(STEP_C)/source.sig: $(STEP_B)/source.done FORCE
+	$(call signature,$(RTL_B) $(filter-out $(RTL_B),$(patsubst rtl/%,$(STEP_B)/rtl/%,$(RTL_$(TOP)))) $(C_PATCHES),)
+
+$(STEP_C)/source.done: $(STEP_C)/source.sig
+	rm -rf $(STEP_C)/rtl
+	cp -r $(STEP_B)/rtl $(STEP_C)/
+	for patch in $(C_PATCHES) ; do \
+	    patch -d $(STEP_C) -p0 -s --no-backup-if-mismatch < $$patch || exit 1 ; \
+	done
+	touch $@
+
+$(RTL_C): $(STEP_C)/source.done ;
+
+# ============================================================================
 # Partition
 # ============================================================================
 
-$(C_DIR)/1_synth.sig: $(STEP_B)/source.done FORCE
-	$(call signature,$(RTL_B) $(SDC_C) tools/synth.tcl,$(SYNTH_VERSION))
+$(C_DIR)/1_synth.sig: $(STEP_C)/source.done FORCE
+	$(call signature,$(RTL_C) $(SDC_C) tools/synth.tcl,$(SYNTH_VERSION))
 
 $(C_DIR)/1_synth.v: $(C_DIR)/1_synth.sig
-	$(call synthesize,$(PART),$(RTL_B),,,$(C_DIR),$(SDC_C))
+	$(call synthesize,$(PART),$(RTL_C),,,$(C_DIR),$(SDC_C))
 
 $(C_DIR)/2_floorplan.sig: $(C_DIR)/1_synth.v FORCE
 	$(call signature,$(C_DIR)/1_synth.v $(call c_flow_files,$(PART_C),$(PART),floorplan.tcl pins.tcl),$(PNR_VERSION))
@@ -106,11 +134,11 @@ $(PART_C)-views:     $(VIEWS_C) $(C_DIR)/views/$(PART)_typical.lib ;
 
 # The top's RTL is stepping A's, from the patched copy, with the partition
 # as a black box read through stepping C's own views.
-RTL_TOP_C := $(patsubst rtl/%,$(STEP_B)/rtl/%,$(RTL_$(TOP)))
+RTL_TOP_C := $(patsubst rtl/%,$(STEP_C)/rtl/%,$(RTL_$(TOP)))
 
-$(filter-out $(RTL_B),$(RTL_TOP_C)): $(STEP_B)/source.done ;
+$(filter-out $(RTL_C),$(RTL_TOP_C)): $(STEP_C)/source.done ;
 
-$(TOP_C_DIR)/1_synth.sig: $(STEP_B)/source.done $(VIEWS_C) FORCE
+$(TOP_C_DIR)/1_synth.sig: $(STEP_C)/source.done $(VIEWS_C) FORCE
 	$(call signature,$(RTL_TOP_C) $(SDC_TOP_C) tools/synth.tcl $(filter %.lib,$(VIEWS_C)),$(SYNTH_VERSION) $(PART))
 
 $(TOP_C_DIR)/1_synth.v: $(TOP_C_DIR)/1_synth.sig

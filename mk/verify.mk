@@ -8,7 +8,7 @@ SIGNOFF  ?= signoff
 CI_OUT   := $(BUILD)/ci
 LEVELS   := $(PART) $(TOP)
 
-.PHONY: test ci ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-early-$(PART) ci-early-$(TOP)
+.PHONY: test ci ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-early-$(PART) ci-early-$(TOP) ci-early-$(PART_C)
 
 # ============================================================================
 # Testbenches, mutants and coverage
@@ -49,12 +49,16 @@ ci-early-$(PART): $(BUILD)/$(PART)/3_place.odb
 ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(PART)/views/$(PART)_typical.lib
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/early_$(TOP)
 
+# Stepping C's partition, placed from its own synthesis at 909 ps
+ci-early-$(PART_C): $(C_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/$(PART_C).toml --early $(C_DIR)/3_place.def -j $(NUM_THREADS) --out $(CI_OUT)/early_$(PART_C)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
 CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit test-b-unit-fault \
-            ci-flow floorplan-check-test check-own-faults check-released-fault ci-early-$(PART) ci-early-$(TOP)
+            ci-flow floorplan-check-test check-own-faults check-released-fault ci-early-$(PART) ci-early-$(TOP) ci-early-$(PART_C)
 
 ci:
 	@bash .ci/steps.sh $(CI_STEPS)
