@@ -144,8 +144,9 @@ $(TOP_C_DIR)/1_synth.sig: $(STEP_C)/source.done $(VIEWS_C) FORCE
 $(TOP_C_DIR)/1_synth.v: $(TOP_C_DIR)/1_synth.sig
 	$(call synthesize,$(TOP),$(RTL_TOP_C),$(PART),$(filter %_slow.lib,$(VIEWS_C)),$(TOP_C_DIR),$(SDC_TOP_C))
 
-$(TOP_C_DIR)/2_floorplan.sig: $(TOP_C_DIR)/1_synth.v $(VIEWS_C) FORCE
-	$(call signature,$(TOP_C_DIR)/1_synth.v $(call c_flow_files,$(TOP_C),$(TOP),floorplan.tcl pins.tcl) $(VIEWS_C),$(PNR_VERSION))
+# The top's ports are copied from stepping A's floorplan.
+$(TOP_C_DIR)/2_floorplan.sig: $(TOP_C_DIR)/1_synth.v $(VIEWS_C) $(BUILD)/$(TOP)/2_floorplan.odb FORCE
+	$(call signature,$(TOP_C_DIR)/1_synth.v $(call c_flow_files,$(TOP_C),$(TOP),floorplan.tcl pins.tcl) $(VIEWS_C) $(BUILD)/$(TOP)/2_floorplan.def,$(PNR_VERSION))
 
 $(TOP_C_DIR)/2_floorplan.odb: $(TOP_C_DIR)/2_floorplan.sig
 	$(call c_stage,$(TOP_C),$(TOP),floorplan,2_floorplan)

@@ -23,6 +23,14 @@ set constraint_files {
 }
 
 # ============================================================================
+# Pins
+# ============================================================================
+
+# The top's ports stand in stepping A's places, so that the chip floorplan
+# takes stepping C unchanged.
+set pin_places_def [file join [file dirname $build] zorilla_cne 2_floorplan.def]
+
+# ============================================================================
 # Scan
 # ============================================================================
 
