@@ -322,3 +322,170 @@ are listed in the following table.
        because the term is below 2^20 (specification 10.2).
      - The project's equivalence job and the sign-off's equivalence check of
        stepping B (run B1)
+
+2. Stepping C
+=============
+
+The stepping-C targets (specification 13.1) were read by one reader who had no
+part in them, with the requirements, the plan and the sign-off command's
+documentation, and two findings changed the targets before they were issued
+(DR-C1, DR-C2). Section 13 of the specification was then read by another
+reader who had no part in it and had the requirements and that section, who
+worked cases through it and recomputed its budgets (DR-C6 onward). The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-C1
+     - The top's bound of 909 ps also covers the functional mode's bounds on
+       the scan and reset ports, which stepping A sets at 1,000 ps. Stepping
+       A's worst top path, ``u_sc7`` to ``scan_out[5]``, has 46.8 ps of
+       1,000 ps and would miss by about 44 ps at 909 ps.
+     - Serious
+     - The bound stays, because the Gray pointers launched by ``clk_dsp``
+       need it. Each top chain ends on a top flip-flop beside its scan
+       output (specification 13.3).
+     - Stepping C's top sign-off, checks ``sdc``, ``constrained`` and
+       ``slack``
+   * - DR-C2
+     - A tap link budget of 40% of the period would give 364 ps outside the
+       block, 36 ps less than the equalizer's launch, drive and wire need,
+       which do not speed up with the clock.
+     - Moderate
+     - The tap budgets stay at 400 ps, which leaves 479 ps inside
+       (specification 13.1, 13.3).
+     - Stepping C's top sign-off, port budgets in check ``slack``
+   * - DR-C3
+     - The testbenches fix the window-end latency (4,463 cycles) and two tap
+       registers each way at the top, so a third tap register on the longest
+       hop would fail them although the top's ports behave the same.
+     - Moderate
+     - Stepping C keeps stepping B's port behavior. A path that could close
+       only with a latency change is recorded and not closed by that change,
+       since the testbench would have to change first.
+     - Stepping B's testbenches on stepping C's RTL and netlists, in both
+       sign-off runs of stepping C
+   * - DR-C4
+     - A pending row may list any item of any level, so a pending row on
+       stepping A or B, after a shared constraint or flow edit made for
+       stepping C, would pass the lock check while their verdict turns open.
+     - Moderate
+     - Steppings A and B rebuild to their released checksums and keep their
+       sign-off configurations and constraints, so their release runs still
+       cover the same layouts.
+     - The released-checksum check in ``make signoff``, and a release run of
+       every stepping
+   * - DR-C5
+     - The partition's stepping-C targets set no bound, so stepping A's
+       ``set_max_delay 930`` on the noise sums, carried into a 909 ps clock,
+       would time 128 endpoints 21 ps past the cycle and still pass.
+     - Moderate
+     - The partition's targets bound every delay by 909 ps, and stepping C's
+       constraints carry no bound on the noise sums, as stepping B's.
+     - Stepping C's partition sign-off, check ``sdc``
+   * - DR-C6
+     - Section 13 cited a results section that did not exist and gave no
+       timing figure of stepping C at 909 ps, so neither closure nor the top's
+       drop on both rails could be checked.
+     - Serious
+     - Section 13.7 gives the final setup and hold of both levels in every
+       mode and corner, and power and drop on both rails beside stepping B's.
+     - Stepping C's sign-off runs of both levels (section 13.7)
+   * - DR-C7
+     - The spares were LVT with the reason that a fix near the limit needs
+       the faster cell, which is SLVT. A fix like stepping B's ends a carry
+       path and used SLVT cells.
+     - Moderate
+     - The OR2, AND2 and buffer spares are SLVT, the rest LVT
+       (specification 13.6).
+     - SLVT share at both levels in stepping C's sign-off and the project's
+       checks
+   * - DR-C8
+     - A change of stepping B's size needs 128 OR2 gates at the noise sums,
+       and the first mix held 48 OR2 in the whole partition, 16 of them in
+       the spectra unit, and no BUFx8.
+     - Moderate
+     - Six OR2 and a BUFx8 in each group and five groups in the spectra
+       unit. Section 13.6 states that the spares serve fixes of a few tens of
+       gates in one unit, and that a change of stepping B's size would need
+       a base-layer change.
+     - The spare-cell list of the hand-off
+   * - DR-C9
+     - The hop from ``u_sc7`` to the chain's last flip-flop is timed as a
+       register path of ``clk_dsp`` in the functional mode, and stepping A's
+       hop to ``scan_out`` took about 953 ps.
+     - Moderate
+     - The last flip-flop is the chain's own flip-flop nearest the scan
+       output, and repair buffers the hop. Section 13.3 gives the slack of
+       the partition pins, which hold the hop.
+     - Path groups of stepping C's final top (run PG6) and its sign-off
+   * - DR-C10
+     - The rule that picks a chain's last flip-flop did not exclude a
+       synchronizer's first stage or a spare, or say what happens to the
+       chain lengths.
+     - Moderate
+     - Section 13.3 states that a synchronizer's first stage is never
+       chosen, that the spares are placed after the stitch, and that the
+       flip-flop moves within its own chain, so the lengths do not change.
+     - The project's scan shift check of stepping C
+   * - DR-C11
+     - Section 8's tap-hop budget (0.83 ns) and ``tap_ready`` insertion
+       (0.44 ns) would carry over unchanged at 909 ps.
+     - Moderate
+     - Section 13.1 gives 739 ps for the longest hop and 353 ps of insertion
+       at most.
+     - Stepping C's top sign-off, check ``slack``, and the tap paths in the
+       path groups (run PG6)
+   * - DR-C12
+     - The 909 ps bound covers every scan and reset port, not only
+       ``scan_out``, and only the ``scan_out`` path was given.
+     - Moderate
+     - Section 13.3 gives the slack of the scan and reset ports together.
+     - Path groups of stepping C's final top (run PG6) and its sign-off
+   * - DR-C13
+     - The gather lane's register stage read as new, which would change the
+       port behavior, and the 28 ps miss could not be traced.
+     - Moderate
+     - Section 13.3 names the RTL's existing lane registers and the layout
+       in which the lane-ready wires missed by 28.0 ps and 9.8 ps.
+     - Path groups of stepping C's final top (run PG6)
+   * - DR-C14
+     - Register counts, SLVT shares and the spare percentage mixed
+       denominators (stepping A has 5,416 registers, stepping B 5,418, and
+       the layout's count includes hold buffers), the tie-cell rule was
+       unstated, and the spare flip-flops seemed to break full scan.
+     - Minor
+     - Section 13.2 gives the counts with their denominators, and section
+       13.5 and 13.6 state that spare flip-flops stand outside the chains
+       with every pin tied and that each has a tie cell of its own.
+     - The project's SLVT and scan checks of stepping C
+   * - DR-C15
+     - The crossing bound on the scan hops was worded as covering only the
+       hop into ``clk_dsp``, and the hop into ``u_sc0`` was not placed.
+     - Minor
+     - Section 13.3 states that the bound covers every path from a
+       ``clk_mon`` flip-flop to a scan input, with ``-ignore_clock_latency``,
+       and that the hop into ``u_sc0`` is within ``clk_dsp``.
+     - Stepping C's top sign-off, checks ``constrained`` and ``exceptions``
+   * - DR-C16
+     - Stepping C's patch of the RTL assertions arms them after 16 cycles of
+       reset in a row. A run whose first reset lasted under 16 cycles at a
+       module would run with every assertion off, and nothing would report
+       it. The description gave no depth for the random prefix, left the
+       failing assertion and seeds unclear, and did not say why steppings A
+       and B stand.
+     - Moderate
+     - Section 13.5 gives the six-register depth, the 64-cycle resets of
+       every testbench run that arm the assertions, the assertion and the
+       seeds, and why the release runs of A and B stand. A check that the
+       assertions armed in each run is not added, since the testbench is
+       stepping B's.
+     - Stepping C's top sign-off, check ``gatesim`` from three random
+       starts (run TC7)

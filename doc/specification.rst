@@ -1079,3 +1079,258 @@ which sees the bit in no cycle under the clears where the model saturates
 eight updates, while the ten other runs pass, and it fails the unit testbench
 at its first corner word. The top's ``+test=overflow`` run fails on stepping A's
 RTL, whose headers carry bit 12 clear.
+
+13. Stepping C
+==============
+
+13.1 Targets
+------------
+
+Stepping C is stepping B's function for a product that runs ``clk_dsp`` at
+1.1 GHz. It is a new base-layer tapeout of both levels, laid out again from
+synthesis of stepping B's patched RTL, in stepping A's outlines and with the
+top's ports in stepping A's places, so that the chip floorplan takes it
+unchanged. Its sign-off configurations are ``cne_subcarrier_c`` and
+``zorilla_cne_c``, and the modules keep their names. Steppings A and B are not
+changed. The targets and budgets that differ from section 8 are listed below.
+All others hold as for stepping A.
+
+====================================  ==================================================
+Item                                  Stepping C
+====================================  ==================================================
+``clk_dsp``                           909 ps, 30 ps setup and 8 ps hold uncertainty
+``clk_mon``, shift                    2.0 ns and 10 ns, as stepping A
+``tap_*`` input and output delay      400 ps, as stepping A, which leaves 479 ps inside
+                                      the block after uncertainty
+Partition inputs and outputs          Input delay 150 ps and output delay 100 ps, as
+                                      stepping A, which leave 729 ps from pin to
+                                      register and 779 ps from register to pin
+Longest tap hop                       909 - 30 - 100 - 40 = 739 ps for the buffered wire
+                                      of about 650 um, 0.114 ns per 100 um
+``tap_ready`` clock insertion         479 - 96 - 30 = 353 ps at most at the west-edge
+                                      registers (clock-to-output with derate, and a
+                                      BUFx4 with 20 um of wire)
+``set_max_delay`` bounds              At most 909 ps with ``-ignore_clock_latency``. At
+                                      the top these are the FIFO pointers and words, and
+                                      in the functional mode the scan and reset ports.
+                                      The partition has one clock and no FIFO.
+SRAM power for the drop analysis      2.2 mW per ``fakeram7_128x64``, 4.4 mW per
+                                      ``fakeram_256x128``
+Outlines                              158.112 x 104.76 um and 677.376 x 338.58 um, as
+                                      stepping A, top port places and order as stepping A
+Port behavior                         Stepping B's, checked by stepping B's testbenches
+                                      unchanged, with the window-end latency of 4,463
+                                      cycles of interface 4.3 and two tap registers each
+                                      way at the top
+Spare cells                           About 1% of the partition's cells, and a small set
+                                      at the top (section 13.6)
+====================================  ==================================================
+
+13.2 Timing at 909 ps
+---------------------
+
+Stepping B's final layouts lose 91 ps of each cycle at 909 ps. Timed with
+stepping C's constraints (runs PG1, PG2), the partition misses by 69.3 ps at
+527 endpoints and the top by 56.7 ps at 44. At the partition every failing
+group is a carry chain of 23 to 33 full-adder and majority stages with about
+900 ps of cell delay and under 8 ps of wire: the noise sums, the cross-spectrum
+accumulators, the butterflies and the sequencer and capture counters. Twelve
+RAM write pins of ``u_bank_d0`` also fail, behind a stage-select fan-out and
+hold buffers. At the top, the impulse-response multiplier misses by its logic
+depth and 57 ps of clock skew against it. No group is limited by wire.
+
+The RTL's logic is not changed. The cycle is recovered by implementation, as
+listed below. The macro columns, macro orientations and pin order are stepping A's,
+and no useful skew is set at the SRAM pins.
+
+=====================  ======================================================  ======================================================
+Means                  Partition                                               Top
+=====================  ======================================================  ======================================================
+Synthesis at 909 ps    The adders are mapped again for the shorter clock.      The multiplier and gather are mapped again, 13,031
+                       26,196 cells against 25,354 for stepping A (+3.3%)      cells against 12,906, with the same 5,406 registers.
+                       and 0.6% more synthesized area, with stepping B's
+                       5,418 registers (stepping A has 5,416).
+Threshold voltage      SLVT 3,497 of the 26,185 mapped cells of synthesis      SLVT 2,698 of 26,937 logic cells after layout
+                       (13.4%, against 11.3% in stepping A). After layout      (10.0%, 3.7% in stepping A), the spares included.
+                       2,562 of 35,079 logic cells (7.3%, 5.8% in stepping
+                       A), where the count includes the 6,687 hold
+                       buffers and the repair buffers, which are mostly
+                       RVT, and the spares.
+Placement              Stepping A's floorplan and macro placement.             The gather's lane cells stand in front of their
+                                                                               partition's result pins (section 13.3).
+Repair                 Setup and hold repair at each stage, as stepping A.     As stepping A.
+=====================  ======================================================  ======================================================
+
+The partition's budgets move by the 91 ps (section 13.1). The stage loop keeps
+its seven cycles. Its read cycle, with the RAM's clock-to-output of 252 ps (an
+estimate, section 8.3), two mux levels and the setup, has more than 400 ps of
+slack at 909 ps in both steppings (runs PG1, PG3), since these paths end in
+registers near the banks. The twelve write pins of ``u_bank_d0`` close with
+94.3 ps (run PG5).
+
+SLVT cells switch faster at FF too, so hold needs more padding. The
+partition's final layout holds 6,687 hold buffers against 6,254 in
+stepping A, and hold at FF passes with the margins of section 13.7.
+
+13.3 Top boundaries
+-------------------
+
+The top's ports keep stepping A's places, layers and shapes, so that the
+chip floorplan takes stepping C unchanged. The pin placer orders pins by the
+netlist, and for stepping C's netlist it put the monitor pins elsewhere, so
+stepping C's top copies every port, pin by pin, from stepping A's floorplan
+DEF. The partition's pins stay within stepping A's edge stretches (section
+5.4) and are placed by the pin placer for stepping C's netlist. 112 of the
+239 signal pins lie elsewhere along their stretch than in stepping A, by up
+to 51.5 um, and the top is laid out with stepping C's partition abstract.
+
+The tap link keeps its 400 ps outside the block. With 30 ps uncertainty 479 ps
+remain for the path from a tap pin through its buffer to the west-edge
+register, and from that register to ``tap_ready``. The west-edge registers
+stay within 20 um of the pins and take their clock 40 ps ahead of the mean, as
+in stepping A (section 8.5). The tap paths close with 86.0 ps of setup and
+2.3 ps of hold at FF (run PG6).
+
+A partition's result input ``res_ready`` takes its value 150 ps ahead of the
+partition's clock (section 8.2). The RTL's gather lane (``u_gather.g_lane[L]``)
+already registers ``res_ready`` and the result beat at the partition side, and
+registers the grant and space signals from the spine logic, so the lane is a
+register stage of its own between the partition and the spine. Stepping A's
+placer drew the lanes towards the spine logic in the middle of the die. In
+stepping C's first layout without a region (commit 2036ebc's parent), the
+lane-ready wires of ``u_sc7`` and ``u_sc4``, at the ends of the south row, took
+up to 137 ps of buffers and missed by 28.0 ps and 9.8 ps. Stepping C places all
+cells of each lane in a region 20 um deep in front of the result pins of
+``u_scL``, as the tap pipeline's partition stage is placed in front of the tap
+pins. The partition pins then close with 36.6 ps (run PG6).
+
+The functional mode bounds the scan ports by 909 ps with
+``-ignore_clock_latency``. Stepping A's top chains end at ``u_sc7``, whose scan
+output crosses the spine to ``scan_out``, and its worst path in that mode,
+``u_sc7`` to ``scan_out[5]``, had 46.8 ps of 1,000 ps. In stepping C each chain
+ends on a top flip-flop of ``clk_dsp`` after ``u_sc7``, the one of the chain's
+own top flip-flops nearest its scan output pin. A synchronizer's first stage is
+never chosen, and the spares are placed after the chains are stitched, so
+none of them can be chosen. That flip-flop moves from the chain's top part to
+its end, so the chain lengths of section 9 do not change. Its scan input takes
+``u_sc7``'s scan output, and its output drives the port through the port
+buffer. The scan description lists it last in its chain, with a note line. The
+hop from ``u_sc7`` ends on that flip-flop's scan input and is timed in the
+functional mode as a register path, among the partition pins. The scan and
+reset ports close with 465.6 ps (run PG6).
+
+Where a chain passes from the ``clk_mon`` flip-flops to the ``clk_dsp``
+flip-flops, the hop ends on a scan input, which only the shift mode reads. The
+scan inputs of SDFH have timing arcs that scan enable does not turn off, and
+without a bound the hop is an unbounded path between asynchronous clocks. In
+the functional mode every path from a ``clk_mon`` flip-flop to a scan input is
+therefore bounded by 909 ps with ``-ignore_clock_latency`` and has no hold
+check. This also covers the hops between ``clk_mon`` flip-flops, whose bound is
+then tighter than their own period. The hold of every hop is a check at the
+launching edge, which the shift mode makes on the same wires with the same
+uncertainty. The hop from the last top flip-flop into ``u_sc0`` is within
+``clk_dsp``.
+
+13.4 Power and IR drop
+----------------------
+
+Power and drop are reported beside stepping B's in section 13.7. The
+partition's power rises with the clock, 68.6 mW against 62.5 mW, and its drop
+with it. The RAM figures are estimates (typical-only views).
+
+13.5 Scan and test
+------------------
+
+Scan is full, with 8 chains at each level as in section 9. Every functional
+flip-flop is in a chain. The spare flip-flops (section 13.6) are not, since
+they hold no state until a fix uses them, and their clock, data, scan and
+enable pins are tied. At the top each chain ends on one top flip-flop after the
+partitions (section 13.3).
+
+Stepping B's testbenches run unchanged on stepping C's RTL and netlists. The
+top testbench runs ``clk_mon`` at twice the ``clk_dsp`` period, slowed by
+``mon_skew`` per mille so that its phase sweeps across ``clk_dsp``. At 909 ps
+the runs therefore take ``+mon_skew=101``, and the run that takes 9 in
+stepping B takes 107, so that ``clk_mon`` runs at 2.0016 ns and 2.0125 ns,
+just below 500 MHz as in stepping B's runs (2.006 ns and 2.018 ns).
+
+Stepping C has one patch of its own after stepping B's, which changes only
+the RTL's assertions. In the transform engines, the cross and noise update
+paths and the partition's check that both engines run in step they armed at
+the first cycle with the module's reset low, because a random start state
+means nothing until the distributed reset has reached the module. The
+sign-off's gate-level runs of the top start from random states, with the
+partitions as RTL. From the top's ``rst_dsp_n`` a module's reset passes six
+registers (the synchronizer's two stages, ``dsp_core_n``, ``part_reset_n``,
+``rst_boundary_n`` and ``rst_engine_n`` or ``rst_spectra_n``), so for the
+first six cycles it carries random values, and a low among them armed the
+assertions while the module's state was still random. The engines'
+``one_access`` assertion then failed three cycles in. Stepping C's first top
+run failed so from its third random start (TC6). Its top netlist failed from
+3 of 12 random starts tried (seeds 3 to 14, failing at 3, 10 and 12), and
+stepping A's released top netlist from 4 of 16 (seeds 3 to 18, failing at
+10, 12, 13 and 17), which its release runs did not draw. The failure is the
+assertions', not the design's. Steppings A and B stay frozen with this
+arming, and their release runs drew random starts that passed.
+
+The patch arms the assertions once the module's reset has been low for 16
+cycles in a row. The random prefix gives at most six lows in a row. Every
+reset of the testbenches lasts 64 cycles at the port, as the interface
+(section 6.1) requires, and reaches each module as at least 63 lows, so
+every run arms the assertions at its first reset, and from then on they
+check the same cycles as before. A reset shorter than 16 cycles would leave
+them off. The arming registers drive nothing but the assertions, and
+synthesis removes them, so the synthesized netlists of both levels are the
+same with and without the patch.
+
+13.6 Spare cells
+----------------
+
+Stepping C carries spare cells for later metal-only fixes. The mix follows
+stepping B's change, which took mostly OR and AND gates, buffers and three
+flip-flops (section 10.3). Each group holds the cells listed below. The kit
+has no 2:1 multiplexer, so an AO22 with a spare inverter stands in for one. A
+metal fix cannot change a threshold voltage, and a fix of that kind ends a
+long carry path, so the OR2, AND2 and buffer spares are SLVT and the rest LVT.
+
+===========  =====  =============  =========
+Cell         Vt     Per partition  Per top
+                    group          group
+===========  =====  =============  =========
+INVx2        LVT    2              1
+BUFx2        LVT    2
+BUFx4        SLVT   1              1
+BUFx8        SLVT   1
+NAND2x1      LVT    2              1
+NOR2x1       LVT    2              1
+AND2x2       SLVT   3              1
+OR2x2        SLVT   6              2
+AOI21x1      LVT    1              1
+OAI21x1      LVT    1              1
+AOI22x1      LVT    1
+AO22x1       LVT    1              1
+SDFHx1       LVT    1              1
+Cells               24             11
+===========  =====  =============  =========
+
+The partition has 12 groups, 288 cells (1.1% of its 26,196 synthesized cells,
+tie cells not counted) and 48 tie cells: three among the transform engines,
+five in the spectra unit, two in the sequencer, one by the registers and one by
+the capture unit. The top has 5 groups, 55 cells and 15 tie cells, one each in
+the tap pipeline, the gather, the configuration path, the impulse-response
+scaling and the monitor logic. A script finds each region by the locations of
+its instances, keeps the groups 10 um from macro pin edges and the die edge
+and 15 um apart, and places them after the clock tree, before repair, so that
+repair places its buffers around them. The logic inputs of a group are tied
+low through tie cells of up to 16 inputs each, and each spare flip-flop has a
+tie cell of its own. Outputs are left open. Each spare flip-flop stands beside
+the nearest ungated clock leaf with room for it, at most 36 um from its group,
+so that a fix joins its clock with a short wire. A fix that needs a gated leaf
+takes the gate's output instead. Spares are fixed in place and kept from
+repair. The hand-off lists each spare cell with its cell and location
+(``spare_cells.txt`` of each level).
+
+The spares serve fixes of a few tens of gates in one unit. The spectra unit's
+five groups hold 30 OR2, 15 AND2 and 10 buffers, so a change of stepping B's
+size at the noise sums, 128 OR2 gates, would not fit in the spares and would
+need a base-layer change.

@@ -13,67 +13,87 @@ uncertainty) unless the row says sign-off. Area is standard-cell and macro
 area in um2. A record in this folder describes each run that decided
 something.
 
-=====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
-Run    Commit      Level             Stage reached    WNS      TNS   Hold   Overflow  DRC    Area     Record
-=====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
-P1     67eaa51     cne_subcarrier    synthesis        +9       0     n/a    n/a       n/a    8,563    p1_first_synthesis.rst
-P2     968fe5e     cne_subcarrier    6_final          +17.7    0     +8.0   0         0      9,759    p2_partition_route.rst
-S1     968fe5e     cne_subcarrier    sign-off, full   +23.6    0     +8.3   n/a       n/a    9,759    s1_partition_signoff.rst
-T1     968fe5e     zorilla_cne       5_route          +37.7    0     +10.0  0         28     136,050  t1_top_route.rst
-P3     5a6581c     cne_subcarrier    6_final          +15.8    0     +2.6   0         0      n/r      s3_partition_signoff.rst
-S2     5a6581c     cne_subcarrier    sign-off, full   +22.6    0     +1.5   n/a       n/a    n/r      s3_partition_signoff.rst
-S3     5a6581c     cne_subcarrier    sign-off, full   +22.6    0     +1.5   n/a       0      n/r      s3_partition_signoff.rst
-P4     0dc9d0e     cne_subcarrier    6_final          +14.8    0     +6.9   0         0      9,908    s4_noise_margin.rst
-S4     0dc9d0e     cne_subcarrier    sign-off, full   +22.2    0     +6.7   n/a       0      9,908    s4_noise_margin.rst
-T2     worktree    zorilla_cne       5_route          +30.4    0     +11.4  0         16     136,694  t2_top_pin_access.rst
-T3     worktree    zorilla_cne       6_final          +12.6    0     +7.6   0         16     136,411  t3_top_constraints.rst
-TS3    worktree    zorilla_cne       sign-off piece   +31.9    0     +3.3   n/a       n/a    136,411  t3_top_constraints.rst
-T4     worktree    zorilla_cne       6_final, GDS     +42.0    0     +6.0   0         64     136,757  t4_top_finish.rst
-TS4    worktree    zorilla_cne       sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
-TS5    0dc9d0e     zorilla_cne       sign-off piece   +56.1    0     +9.0   n/a       0      136,757  t4_top_finish.rst
-S5     0dc9d0e     zorilla_cne       sign-off, whole  pass     0     pass   n/a       0      136,757  s5_top_signoff.rst
-P5     cd25cdf     cne_subcarrier    6_final, GDS     +21.7    0     +8.9   0         0      9,925    p5_partition_pins.rst
-S6     cd25cdf     cne_subcarrier    sign-off, whole  +29.4    0     +8.7   n/a       0      9,861    p5_partition_pins.rst
-TI1    trial       zorilla_cne       sign-off piece   n/a      n/a   n/a    n/a       n/a    136,757  t5_top_ir_drop.rst
-T5     worktree    zorilla_cne       6_final, GDS     +69.7    0     -2.7   0         0      136,430  t5_top_ir_drop.rst
-TS6    worktree    zorilla_cne       sign-off piece   +82.0    0     -1.1   n/a       n/a    136,430  t5_top_ir_drop.rst
-T6     cd25cdf     zorilla_cne       6_final, GDS     +69.7    0     +10.2  0         0      136,450  t5_top_ir_drop.rst
-TS7    cd25cdf     zorilla_cne       sign-off piece   +82.0    0     +8.5   n/a       n/a    136,450  t5_top_ir_drop.rst
-S7     cd25cdf     zorilla_cne       sign-off, whole  +82.0    0     +8.5   n/a       1,216  136,450  t5_top_ir_drop.rst
-T7     7dc6a37     zorilla_cne       6_final, GDS     +34.4    0     +10.9  0         0      136,453  t5_top_ir_drop.rst
-TS8    7dc6a37     zorilla_cne       sign-off piece   +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
-S8     7dc6a37     zorilla_cne       sign-off, whole  +46.8    0     +11.0  n/a       0      136,453  t5_top_ir_drop.rst
-P6     worktree    cne_subcarrier    6_final          +21.7    0     +8.9   0         0      9,925    r1_mode_reports.rst
-T8     worktree    zorilla_cne       6_final          +34.3    0     +10.9  0         0      136,453  r1_mode_reports.rst
-F1     worktree    both, flat        flat timing      +26.4    0     +8.8   n/a       n/a    n/a      f1_flat_ports.rst
-C1     worktree    both, flat        clock figures    n/a      n/a   n/a    0         n/a    n/a      c1_clock_figures.rst
-B1     2abfd8f     cne_subcarrier_b  ECO, 6_final     +21.7    0     +8.8   n/a       0      9,941    b1_stepping_b_eco.rst
-VB1    727ad23     both, stepping B  bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12.1
-VB2    5df5c9d     cne_subcarrier    bench, mutants   n/a      n/a   n/a    n/a       n/a    n/a      specification 12
-S9     2abfd8f     cne_subcarrier    release run      +29.4    0     +8.7   n/a       0      9,861    r2_release.rst
-SB1    2abfd8f     cne_subcarrier_b  record run       +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
-SB2    2abfd8f     cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
-S10    2abfd8f     zorilla_cne       release run      stopped  n/a   n/a    n/a       n/a    n/a      r2_release.rst
-TB1    61e16ba     zorilla_cne_b     record run       stopped  n/a   n/a    n/a       n/a    n/a      r2_release.rst
-L1     3a5bea3     both steppings    6_final, GDS     n/a      n/a   n/a    n/a       n/a    n/a      r2_release.rst
-S11    3a5bea3     cne_subcarrier    release run      +29.4    0     +8.7   n/a       0      9,861    r2_release.rst
-SB3    3a5bea3     cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
-TB2    3a5bea3     zorilla_cne_b     record, pieces   +46.8    0     +11.0  n/a       n/a    136,245  r2_release.rst
-FZ1    trial       zorilla_cne_b     sign-off piece   n/a      n/a   n/a    n/a       n/a    n/a      r2_release.rst
-TR1    trial       cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r2_release.rst
-CK1    ce86d30     both steppings    own checks       n/a      n/a   n/a    n/a       n/a    n/a      r2_release.rst
-S12    3a5bea3     zorilla_cne       release run      +46.8    0     +11.0  n/a       0      136,245  r2_release.rst
-TB3    ce86d30     zorilla_cne_b     release run      +46.8    0     +11.0  n/a       0      136,245  r2_release.rst
-TB4    ce86d30     zorilla_cne_b     record, pieces   n/a      n/a   n/a    n/a       n/a    136,245  r2_release.rst
-TB5    7c16ecf     zorilla_cne_b     sign-off piece   n/a      n/a   n/a    n/a       n/a    136,245  r2_release.rst
-FZ2    trial       zorilla_cne_b     sign-off piece   n/a      n/a   n/a    n/a       n/a    n/a      r3_make_signoff.rst
-M1     d6021e9     both steppings    6_final, GDS     n/a      n/a   n/a    n/a       n/a    n/a      r3_make_signoff.rst
-S13    d6021e9     cne_subcarrier    release run      +29.4    0     +8.7   n/a       0      9,861    r3_make_signoff.rst
-SB4    d6021e9     cne_subcarrier_b  release run      +26.9    0     +8.7   n/a       0      9,876    r3_make_signoff.rst
-CK2    d6021e9     both steppings    own checks       n/a      n/a   n/a    n/a       n/a    n/a      r3_make_signoff.rst
-S14    d6021e9     zorilla_cne       release run      +46.8    0     +11.0  n/a       0      136,245  r3_make_signoff.rst
-TB6    d6021e9     zorilla_cne_b     release run      +46.8    0     +11.0  n/a       0      136,245  r3_make_signoff.rst
-=====  ==========  ================  ===============  =======  ====  =====  ========  =====  =======  ============================
+=====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
+Run    Commit      Level             Stage reached    WNS      TNS      Hold   Overflow  DRC    Area     Record
+=====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
+P1     67eaa51     cne_subcarrier    synthesis        +9       0        n/a    n/a       n/a    8,563    p1_first_synthesis.rst
+P2     968fe5e     cne_subcarrier    6_final          +17.7    0        +8.0   0         0      9,759    p2_partition_route.rst
+S1     968fe5e     cne_subcarrier    sign-off, full   +23.6    0        +8.3   n/a       n/a    9,759    s1_partition_signoff.rst
+T1     968fe5e     zorilla_cne       5_route          +37.7    0        +10.0  0         28     136,050  t1_top_route.rst
+P3     5a6581c     cne_subcarrier    6_final          +15.8    0        +2.6   0         0      n/r      s3_partition_signoff.rst
+S2     5a6581c     cne_subcarrier    sign-off, full   +22.6    0        +1.5   n/a       n/a    n/r      s3_partition_signoff.rst
+S3     5a6581c     cne_subcarrier    sign-off, full   +22.6    0        +1.5   n/a       0      n/r      s3_partition_signoff.rst
+P4     0dc9d0e     cne_subcarrier    6_final          +14.8    0        +6.9   0         0      9,908    s4_noise_margin.rst
+S4     0dc9d0e     cne_subcarrier    sign-off, full   +22.2    0        +6.7   n/a       0      9,908    s4_noise_margin.rst
+T2     worktree    zorilla_cne       5_route          +30.4    0        +11.4  0         16     136,694  t2_top_pin_access.rst
+T3     worktree    zorilla_cne       6_final          +12.6    0        +7.6   0         16     136,411  t3_top_constraints.rst
+TS3    worktree    zorilla_cne       sign-off piece   +31.9    0        +3.3   n/a       n/a    136,411  t3_top_constraints.rst
+T4     worktree    zorilla_cne       6_final, GDS     +42.0    0        +6.0   0         64     136,757  t4_top_finish.rst
+TS4    worktree    zorilla_cne       sign-off piece   +56.1    0        +9.0   n/a       0      136,757  t4_top_finish.rst
+TS5    0dc9d0e     zorilla_cne       sign-off piece   +56.1    0        +9.0   n/a       0      136,757  t4_top_finish.rst
+S5     0dc9d0e     zorilla_cne       sign-off, whole  pass     0        pass   n/a       0      136,757  s5_top_signoff.rst
+P5     cd25cdf     cne_subcarrier    6_final, GDS     +21.7    0        +8.9   0         0      9,925    p5_partition_pins.rst
+S6     cd25cdf     cne_subcarrier    sign-off, whole  +29.4    0        +8.7   n/a       0      9,861    p5_partition_pins.rst
+TI1    trial       zorilla_cne       sign-off piece   n/a      n/a      n/a    n/a       n/a    136,757  t5_top_ir_drop.rst
+T5     worktree    zorilla_cne       6_final, GDS     +69.7    0        -2.7   0         0      136,430  t5_top_ir_drop.rst
+TS6    worktree    zorilla_cne       sign-off piece   +82.0    0        -1.1   n/a       n/a    136,430  t5_top_ir_drop.rst
+T6     cd25cdf     zorilla_cne       6_final, GDS     +69.7    0        +10.2  0         0      136,450  t5_top_ir_drop.rst
+TS7    cd25cdf     zorilla_cne       sign-off piece   +82.0    0        +8.5   n/a       n/a    136,450  t5_top_ir_drop.rst
+S7     cd25cdf     zorilla_cne       sign-off, whole  +82.0    0        +8.5   n/a       1,216  136,450  t5_top_ir_drop.rst
+T7     7dc6a37     zorilla_cne       6_final, GDS     +34.4    0        +10.9  0         0      136,453  t5_top_ir_drop.rst
+TS8    7dc6a37     zorilla_cne       sign-off piece   +46.8    0        +11.0  n/a       0      136,453  t5_top_ir_drop.rst
+S8     7dc6a37     zorilla_cne       sign-off, whole  +46.8    0        +11.0  n/a       0      136,453  t5_top_ir_drop.rst
+P6     worktree    cne_subcarrier    6_final          +21.7    0        +8.9   0         0      9,925    r1_mode_reports.rst
+T8     worktree    zorilla_cne       6_final          +34.3    0        +10.9  0         0      136,453  r1_mode_reports.rst
+F1     worktree    both, flat        flat timing      +26.4    0        +8.8   n/a       n/a    n/a      f1_flat_ports.rst
+C1     worktree    both, flat        clock figures    n/a      n/a      n/a    0         n/a    n/a      c1_clock_figures.rst
+B1     2abfd8f     cne_subcarrier_b  ECO, 6_final     +21.7    0        +8.8   n/a       0      9,941    b1_stepping_b_eco.rst
+VB1    727ad23     both, stepping B  bench, mutants   n/a      n/a      n/a    n/a       n/a    n/a      specification 12.1
+VB2    5df5c9d     cne_subcarrier    bench, mutants   n/a      n/a      n/a    n/a       n/a    n/a      specification 12
+S9     2abfd8f     cne_subcarrier    release run      +29.4    0        +8.7   n/a       0      9,861    r2_release.rst
+SB1    2abfd8f     cne_subcarrier_b  record run       +26.9    0        +8.7   n/a       0      9,876    r2_release.rst
+SB2    2abfd8f     cne_subcarrier_b  release run      +26.9    0        +8.7   n/a       0      9,876    r2_release.rst
+S10    2abfd8f     zorilla_cne       release run      stopped  n/a      n/a    n/a       n/a    n/a      r2_release.rst
+TB1    61e16ba     zorilla_cne_b     record run       stopped  n/a      n/a    n/a       n/a    n/a      r2_release.rst
+L1     3a5bea3     both steppings    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      r2_release.rst
+S11    3a5bea3     cne_subcarrier    release run      +29.4    0        +8.7   n/a       0      9,861    r2_release.rst
+SB3    3a5bea3     cne_subcarrier_b  release run      +26.9    0        +8.7   n/a       0      9,876    r2_release.rst
+TB2    3a5bea3     zorilla_cne_b     record, pieces   +46.8    0        +11.0  n/a       n/a    136,245  r2_release.rst
+FZ1    trial       zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      r2_release.rst
+TR1    trial       cne_subcarrier_b  release run      +26.9    0        +8.7   n/a       0      9,876    r2_release.rst
+CK1    ce86d30     both steppings    own checks       n/a      n/a      n/a    n/a       n/a    n/a      r2_release.rst
+S12    3a5bea3     zorilla_cne       release run      +46.8    0        +11.0  n/a       0      136,245  r2_release.rst
+TB3    ce86d30     zorilla_cne_b     release run      +46.8    0        +11.0  n/a       0      136,245  r2_release.rst
+TB4    ce86d30     zorilla_cne_b     record, pieces   n/a      n/a      n/a    n/a       n/a    136,245  r2_release.rst
+TB5    7c16ecf     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    136,245  r2_release.rst
+FZ2    trial       zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      r3_make_signoff.rst
+M1     d6021e9     both steppings    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      r3_make_signoff.rst
+S13    d6021e9     cne_subcarrier    release run      +29.4    0        +8.7   n/a       0      9,861    r3_make_signoff.rst
+SB4    d6021e9     cne_subcarrier_b  release run      +26.9    0        +8.7   n/a       0      9,876    r3_make_signoff.rst
+CK2    d6021e9     both steppings    own checks       n/a      n/a      n/a    n/a       n/a    n/a      r3_make_signoff.rst
+S14    d6021e9     zorilla_cne       release run      +46.8    0        +11.0  n/a       0      136,245  r3_make_signoff.rst
+TB6    d6021e9     zorilla_cne_b     release run      +46.8    0        +11.0  n/a       0      136,245  r3_make_signoff.rst
+PG1    2036ebc     cne_subcarrier_b  path groups      -69.3    -20,690  +8.8   n/a       n/a    n/a      c1_starting_picture.rst
+PG2    2036ebc     zorilla_cne_b     path groups      -56.7    -971     +10.9  n/a       n/a    n/a      c1_starting_picture.rst
+PG3    2036ebc     cne_subcarrier_c  path groups      +17.1    0        +6.4   n/a       n/a    n/a      c1_starting_picture.rst
+PG4    2036ebc     zorilla_cne_c     path groups      +12.5    0        +11.9  n/a       n/a    n/a      c1_starting_picture.rst
+LC1    ba26789     cne_subcarrier_c  6_final, GDS     +17.1    0        +6.1   0         0      9,999    c2_stepping_c.rst
+LC2    ba26789     zorilla_cne_c     6_final, GDS     -54.9    -54.9    -74.8  0         0      n/r      c2_stepping_c.rst
+LC3    worktree    zorilla_cne_c     6_final, GDS     -28.0    -37.8    +11.7  0         0      n/r      c2_stepping_c.rst
+LC4    2036ebc     zorilla_cne_c     6_final, GDS     +12.5    0        +12.4  0         0      n/r      c2_stepping_c.rst
+SC1    5a361ad     cne_subcarrier_c  sign-off, whole  +26.1    0        +6.3   n/a       0      9,934    c2_stepping_c.rst
+TC1    2036ebc     zorilla_cne_c     sign-off piece   +33.3    0        +12.0  n/a       n/a    n/r      c2_stepping_c.rst
+TC2    worktree    zorilla_cne_c     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/r      c2_stepping_c.rst
+TC3    5a361ad     zorilla_cne_c     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/r      c2_stepping_c.rst
+TC4    worktree    zorilla_cne_c     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/r      c2_stepping_c.rst
+LC5    cbf4afa     both, stepping C  6_final, GDS     +19.9    0        +8.1   0         0      n/r      c2_stepping_c.rst
+PG5    cbf4afa     cne_subcarrier_c  path groups      +19.9    0        +8.6   n/a       n/a    n/a      c2_stepping_c.rst
+PG6    cbf4afa     zorilla_cne_c     path groups      +36.6    0        +2.3   n/a       n/a    n/a      c2_stepping_c.rst
+TC5    cbf4afa     zorilla_cne_c     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/r      c2_stepping_c.rst
+SC2    cbf4afa     cne_subcarrier_c  record run       +26.8    0        +6.5   n/a       0      9,974    c2_stepping_c.rst
+LAB1   cbf4afa     steppings A, B    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      c2_stepping_c.rst
+TC6    cbf4afa     zorilla_cne_c     record run       stopped  n/a      n/a    n/a       n/a    n/a      c2_stepping_c.rst
+=====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
 the RAM clock connection. S1 ran on the layout of P2, and S2 and S3 on the
