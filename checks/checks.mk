@@ -7,42 +7,78 @@ include tools/sim.mk
 CHECK_LEVELS  := $(PART) $(TOP)
 CHECK_TIMEOUT ?= 3600
 
-# Stepping under check, a or b. Stepping B reads its own partition build,
-# RTL, models and functional constraints, and stepping A's top.
+# Stepping under check, a, b or c. Stepping B reads its own partition build,
+# RTL, models and functional constraints, and stepping A's top. Stepping C
+# has a build and settings of its own at both levels, its own RTL patched
+# after stepping B's, stepping B's models, and functional constraints at
+# 909 ps; its shift constraints are stepping A's.
 STEPPING ?= a
 ifeq ($(STEPPING),b)
 CHECKS        := $(BUILD)/checks_b
 PART_DIR      := $(BUILD)/$(PART)_b
+TOP_DIR       := $(BUILD)/$(TOP)
+PART_LEVEL    := $(PART)
+TOP_LEVEL     := $(TOP)
 SOURCES       := $(BUILD)/stepping_b/
 CHECK_RTL     := $(RTL_B)
+CHECK_TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
 PART_FUNC_SDC := $(BUILD)/stepping_b/constraints/$(PART).func.sdc
+TOP_FUNC_SDC  := constraints/$(TOP).func.sdc
+FEED_POINTS   := signoff/$(TOP).feed_points.toml
+PERIOD_PS     := 1000
+else ifeq ($(STEPPING),c)
+CHECKS        := $(BUILD)/checks_c
+PART_DIR      := $(C_DIR)
+TOP_DIR       := $(TOP_C_DIR)
+PART_LEVEL    := $(PART_C)
+TOP_LEVEL     := $(TOP_C)
+SOURCES       := $(STEP_B)/
+CHECK_RTL     := $(RTL_C)
+CHECK_TOP_RTL := $(filter $(STEP_C)/rtl/top/%,$(RTL_TOP_C))
+PART_FUNC_SDC := $(SDC_C)
+TOP_FUNC_SDC  := $(SDC_TOP_C)
+FEED_POINTS   := signoff/$(TOP_C).feed_points.toml
+PERIOD_PS     := 909
 else
 CHECKS        := $(BUILD)/checks
 PART_DIR      := $(BUILD)/$(PART)
+TOP_DIR       := $(BUILD)/$(TOP)
+PART_LEVEL    := $(PART)
+TOP_LEVEL     := $(TOP)
 SOURCES       :=
 CHECK_RTL     := $(RTL_$(PART))
+CHECK_TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
 PART_FUNC_SDC := constraints/$(PART).func.sdc
+TOP_FUNC_SDC  := constraints/$(TOP).func.sdc
+FEED_POINTS   := signoff/$(TOP).feed_points.toml
+PERIOD_PS     := 1000
 endif
-TOP_DIR    := $(BUILD)/$(TOP)
 SIM_MODELS  = $(sort $(wildcard $(SOURCES)tb/models/*.sv))
 
 # $(call level_dir,LEVEL): the build folder of a level in this stepping
 level_dir = $(if $(filter $(PART),$(1)),$(PART_DIR),$(TOP_DIR))
 
 # $(call level_sdc,LEVEL,MODE)
-level_sdc = $(if $(filter $(PART)-func,$(1)-$(2)),$(PART_FUNC_SDC),constraints/$(1).$(2).sdc)
+level_sdc = $(if $(filter func,$(2)),$(if $(filter $(PART),$(1)),$(PART_FUNC_SDC),$(TOP_FUNC_SDC)),constraints/$(1).$(2).sdc)
 
-.PHONY: check-own-b
+.PHONY: check-own-b check-own-c
 check-own-b:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-own STEPPING=b
+
+check-own-c:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-own STEPPING=c
 
 # $(call field,RUN,N): word N of a run name such as func-slow
 field = $(word $(2),$(subst -, ,$(1)))
 
 OWN_CHECKS := check-floorplan check-slvt check-scan check-fourstate check-flat-timing check-clock-figures check-clock-slew check-m7-tracks check-feed-points
-# Stepping B's top must be stepping A's outside the partition
+# Stepping B's top must be stepping A's outside the partition, and stepping
+# C's outlines and top ports stepping A's
 ifeq ($(STEPPING),b)
 OWN_CHECKS += check-top-frozen
+endif
+ifeq ($(STEPPING),c)
+OWN_CHECKS += check-outline-a
 endif
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
@@ -75,15 +111,15 @@ endef
 # ============================================================================
 
 # Outline, macros, partition rows and channels, pin sides and pitch, routing
-# layers and scan chains of both levels, placed and routed. Stepping B has
-# only a routed layout of its own.
+# layers and scan chains of both levels, placed and routed, each against
+# its level's settings. Stepping B has only a routed layout of its own.
 ifeq ($(STEPPING),b)
 check-floorplan: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 else
-check-floorplan: $(PART)-floorplan-check $(TOP)-floorplan-check $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+check-floorplan: $(PART_LEVEL)-floorplan-check $(TOP_LEVEL)-floorplan-check $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 endif
-	$(call floorplan_check,$(PART),routed,$(PART_DIR)/6_final.def,)
-	$(call floorplan_check,$(TOP),routed,$(TOP_DIR)/6_final.def,)
+	$(call floorplan_check,$(PART_LEVEL),routed,$(PART_DIR)/6_final.def,)
+	$(call floorplan_check,$(TOP_LEVEL),routed,$(TOP_DIR)/6_final.def,)
 
 # ============================================================================
 # SLVT share
@@ -131,7 +167,7 @@ $(SCAN_TARGETS): check-scan-%:
 FOURSTATE_NETLISTS ?= 1_synth 6_final
 
 FOURSTATE_RTL_$(PART)    = $(CHECK_RTL)
-FOURSTATE_RTL_$(TOP)     = $(CHECK_RTL) $(sort $(wildcard rtl/top/*.sv))
+FOURSTATE_RTL_$(TOP)     = $(CHECK_RTL) $(CHECK_TOP_RTL)
 FOURSTATE_LEVELS_$(PART) := $(PART)
 FOURSTATE_LEVELS_$(TOP)  := $(PART) $(TOP)
 FOURSTATE_DEFINES_$(TOP) := +define+FOURSTATE_TOP
@@ -178,11 +214,13 @@ FLAT_TARGETS := $(addprefix check-flat-timing-,$(FLAT_RUNS))
 check-flat-timing: $(FLAT_TARGETS)
 
 # $(call flat_env,MODE,CORNER,WORK): netlists, parasitics and constraints of
-# a flat session of this design
+# a flat session of this design. The functional mode must clock clk_dsp at
+# the stepping's period.
 flat_env = export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(3) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PART) \
     FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) FLAT_PARTITION_NETLIST=$(call flat_netlist,$(PART)) \
     FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(2)) FLAT_PARTITION_SPEF=$(call flat_spef,$(PART),$(2)) \
-    FLAT_SDC=constraints/$(TOP).$(1).sdc FLAT_PARTITION_SDC=$(call level_sdc,$(PART),$(1))
+    FLAT_SDC=$(call level_sdc,$(TOP),$(1)) FLAT_PARTITION_SDC=$(call level_sdc,$(PART),$(1)) \
+    FLAT_PERIOD="$(if $(filter func,$(1)),clk_dsp $(PERIOD_PS))"
 
 # $(call flat_run,MODE,CORNER,WORK) for this design. The top alone, with the
 # partition's views, gives the clock reference of the port budgets first.
@@ -251,9 +289,9 @@ check-clock-slew:
 # ============================================================================
 
 # Channel widths between partitions are held by the floorplan check.
-M7_DEF ?= $(BUILD)/$(TOP)/6_final.def
+M7_DEF ?= $(TOP_DIR)/6_final.def
 
-m7_tracks = DESIGN=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) CHECK_DEF=$(1) \
+m7_tracks = DESIGN=$(TOP_LEVEL) BUILD_DIR=$(TOP_DIR) CHECK_DEF=$(1) \
     timeout $(CHECK_TIMEOUT) openroad -threads $(NUM_THREADS) -no_splash -exit checks/m7_tracks.tcl
 
 check-m7-tracks:
@@ -264,16 +302,20 @@ check-m7-tracks:
 # IR-drop feed points
 # ============================================================================
 
-# The top's sign-off sources follow its final DEF. make feed-points writes
-# them, and the check finds a list that the layout has left behind.
+# The top's sign-off sources follow its final DEF. make feed-points and
+# make feed-points-c write them for stepping A's top and stepping C's, and
+# the check finds a list that the layout has left behind.
 feed_points = python3 scripts/feed_points.py $(1) $(2)
 
-.PHONY: feed-points
+.PHONY: feed-points feed-points-c
 feed-points: $(BUILD)/$(TOP)/6_final.odb
 	$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).feed_points.toml)
 
-check-feed-points: $(BUILD)/$(TOP)/6_final.odb
-	@$(call feed_points,$(BUILD)/$(TOP)/6_final.def,signoff/$(TOP).feed_points.toml) --check
+feed-points-c: $(TOP_C_DIR)/6_final.odb
+	$(call feed_points,$(TOP_C_DIR)/6_final.def,signoff/$(TOP_C).feed_points.toml)
+
+check-feed-points: $(TOP_DIR)/6_final.odb
+	@$(call feed_points,$(TOP_DIR)/6_final.def,$(FEED_POINTS)) --check
 
 # ============================================================================
 # Stepping B's top against stepping A's
@@ -290,6 +332,21 @@ top_frozen = $(PYTHON_EXE) checks/top_frozen.py $(1) $(2) --free $(PART)
 check-top-frozen: $(BUILD)/$(TOP)/6_final.gds $(BUILD)/$(TOP)_b/6_final.gds
 	@mkdir -p $(CHECKS)
 	@$(call verdict,$(CHECKS)/top_frozen.log,$(call top_frozen,$(BUILD)/$(TOP)/6_final.gds,$(BUILD)/$(TOP)_b/6_final.gds),^PASS: top frozen)
+
+# ============================================================================
+# Stepping C's outlines and top ports against stepping A's
+# ============================================================================
+
+# Stepping C is laid out again from synthesis and must drop into stepping
+# A's place on the chip: the die of each level, and every top port's shapes,
+# place and order along its edge, are compared in the two final DEFs.
+outline_a = python3 checks/outline_match.py --partition $(BUILD)/$(PART)/6_final.def $(1) \
+    --top $(BUILD)/$(TOP)/6_final.def $(2)
+
+.PHONY: check-outline-a check-outline-a-fault
+check-outline-a: $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(TOP)/6_final.odb $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@$(call verdict,$(CHECKS)/outline_a.log,$(call outline_a,$(PART_DIR)/6_final.def,$(TOP_DIR)/6_final.def) --report $(CHECKS)/outline_a.rpt,^PASS: outlines)
 
 # ============================================================================
 # Bad inputs
@@ -309,7 +366,7 @@ define expect_fault
 	@echo "$(1): fails on its bad input: $$(grep -m1 -E '$(2)' $(FAULTS)/$(1).log | sed 's/^ *//')"
 endef
 
-FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS)) check-top-frozen-fault
+FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS)) check-top-frozen-fault check-outline-a-fault
 .PHONY: $(FAULT_TARGETS)
 check-own-faults: $(FAULT_TARGETS)
 
@@ -334,9 +391,11 @@ flat_fault = export FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(2) FLAT_REFERENC
     FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef FLAT_PARTITION_SPEF=tests/cases/flat_bad_part.spef \
     FLAT_SDC=$(1) FLAT_PARTITION_SDC=tests/cases/flat_bad_part.sdc ; $(flat_reference) && $(flat_timing)
 
+# The third run asks for a period that the bad constraints do not give.
 check-flat-timing-fault:
 	$(call expect_fault,flat-timing,FAIL: flat timing .*negative slack between registers,$(call flat_fault,tests/cases/flat_bad.sdc,$(FAULTS)/flat))
 	$(call expect_fault,flat-timing-ports,FAIL: flat timing .*negative slack on port paths,$(call flat_fault,tests/cases/flat_bad_ports.sdc,$(FAULTS)/flat_ports))
+	$(call expect_fault,flat-timing-period,FAIL: flat timing .*period,export FLAT_PERIOD="clk 50" ; $(call flat_fault,tests/cases/flat_bad.sdc,$(FAULTS)/flat_period))
 
 # The second partition copy's clock pin left open at the top
 clock_fault = export FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(FAULTS)/clock \
@@ -366,3 +425,11 @@ check-top-frozen-fault: $(BUILD)/$(TOP)/6_final.gds
 	@mkdir -p $(FAULTS)
 	$(PYTHON_EXE) tests/cases/top_frozen_bad.py $(BUILD)/$(TOP)/6_final.gds $(FAULTS)/top_frozen_bad.gds
 	$(call expect_fault,top-frozen,FAIL: top frozen: .* differences,$(call top_frozen,$(BUILD)/$(TOP)/6_final.gds,$(FAULTS)/top_frozen_bad.gds))
+
+# One port of stepping A's top moved by one track along its edge, against
+# stepping A's top. Stepping C's own top would differ anyway wherever its
+# layout does, and the case would then prove nothing.
+check-outline-a-fault: $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(TOP)/6_final.odb
+	@mkdir -p $(FAULTS)
+	python3 tests/cases/outline_a_bad.py $(BUILD)/$(TOP)/6_final.def $(FAULTS)/outline_a_bad.def
+	$(call expect_fault,outline-a,FAIL: port .* moved,$(call outline_a,$(BUILD)/$(PART)/6_final.def,$(FAULTS)/outline_a_bad.def))

@@ -38,7 +38,10 @@ proc arrivals {pin} {
 # The driving cell of the constraints puts its delay on the arc from the
 # clock port to the first load, and report_arrival gives 0 at the port. The
 # port's arrival is read instead from the launch clock path of a path that
-# starts at one of the sinks, whose port line carries it.
+# starts at one of the sinks, whose port line carries it. A path under a
+# bound that ignores clock latency shows no clock path, and stepping C's top
+# has a few hundred clk_mon flops whose worst path is such a crossing or
+# scan hop, so the sinks are tried in turn until one shows the port.
 proc port_arrival {clock port sinks} {
     foreach pin $sinks {
         with_output_to_variable text [list report_checks -path_delay max -from [$pin instance] \
@@ -108,6 +111,31 @@ dict for {name pin} $sinks {
     }
 }
 
+# Spare flops have their clock pin on a tie cell, so that they stay out of
+# the tree. Such a pin is no sink; an open pin or one on logic still fails.
+set tied {}
+foreach name $unreached {
+    set net [get_nets -quiet -of_objects [dict get $sinks $name]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        lappend tied $name
+    }
+}
+if {[llength $tied]} {
+    set open {}
+    foreach name $unreached {
+        if {$name ni $tied} { lappend open $name }
+    }
+    set unreached $open
+    foreach name $tied {
+        dict unset sinks $name
+    }
+    set file [open $work/tied.txt w]
+    puts $file [join $tied \n]
+    close $file
+    puts "note: $label: [llength $tied] clock pins on tie cells left out, such as [lindex $tied 0], listed in $work/tied.txt"
+}
+
 set file [open $work/unreached.txt w]
 puts $file [join $unreached \n]
 close $file
@@ -132,7 +160,7 @@ foreach clock $clocks {
     if {[llength $ports] != 1} {
         fail "clock $clock has [llength $ports] sources, where one port is expected"
     }
-    set starts [lmap sink [lrange [dict keys [dict get $latest $clock]] 0 49] {dict get $sinks $sink}]
+    set starts [lmap sink [dict keys [dict get $latest $clock]] {dict get $sinks $sink}]
     dict set port_late $clock [port_arrival $clock [get_full_name [lindex $ports 0]] $starts]
 }
 

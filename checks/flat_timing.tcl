@@ -40,6 +40,26 @@ if {[catch {
 source [file join [file dirname [info script]] flat_load.tcl]
 
 # ============================================================================
+# Period
+# ============================================================================
+
+# FLAT_PERIOD names a clock and the stepping's period of it in ps, so that
+# a session on another stepping's constraints fails.
+set period_line ""
+if {[info exists ::env(FLAT_PERIOD)] && [string trim $::env(FLAT_PERIOD)] ne ""} {
+    lassign $::env(FLAT_PERIOD) period_clock period_ps
+    set clock [get_clocks -quiet $period_clock]
+    if {![llength $clock]} {
+        fail "the constraints define no clock $period_clock"
+    }
+    set found [get_property $clock period]
+    if {abs($found - $period_ps) > 0.5} {
+        fail [format "%s has a period of %.1f ps, the stepping's is %s ps" $period_clock $found $period_ps]
+    }
+    set period_line [format "%s: %s period %.1f ps, the stepping's" $label $period_clock $found]
+}
+
+# ============================================================================
 # Unconstrained endpoints
 # ============================================================================
 
@@ -136,6 +156,9 @@ foreach {check slack} [list setup $setup hold $hold] {
     if {$slack > 1e6} {
         fail "no constrained $check path"
     }
+}
+if {$period_line ne ""} {
+    puts $period_line
 }
 puts [format "%s: %d partition copies, setup WNS %.1f ps, hold WNS %.1f ps between registers" \
     $label [llength $copies] $setup $hold]
