@@ -19,9 +19,13 @@ east edge. Its behavior at the ports is specified in the *zorilla-cne
 interface* document, and its floorplan, power and timing in the *zorilla-cne
 specification*.
 
-Two steppings are delivered. Stepping A is the frozen design. Stepping B
+Three steppings are delivered. Stepping A is the frozen design. Stepping B
 saturates the noise-power accumulators and reports it in status bit 12, with
-changes inside the partition only (specification, section 10).
+changes inside the partition only (specification, section 10). Stepping C is
+stepping B's function for ``clk_dsp`` at 1.1 GHz, a new layout of both levels
+from synthesis, in stepping A's outlines and with the top's ports in stepping
+A's places, so that the chip floorplan takes it unchanged (specification,
+section 13). Stepping C also carries spare cells for metal-only fixes.
 
 2. Deliverables
 ===============
@@ -43,6 +47,8 @@ SPEF                Both levels           Extracted parasitics, one per level: t
                                           TT and FF
 SDC                 Both levels           One per mode, func and shift
 Scan description    Both levels           Chain order, lengths and inversion counts
+Spare cells         Both levels           Stepping C only: each spare cell's instance,
+                                          cell, location and orientation
 ==================  ====================  ===============================================
 
 The top is not touched in stepping B, and the partition's outline, pins and
@@ -55,7 +61,7 @@ ports are registered at the top, apart from the shift-mode paths to
 ``scan_out``, which end at chain flip-flops of ``u_sc7`` that stepping B does
 not change.
 
-The figures that the chip team needs are listed below, from the sign-off
+The figures of steppings A and B that the chip team needs are listed below, from the sign-off
 release runs named in the project's run table: S13 for stepping A's
 partition and S14 for its top, SB4 for stepping B's partition and TB6 for
 its top, the four release runs of one ``make signoff`` (run M1), which
@@ -80,7 +86,34 @@ Scan chain lengths                 Chain i: 675 or 676 at the top and 677 in   C
 Status bit 12                      Always 0                                    ``noise_overflow``, sticky
 =================================  ==========================================  ==========================================
 
-The two steppings are told apart at the ports in two ways. A scan shift
+Stepping C's figures are listed below beside stepping B's, from its
+partition's record run SC4 and its top's run TC7 (record
+``c2_stepping_c.rst``). The RAM figures are estimates (typical-only views).
+
+=================================  ==========================================  ==========================================
+Figure                             Stepping B                                  Stepping C
+=================================  ==========================================  ==========================================
+``clk_dsp``                        1.0 GHz                                     1.1 GHz (909 ps)
+Cells after synthesis              25,632 per partition, 12,898 at the top     26,185 per partition, TC7_CELLS at the top
+Spare cells                        none                                        288 per partition and 55 at the top,
+                                                                               with 48 and 15 tie cells
+Worst setup slack, SS              +26.9 ps partition, +46.8 ps top            +26.8 ps partition, TC7_SETUP top
+Worst hold slack, FF               +8.7 ps partition, +11.0 ps top             +6.5 ps partition, TC7_HOLD top
+Static IR drop                     0.535% partition, 0.365% top                0.587% partition, TC7_IR top
+Power at the workload              62.5 mW per partition, 504.6 mW at the      68.6 mW per partition, TC7_POWER at
+                                   top with all eight                          the top with all eight
+Scan chain lengths                 Chains 5 and 7 hold 8 flip-flops more       The same lengths as stepping B. Each top
+                                   than in stepping A, 678 in each             chain ends on a top flip-flop beside its
+                                   partition                                   ``scan_out`` pin
+Status bit 12                      ``noise_overflow``, sticky                  ``noise_overflow``, sticky
+=================================  ==========================================  ==========================================
+
+Stepping C's timing views differ from stepping A's and B's, since its
+partition and top are new layouts at the faster clock. Its top netlist, SPEF,
+Liberty, GDS and functional SDC are its own. The LEF has stepping A's outline,
+pins and supply straps. The partition's pins are in stepping A's places.
+
+The steppings are told apart at the ports in two ways. A scan shift
 through chain 5 or 7 takes 8 more clocks in stepping B, and a window that
 saturates a noise accumulator sets status bit 12 in stepping B only. The
 checksums of each stepping's files stand in its hand-off folder.
@@ -179,6 +212,20 @@ Clock        Corner  Minimum  Mean   Maximum  Skew
 ``clk_mon``  FF      109.9    112.1  115.1    5.2
 ===========  ======  =======  =====  =======  =====
 
+Stepping C runs ``clk_dsp`` at 1.1 GHz (909 ps). Its block has a clock tree of
+its own, and its insertion delays are listed below in the same way, in ps
+(run CK3, on the layouts of stepping C's sign-off run TC7). Stepping B's
+tree is stepping A's.
+
+===========  ======  =======  =====  =======  =====
+Clock        Corner  Minimum  Mean   Maximum  Skew
+===========  ======  =======  =====  =======  =====
+``clk_dsp``  SS      515.1    541.1  627.3    112.2
+``clk_dsp``  FF      302.4    324.5  379.0    76.6
+``clk_mon``  SS      188.6    195.1  197.9    9.3
+``clk_mon``  FF      114.3    116.5  120.7    6.4
+===========  ======  =======  =====  =======  =====
+
 ``rst_dsp_n`` and ``rst_mon_n`` are active low and asynchronous, and each is
 synchronized inside the block. Each must be held low for at least 64 cycles of
 ``clk_dsp`` and 32 cycles of ``clk_mon`` with both clocks running, and may be
@@ -241,6 +288,12 @@ Stepping B adds three flip-flops to each partition and removes one. Chains 5
 and 7 of the block are eight flip-flops longer in stepping B, and the
 partition's scan description of stepping B gives the order.
 
+In stepping C each chain leaves ``u_sc7`` for one top flip-flop beside its
+``scan_out`` pin, which drives the pin. That flip-flop is one of the chain's
+own top flip-flops, so the chain lengths are stepping B's. The scan
+description lists it last in its chain, with a note line. Stepping C's spare
+flip-flops are in no chain.
+
 10. Known limitations
 =====================
 
@@ -271,3 +324,11 @@ The known limitations are listed below.
   finds them equal.
 * The top's DRC at sign-off runs the deck on a sample of 463 of the die's
   2,312 windows in each run.
+* Stepping C's spare cells serve metal-only fixes of a few tens of gates in
+  one unit. Their inputs are tied low through tie cells, which a fix must cut
+  away from the inputs that it uses, and each spare flip-flop's clock pin is
+  tied and must be joined to the clock leaf beside it (specification, section
+  13.6).
+* In stepping C the partition's pins lie within stepping A's edge stretches
+  but not all in stepping A's places, which matters only to a top that reads
+  the partition's abstract. The block's own ports are in stepping A's places.

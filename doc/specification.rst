@@ -1146,12 +1146,12 @@ and no useful skew is set at the SRAM pins.
 =====================  ======================================================  ======================================================
 Means                  Partition                                               Top
 =====================  ======================================================  ======================================================
-Synthesis at 909 ps    The adders are mapped again for the shorter clock.      The multiplier and gather are mapped again, 13,031
+Synthesis at 909 ps    The adders are mapped again for the shorter clock.      The multiplier and gather are mapped again, 13,061
                        26,196 cells against 25,354 for stepping A (+3.3%)      cells against 12,906, with the same 5,406 registers.
                        and 0.6% more synthesized area, with stepping B's
                        5,418 registers (stepping A has 5,416).
-Threshold voltage      SLVT 3,497 of the 26,185 mapped cells of synthesis      SLVT 2,698 of 26,937 logic cells after layout
-                       (13.4%, against 11.3% in stepping A). After layout      (10.0%, 3.7% in stepping A), the spares included.
+Threshold voltage      SLVT 3,497 of the 26,185 mapped cells of synthesis      SLVT 2,023 of 28,807 logic cells after layout
+                       (13.4%, against 11.3% in stepping A). After layout      (7.0%, 3.7% in stepping A), the spares included.
                        2,562 of 35,079 logic cells (7.3%, 5.8% in stepping
                        A), where the count includes the 6,687 hold
                        buffers and the repair buffers, which are mostly
@@ -1334,3 +1334,28 @@ The spares serve fixes of a few tens of gates in one unit. The spectra unit's
 five groups hold 30 OR2, 15 AND2 and 10 buffers, so a change of stepping B's
 size at the noise sums, 128 OR2 gates, would not fit in the spares and would
 need a base-layer change.
+
+13.7 Results
+------------
+
+The sign-off figures of stepping C are listed below beside stepping B's.
+Setup is at SS and hold at FF, in the functional mode, which binds in both
+levels. The partition's figures come from its record run SC4 and its
+release run SC5, and the top's from run TC7 (record ``c2_stepping_c.rst``).
+Power and drop rest on the RAMs' typical-only views and are estimates.
+
+====================================  ===============  ===============  ==========
+Figure                                Stepping B       Stepping C       Limit
+====================================  ===============  ===============  ==========
+Partition setup slack                 +26.9 ps (SB4)   +26.8 ps         met
+Partition hold slack                  +8.7 ps (SB4)    +6.5 ps          met
+Partition power at the workload       62.53 mW (SB4)   68.65 mW
+Partition static drop                 0.535% (SB4)     0.587%           2.0%
+Partition clock slew at TT            34.3 ps (SB4)    39.2 ps          60 ps
+Top setup slack                       +46.8 ps (TB6)   TC7_SETUP        met
+Top hold slack                        +11.0 ps (TB6)   TC7_HOLD         met
+Top power at the workload             504.6 mW (TB6)   TC7_POWER
+Top static drop, VDD and VSS          0.365% and       TC7_IR           1.0%
+                                      0.350% (TB6)
+Top clock slew at TT                  31.6 ps (TB6)    TC7_SLEW         60 ps
+====================================  ===============  ===============  ==========

@@ -1,17 +1,19 @@
 # zorilla-cne
 
 zorilla-cne is the channel and noise-spectrum estimator of a 1.6 Tb/s
-coherent optical DSP, implemented on ASAP7 at 1.0 GHz. For each of eight
+coherent optical DSP, implemented on ASAP7 at 1.0 GHz and at 1.1 GHz. For each of eight
 digital subcarriers it transforms the equalizer's residual error and
 decisions over overlapping 256-symbol blocks, averages their cross-spectrum
 and the error power spectrum over a window of 2^w blocks, and at each
 window's end returns 64 taps of residual impulse response and 64 lags of
 noise autocorrelation per polarization to the link monitor. The partition
 `cne_subcarrier` (two transform engines, 11 SRAMs) is hardened once and
-placed eight times under the top `zorilla_cne`. Two steppings are
-delivered: stepping A, and stepping B, which saturates the noise
-accumulators and reports it in status bit 12, built by an ECO on stepping
-A's routed partition.
+placed eight times under the top `zorilla_cne`. Three steppings are
+delivered. Stepping A runs at 1.0 GHz. Stepping B saturates the noise
+accumulators and reports it in status bit 12, and is built by an ECO on
+stepping A's routed partition. Stepping C is stepping B's function laid out
+again from synthesis for `clk_dsp` at 1.1 GHz (909 ps), in stepping A's
+outlines and with spare cells for metal-only fixes.
 
 ![Routed zorilla_cne top](doc/images/zorilla_cne_routed.png)
 
@@ -28,112 +30,125 @@ record in `runs/` describes it. Release 1.0 is commit d6021e9: its sign-off
 runs S13 and S14 (stepping A) and SB4 and TB6 (stepping B) are the four
 configurations of one `make signoff SIGNOFF_FLAGS=--release`, run M1, made
 from a clean clone of that commit with an empty build folder (record
-`runs/r3_make_signoff.rst`). Commits after d6021e9 change only documents and
-run records. The figures equal those of the earlier release runs S11, SB3,
-S12 and TB3 on the same layouts (record `runs/r2_release.rst`).
+`runs/r3_make_signoff.rst`). Stepping C's figures come from its sign-off
+runs SC4 (partition, commit a248485), SC5 (partition) and TC7 (top, both
+commit 3c870c4), on the layouts of commit 3c870c4 (record
+`runs/c2_stepping_c.rst`). Steppings A and B rebuild from the present scripts to release
+1.0's checksums (run LAB2), so their figures stand.
 
-| Target | Requirement | Stepping A | Stepping B | Runs |
-|---|---|---|---|---|
-| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | S13, SB4 |
-| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | S13, SB4 |
-| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | S14, TB6 |
-| ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | SB4 |
-| Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | S13, SB4 |
-| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | S14, TB6 |
-| Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | S13, SB4 |
-| Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | S14, TB6 |
-| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | own checks, CK2 |
-| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | S13, SB4 |
-| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | S14, TB6 |
-| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | S13, SB4, S14, TB6 |
-| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | S13, SB4, S14, TB6 |
-| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | C1 |
-| Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | own checks, CK2 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | S13, SB4, S14, TB6 |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S13, SB4, S14, TB6 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | S13, S14, SB4, TB6 (M1) |
+| Target | Requirement | Stepping A | Stepping B | Stepping C | Runs |
+|---|---|---|---|---|---|
+| Clock | clk_dsp 1.0 GHz (stepping C 1.1 GHz), clk_mon 500 MHz | 1.0 ns | 1.0 ns | 0.909 ns | |
+| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | S13, SB4, SC4 |
+| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | 26,185 cells, 11 SRAMs, and 288 spare cells | S13, SB4, SC4 |
+| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | TC7_CELLS cells, and 55 spare cells | S14, TB6, TC7 |
+| ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | n/a | SB4 |
+| Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | +26.8 ps, +6.5 ps | S13, SB4, SC4 |
+| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | TC7_SETUP, TC7_HOLD | S14, TB6, TC7 |
+| Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | S13, SB4, SC4 |
+| Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | the same, with stepping A's port places | S14, TB6, TC7 |
+| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | 7.3% partition, 7.0% top | own checks, CK2, CK3 |
+| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | 0.587% | S13, SB4, SC4 |
+| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | TC7_IR | S14, TB6, TC7 |
+| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | 68.65 mW partition, TC7_POWER top | S13, SB4, SC4, S14, TB6, TC7 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | 39.2 ps partition, TC7_SLEW top | S13, SB4, SC4, S14, TB6, TC7 |
+| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | 515.1 to 627.3 ps, mean 541.1, skew 112.2 | C1, CK3 |
+| Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | 42.0 ps (path groups) | own checks, CK2, PG5 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top TC7_MUTANTS | S13, SB4, S14, TB6, SC4, TC7 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top TC7_COVERAGE | S13, SB4, S14, TB6, SC4, TC7 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | partition SIGNOFF PASS with `--record` (SC4) and SC5_VERDICT with `--release` (SC5), top TC7_VERDICT | S13, S14, SB4, TB6 (M1), SC4, SC5, TC7 |
 
 ## Status
 
-Release 1.0 holds both steppings, and both are signed off at both levels.
-One `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
-d6021e9 (run M1) rebuilt both steppings from RTL to GDS and gave SIGNOFF
-PASS in all four release runs: S13 (stepping A's partition, 29 passed),
-SB4 (stepping B's partition, 30 passed), S14 (stepping A's top, 30
-passed) and TB6 (stepping B's top, 31 passed). The project's checks of
-both steppings passed in the same command (CK2). `signoff/pending` is not
-empty: it holds four tool items of stepping B's top frozen check (below),
-under which nothing fails.
+Release 1.0 (commit d6021e9) holds steppings A and B, and both are signed
+off at both levels. One `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of that commit (run M1, 3 h 51 min on 15 cores and 47 GB) rebuilt
+both from RTL to GDS and gave SIGNOFF PASS in all four release runs: S13
+(stepping A's partition, 29 passed), SB4 (stepping B's partition, 30
+passed), S14 (stepping A's top, 30 passed) and TB6 (stepping B's top, 31
+passed), and the project's checks of both passed in it (CK2). Both rebuild
+from the present scripts to release 1.0's checksums (run LAB2, `make
+check-released`), and their sign-off configurations, constraints, patches,
+RTL, model and testbenches are unchanged since d6021e9, so those runs still
+cover them.
 
-M1 took 3 h 51 min (02:28:55 to 06:20:11 UTC) on a machine of 15 cores
-and 47 GB: the layouts 3.6 minutes, both partitions 15 minutes side by
-side, then both tops side by side, 3 h 26 min and 3 h 32 min, most of it
-in the top's IR-drop check. Each sign-off run used 4 threads (record
-`runs/r3_make_signoff.rst`).
+Stepping C is built from a clean checkout by make, and its layouts close
+at 909 ps. Its partition gave SIGNOFF PASS with `--record` (SC4, 28 passed)
+and with `--release` (SC5, 29 passed). Its top TC7_STATUS The project's
+checks of stepping C passed, ten of ten (run CK3). Release 1.1, a whole
+`make signoff` of all three steppings from a clean checkout with stepping
+C's configurations run with `--release`, has not been run yet.
 
 Closed:
 
-- Specification, interface document, design review (DR-1 to DR-27) and
-  integration notes in `doc/`, a bit-exact reference model of both
-  steppings, and both levels' testbenches checking every record against it.
+- Specification (stepping C in section 13), interface document, design
+  review (DR-1 to DR-27, and DR-C1 to DR-C16 for stepping C) and
+  integration notes in `doc/`, a bit-exact reference model of steppings A
+  and B, and both levels' testbenches checking every record against it.
   Stepping A's RTL was frozen at commit 3d82a07.
-- Stepping A of both levels from RTL through layout and GDS. A rebuild from
-  a clean clone gives the same final DEFs and the same GDS checksums, on
-  either machine that ran it (runs L1 and M1).
+- Stepping A of both levels from RTL through layout and GDS. A rebuild
+  from a clean clone gives the same final DEFs and GDS checksums (runs L1,
+  M1 and LAB2).
 - Stepping B: the saturating noise accumulators and the sticky
-  `noise_overflow` flag (status bit 12) as patches in `eco/`, and a scripted
-  ECO on stepping A's final partition database that adds 162 cells, moves
-  none and removes the reserved flip-flop and its tie cell, proved equal to
-  the patched RTL by the sign-off command and by the project's own
-  equivalence job. The top's layout is stepping A's, with stepping B's
-  partition merged into its GDS.
-- The project's own checks on both steppings: `make check-own` passed its nine
-  checks on stepping A and `make check-own-b` its ten on stepping B (runs
-  CK1 and CK2): floorplan, SLVT share, scan shift through every chain, four-state
-  simulation, flat timing across the hierarchy between registers and at the
-  ports, clock figures, clock-path slew guard, reserved M7 tracks, IR-drop
-  feed points and, for stepping B, check-top-frozen, which compares its top
-  layout with stepping A's outside the partition. Each fails on its bad
-  input in `make ci`.
-- `make handoff` writes `build/handoff/a` and `build/handoff/b`, and stops if
-  stepping B's top netlist, LEF or SDC differ from stepping A's.
-- Sign-off of both steppings at both levels by one clean-checkout
-  `make signoff SIGNOFF_FLAGS=--release` (run M1, above).
-- The locked limits are copied unchanged, and their outline goals pass at
-  both levels.
+  `noise_overflow` flag (status bit 12) as patches in `eco/`, and a
+  scripted ECO on stepping A's final partition database that adds 162
+  cells, moves none and removes the reserved flip-flop and its tie cell,
+  proved equal to the patched RTL. The top's layout is stepping A's, with
+  stepping B's partition merged into its GDS.
+- Stepping C: stepping B's patched RTL, with one patch of its own that only
+  delays the arming of the RTL assertions (`eco/stepping_c`), synthesized
+  and laid out again at 909 ps in stepping A's outlines, with the top's
+  ports copied from stepping A's floorplan, the gather lanes placed in
+  front of their partitions, each top scan chain ending beside its scan
+  output, and 288 spare cells per partition and 55 at the top. The
+  starting picture (runs PG1 to PG4) and the runs that decided each change
+  are in `runs/c1_starting_picture.rst` and `runs/c2_stepping_c.rst`.
+- The project's own checks: `make check-own` (nine checks, stepping A),
+  `make check-own-b` (ten, stepping B) and `make check-own-c` (ten,
+  stepping C, with check-outline-a, which holds both outlines and every top
+  port to stepping A's). Each fails on its bad input in `make ci`.
+- `make signoff` takes `STEPPINGS` (default `a b c`) and `SIGNED` (the
+  steppings whose sign-off configurations run, default all chosen), runs
+  the partitions side by side, the project's checks one after another and
+  the tops two at a time, and logs each job's peak memory
+  (`build/signoff_memory.txt`). Measured peaks: 8.5 GiB for a partition
+  sign-off, 12.3 GiB for `make check-own`, 3.1 GiB for the layouts of
+  steppings A and B; a top sign-off was 11 to 14 GB in M1. A whole run of
+  all three steppings is expected to peak near 40 GiB, with two tops, and
+  to take about 8 hours.
+- `make handoff` writes `build/handoff/a`, `b` and `c`, stepping C's with
+  both levels' spare-cell lists.
+- The locked limits of all three steppings are copied unchanged.
 
 Open:
 
+- Release 1.1 is not made: the whole `make signoff SIGNOFF_FLAGS=--release
+  STEPPINGS="a b c" SIGNED=c` from a clean checkout has not run, and
+  stepping C's top has no `--release` run. The schedule's peak memory with
+  two top sign-offs is expected, not measured.
 - Stepping B's top: the sign-off command's frozen check refuses a start DEF
-  that equals the final one, and stepping B's top DEF is stepping A's. The
-  check judges the top's ports, netlist, clock tree and logic from stepping
-  A's final netlist; placement, pins, pin order and outline stand in
-  `signoff/pending` as tool items, and check-top-frozen stands in for them.
-  The check was tried again with the present sign-off command (1.6d, run
-  FZ2) and stops as before. TB6 notes that nothing fails under these rows;
-  they stay, since the four items are not judged at all.
+  that equals the final one, and stepping B's top DEF is stepping A's.
+  Placement, pins, pin order and outline stand in `signoff/pending` as tool
+  items, and check-top-frozen stands in for them (run FZ2 tried again).
 - Review finding DR-25: a record header can show a saturation of the next
-  window, or miss one that a clear took away, since the top forms headers
-  up to about 2,200 cycles after a window ends. The interface document
-  (section 4.3) states it; no testbench run clears status between a
-  window's end and its headers.
+  window, or miss one that a clear took away (interface, section 4.3). No
+  testbench run clears status between a window's end and its headers.
+- The RTL assertions of steppings A and B arm at the first low reset cycle,
+  and their top's gate-level runs fail from some random start states
+  (stepping A's released top netlist from 4 of 16 tried). Their release
+  runs drew starts that passed, and both stay frozen. Stepping C's patch
+  mends it for stepping C.
 - Mutant survivors: 109 of the partition and 12, 90, 97, 101 and 105 of the
   top, each with its reason in the specification's verification section.
-  Mutant 90 changes only the order of records between subcarriers, which
-  the interface document (section 5.2) leaves free.
 - The top's IR-drop analysis takes one M7 strap in 16 of each net as a feed
-  point, since its run time grows with the number of points. The chip grid
-  feeds every strap, so the figure is pessimistic.
-- The SRAM macros have typical views only: RAM paths, power and drop are
-  estimates.
-- The top's DRC at sign-off runs the deck on a sample of 463 of the die's
-  2,312 windows each run, and leaves 132,493 (stepping A) and 132,524
-  (stepping B) markers of 11 rules that stock blocks break too unjudged
-  (S14, TB6).
+  point, so the figure is pessimistic. The SRAM macros have typical views
+  only: RAM paths, power and drop are estimates.
+- The top's DRC at sign-off runs the deck on a sample of the die's windows
+  each run and leaves markers of rules that stock blocks break too
+  unjudged.
 - Stepping B's partition abstract differs from stepping A's in its
-  obstructions within 2 um of the south edge, where the status output was
-  rewired; its outline and pins are the same, and the top's routing, DRC
-  and LVS checks of stepping B read the merged layout.
+  obstructions within 2 um of the south edge. Stepping C's partition pins
+  lie within stepping A's edge stretches but 112 of 239 in other places.
 
 ## Building and testing
 
@@ -149,7 +164,10 @@ Verilator and KLayout (ImageMagick for the pictures).
 | `make cne_subcarrier_b-eco` | Stepping B: the patches of `eco/` applied to a copy, and the ECO on stepping A's final partition database |
 | `make cne_subcarrier_b-gds`, `make zorilla_cne_b-gds` | Stepping B's partition layout, and the top's layout with it merged |
 | `make cne_subcarrier_b-equiv` | Stepping B's netlist proved equal to the patched RTL |
-| `make check-own`, `make check-own-b` | The project's own checks on the final layouts of stepping A and of stepping B |
+| `make check-own`, `make check-own-b`, `make check-own-c` | The project's own checks on the final layouts of stepping A, B and C |
+| `make cne_subcarrier_c-gds`, `make zorilla_cne_c-gds`, `make spare-lists` | Stepping C's layouts at 909 ps, and the lists of its spare cells |
+| `make path-groups-b`, `make path-groups-c` | Stepping B's and C's final layouts timed at 909 ps by path group |
+| `make feed-points-c` | Stepping C's top IR-drop sources, from its final DEF |
 | `make signoff` | The steppings named in `STEPPINGS` (default `a b c`) from a clean checkout to GDS, then their partitions' sign-off side by side, the project's checks, and the tops' sign-off two at a time; the peak memory of each job and of the whole run goes to `build/signoff_memory.txt`; `SIGNOFF_FLAGS` takes `--record` or `--release` |
 | `make check-released` | Stepping A's and B's final DEF and GDS files against the checksums of release 1.0 |
 | `make handoff` | `build/handoff/a`, `b` and `c`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, and for stepping C both levels' spare-cell lists, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
@@ -165,13 +183,13 @@ both levels rebuild to the same DEF and GDS checksums.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | Stepping A's RTL: `common/` wrappers and package, `partition/`, `top/` |
-| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints |
+| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, and in `eco/stepping_c` stepping C's patch after them |
 | `model/` | Bit-exact reference model |
 | `tb/` | Testbenches and simulation models of the RAMs and the clock gate |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Layout flow: setup, floorplan, power grid, placement, clock tree, routing, finish, reports, views; `stepping_b/` holds the ECO |
+| `flow/` | Layout flow: setup, floorplan, power grid, placement, clock tree, routing, finish, reports, views; settings per level, `LEVEL_c` for stepping C; `stepping_b/` holds the ECO, `stepping_c/` the spare cells and the path-group report |
 | `tools/` | Tool commands, synthesis script, equivalence job |
 | `checks/`, `tests/` | The project's own checks, their benches and their bad inputs |
 | `scripts/` | Generators of the twiddle ROM and of the top's IR-drop feed points |
-| `signoff/` | Sign-off configurations of both steppings, locked limits and pending items |
+| `signoff/` | Sign-off configurations of the three steppings, locked limits, release 1.0's checksums and pending items |
 | `runs/` | Table of runs and their records, and the recorded sign-off figures |
