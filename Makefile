@@ -122,6 +122,10 @@ MACRO_LEFS_$(PART) := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/le
 MACRO_LEFS_$(TOP) := $(BUILD)/$(PART)/views/$(PART).lef
 BLOCK_GDS_$(TOP)  := $(BUILD)/$(PART)/6_final.gds
 
+# Make takes the same pattern twice in one chain only for a file that the
+# makefile names, so the partition's GDS is named here.
+$(BUILD)/$(TOP)/6_final.gds: $(BLOCK_GDS_$(TOP))
+
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/def2gds.py $$(BLOCK_GDS_$$*)
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* $(PYTHON_EXE) flow/common/def2gds.py $(MACRO_LEFS_$*) $(BLOCK_GDS_$*) \
 	    > $(BUILD)/$*/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_final_gds.log ; exit 1 ; }

@@ -93,6 +93,15 @@ TC5    cbf4afa     zorilla_cne_c     sign-off piece   n/a      n/a      n/a    n
 SC2    cbf4afa     cne_subcarrier_c  record run       +26.8    0        +6.5   n/a       0      9,974    c2_stepping_c.rst
 LAB1   cbf4afa     steppings A, B    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      c2_stepping_c.rst
 TC6    cbf4afa     zorilla_cne_c     record run       stopped  n/a      n/a    n/a       n/a    n/a      c2_stepping_c.rst
+SC3    cbf4afa     cne_subcarrier_c  release run      stopped  n/a      n/a    n/a       n/a    n/a      c2_stepping_c.rst
+SC4    a248485     cne_subcarrier_c  record run       +26.8    0        +6.5   n/a       0      9,974    c2_stepping_c.rst
+LC6    3c870c4     zorilla_cne_c     6_final, GDS     +43.4    0        +10.3  0         0      n/r      c2_stepping_c.rst
+LAB2   3c870c4     steppings A, B    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      c2_stepping_c.rst
+SC5    3c870c4     cne_subcarrier_c  release run      +26.8    0        +6.5   n/a       0      9,974    c2_stepping_c.rst
+CK3    0b5e2b5     stepping C        own checks       +20.8    0        +9.5   n/a       n/a    n/a      c2_stepping_c.rst
+MS1    5ab0a1a     jobs of signoff   memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
+TC7    3c870c4     zorilla_cne_c     record run       TC7_W    TC7_T    TC7_H  n/a       0      TC7_A    c2_stepping_c.rst
+MS2    3c870c4     zorilla_cne_c     memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -170,3 +179,18 @@ rebuilt both steppings to the checksums of L1, and its release runs S13,
 SB4, S14 and TB6 gave SIGNOFF PASS at all four configurations; CK2 is the
 project's checks within it. FZ2 tried the frozen check of stepping B's top
 again with the present sign-off command.
+
+PG1 to PG4 timed stepping B's final layouts (PG2 is stepping A's top with
+stepping B's partition views) and stepping C's first ones with stepping C's
+functional constraints at 909 ps, by path group, each corner in a session
+of its own (record ``c1_starting_picture.rst``). PG5 and PG6 timed stepping
+C's layouts of LC5 in the same way. LC1 to LC6 are stepping C's layouts,
+SC1 to SC5 its partition's sign-off runs and TC1 to TC7 its top's (record
+``c2_stepping_c.rst``). Runs marked worktree ran on the work tree that the
+next commit carries. SC3 and TC6 were stopped once their sources or
+descriptions had changed. LAB1 and LAB2 rebuilt steppings A and B from the
+scripts of their commits and gave release 1.0's checksums. CK3 is ``make
+check-own-c`` on the layouts of LC5 and LC6, whose WNS and hold are those of
+its flat timing. MS1 and MS2 measured the memory of ``make signoff``'s jobs
+(record ``c3_signoff_memory.rst``).
+

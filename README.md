@@ -56,7 +56,7 @@ commit 3c870c4), on the layouts of commit 3c870c4 (record
 | Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | 42.0 ps (path groups) | own checks, CK2, PG5 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top TC7_MUTANTS | S13, SB4, S14, TB6, SC4, TC7 |
 | Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top TC7_COVERAGE | S13, SB4, S14, TB6, SC4, TC7 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | partition SIGNOFF PASS with `--record` (SC4) and SC5_VERDICT with `--release` (SC5), top TC7_VERDICT | S13, S14, SB4, TB6 (M1), SC4, SC5, TC7 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | partition SIGNOFF PASS with `--record` (SC4) and SIGNOFF PASS with `--release` (SC5, 29 passed), top TC7_VERDICT | S13, S14, SB4, TB6 (M1), SC4, SC5, TC7 |
 
 ## Status
 
@@ -111,11 +111,13 @@ Closed:
   steppings whose sign-off configurations run, default all chosen), runs
   the partitions side by side, the project's checks one after another and
   the tops two at a time, and logs each job's peak memory
-  (`build/signoff_memory.txt`). Measured peaks: 8.5 GiB for a partition
-  sign-off, 12.3 GiB for `make check-own`, 3.1 GiB for the layouts of
-  steppings A and B; a top sign-off was 11 to 14 GB in M1. A whole run of
-  all three steppings is expected to peak near 40 GiB, with two tops, and
-  to take about 8 hours.
+  (`build/signoff_memory.txt`). Measured peaks (run MS1): 8.5 GiB for a
+  partition sign-off, 12.3 GiB for `make check-own` and 3.1 GiB for the
+  layouts of steppings A and B. A top sign-off takes 11 to 14 GB and its
+  routing tiles 5 to 6 GB more at times, which is not measured here whole
+  (MS2 sampled TC7 from its IR check on). A whole run of all three
+  steppings is expected to peak near 40 GiB, with two tops, and to take
+  about 8 hours (record `runs/c3_signoff_memory.rst`).
 - `make handoff` writes `build/handoff/a`, `b` and `c`, stepping C's with
   both levels' spare-cell lists.
 - The locked limits of all three steppings are copied unchanged.
