@@ -102,9 +102,9 @@ signoff:
 signoff-all:
 	$(call measure,signoff-layouts) $(MAKE) --no-print-directory signoff-layouts
 	@touch $(PASSED)/signoff-layouts
-	-$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_PARTITIONS)) $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
+	$(if $(SIGNOFF_PARTITIONS),-$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_PARTITIONS)) $(addprefix signoff-,$(SIGNOFF_PARTITIONS)))
 	-$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) signoff-checks
-	-$(MAKE) --no-print-directory -k -j $(TOP_JOBS) $(addprefix signoff-,$(SIGNOFF_TOPS))
+	$(if $(SIGNOFF_TOPS),-$(MAKE) --no-print-directory -k -j $(TOP_JOBS) $(addprefix signoff-,$(SIGNOFF_TOPS)))
 
 # The checks run one after another, and each has the phase's jobs for its
 # own sessions: two makes that reach the same layout at once race on its
