@@ -204,8 +204,10 @@ def run(command, group, interval):
                 samples += 1
                 peak = max(peak or 0, total)
                 proportional = proportional and whole
-        # Short jobs are sampled more often at the start.
-        signal.sigtimedwait([signal.SIGCHLD], min(interval, 0.1 * 2 ** samples))
+        # Short jobs are sampled more often at the start. The exponent stops
+        # at 10, since a float of 2 ** samples overflows after some 1,000
+        # samples of a long job.
+        signal.sigtimedwait([signal.SIGCHLD], min(interval, 0.1 * 2 ** min(samples, 10)))
         while True:
             try:
                 pid, code = os.waitpid(-1, os.WNOHANG)
