@@ -3,9 +3,9 @@
    c3_signoff_memory.rst : memory of make signoff's jobs and its schedule
    ===========================================================================
 
-=====================================================
-MS1, MS2: the memory of make signoff and its schedule
-=====================================================
+===========================================================
+MS1 to MS4: the memory of make signoff and its schedule
+===========================================================
 
 A check of release 1.0 on a machine of 15 cores and 47 GB ran ``make
 signoff`` with both top sign-offs beside the project's clock-figure checks,
@@ -67,6 +67,31 @@ Job                             Peak GiB    Start (UTC)           Samples
 MS2 sampled the process tree of the top's run TC7 every 5 s from 14:56 UTC,
 after its DRC check, to its end. Its earlier phases, the routing tiles
 among them, were not measured. TC7_MEMORY
+
+MS3 ran ``make signoff STEPPINGS="a b c" SIGNED=`` (no sign-off
+configuration) from a clean clone of commit 2cb3d7e with an empty build
+folder, 4 threads, beside TC7. It built all three steppings from RTL to GDS
+and ran the project's checks of all three, one job after another. Every job
+passed by its own log, with the peaks listed below. The logger of the whole
+run then failed 35 minutes in, as its sampling interval overflowed after
+some 1,000 samples, so the verdict line listed ``check-own-c`` as not
+passed, which was still running and passed 12 minutes later. The interval is
+now bounded (commit 84be920), and MS4 repeats the run.
+
+===========================  ==========  ====================  ==========
+Job (MS3)                    Peak GiB    Start (UTC)           Time
+===========================  ==========  ====================  ==========
+``signoff-layouts`` (A B C)  3.272       15:49:20              5 min 55 s
+``check-own``                12.736      15:55:15              13 min 4 s
+``check-noise-margin``       0.659       16:08:19              25 s
+``check-own-b``              12.742      16:08:44              13 min 18 s
+``check-noise-margin-b``     0.660       16:22:02              20 s
+``cne_subcarrier_b-equiv``   0.922       16:22:22              11 s
+``check-own-c``              13.184      16:22:33              14 min 16 s
+===========================  ==========  ====================  ==========
+
+The machine's used memory, sampled every 5 s from 14:56 UTC beside TC7,
+through a CI run of the project (15:26 to 15:45) and MS3, peaked at 21.2 GB.
 
 No top sign-off was measured whole, and no whole ``make signoff`` of all
 three steppings has run, so the schedule's peak stands as an estimate.

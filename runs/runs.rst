@@ -102,6 +102,8 @@ CK3    0b5e2b5     stepping C        own checks       +20.8    0        +9.5   n
 MS1    5ab0a1a     jobs of signoff   memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 TC7    3c870c4     zorilla_cne_c     record run       TC7_W    TC7_T    TC7_H  n/a       0      TC7_A    c2_stepping_c.rst
 MS2    3c870c4     zorilla_cne_c     memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
+MS3    2cb3d7e     three steppings   layouts, checks  n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
+MS4    84be920     three steppings   layouts, checks  n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -191,6 +193,6 @@ next commit carries. SC3 and TC6 were stopped once their sources or
 descriptions had changed. LAB1 and LAB2 rebuilt steppings A and B from the
 scripts of their commits and gave release 1.0's checksums. CK3 is ``make
 check-own-c`` on the layouts of LC5 and LC6, whose WNS and hold are those of
-its flat timing. MS1 and MS2 measured the memory of ``make signoff``'s jobs
-(record ``c3_signoff_memory.rst``).
+its flat timing. MS1 to MS4 measured the memory of ``make signoff``'s jobs, MS3 and MS4
+in whole runs of its layouts and checks (record ``c3_signoff_memory.rst``).
 

@@ -111,9 +111,10 @@ Closed:
   steppings whose sign-off configurations run, default all chosen), runs
   the partitions side by side, the project's checks one after another and
   the tops two at a time, and logs each job's peak memory
-  (`build/signoff_memory.txt`). Measured peaks (run MS1): 8.5 GiB for a
-  partition sign-off, 12.3 GiB for `make check-own` and 3.1 GiB for the
-  layouts of steppings A and B. A top sign-off takes 11 to 14 GB and its
+  (`build/signoff_memory.txt`). Measured peaks (runs MS1 and MS3): 8.5 GiB
+  for a partition sign-off, 12.7 to 13.2 GiB for each of `check-own`,
+  `check-own-b` and `check-own-c`, and 3.3 GiB for the layouts of all three
+  steppings from RTL, which took 5 min 55 s. A top sign-off takes 11 to 14 GB and its
   routing tiles 5 to 6 GB more at times, which is not measured here whole
   (MS2 sampled TC7 from its IR check on). A whole run of all three
   steppings is expected to peak near 40 GiB, with two tops, and to take
