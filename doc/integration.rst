@@ -94,13 +94,13 @@ partition's record run SC4 and its top's run TC7 (record
 Figure                             Stepping B                                  Stepping C
 =================================  ==========================================  ==========================================
 ``clk_dsp``                        1.0 GHz                                     1.1 GHz (909 ps)
-Cells after synthesis              25,632 per partition, 12,898 at the top     26,185 per partition, TC7_CELLS at the top
+Cells after synthesis              25,632 per partition, 12,898 at the top     26,185 per partition, 13,053 at the top
 Spare cells                        none                                        288 per partition and 55 at the top,
                                                                                with 48 and 15 tie cells
-Worst setup slack, SS              +26.9 ps partition, +46.8 ps top            +26.8 ps partition, TC7_SETUP top
-Worst hold slack, FF               +8.7 ps partition, +11.0 ps top             +6.5 ps partition, TC7_HOLD top
-Static IR drop                     0.535% partition, 0.365% top                0.587% partition, TC7_IR top
-Power at the workload              62.5 mW per partition, 504.6 mW at the      68.6 mW per partition, TC7_POWER at
+Worst setup slack, SS              +26.9 ps partition, +46.8 ps top            +26.8 ps partition, +45.8 ps top
+Worst hold slack, FF               +8.7 ps partition, +11.0 ps top             +6.5 ps partition, +10.2 ps top
+Static IR drop                     0.535% partition, 0.365% top                0.587% partition, 0.292% (VDD; VSS 0.296%) top
+Power at the workload              62.5 mW per partition, 504.6 mW at the      68.6 mW per partition, 553.7 mW at
                                    top with all eight                          the top with all eight
 Scan chain lengths                 Chains 5 and 7 hold 8 flip-flops more       The same lengths as stepping B. Each top
                                    than in stepping A, 678 in each             chain ends on a top flip-flop beside its

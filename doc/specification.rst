@@ -1352,10 +1352,10 @@ Partition hold slack                  +8.7 ps (SB4)    +6.5 ps          met
 Partition power at the workload       62.53 mW (SB4)   68.65 mW
 Partition static drop                 0.535% (SB4)     0.587%           2.0%
 Partition clock slew at TT            34.3 ps (SB4)    39.2 ps          60 ps
-Top setup slack                       +46.8 ps (TB6)   TC7_SETUP        met
-Top hold slack                        +11.0 ps (TB6)   TC7_HOLD         met
-Top power at the workload             504.6 mW (TB6)   TC7_POWER
-Top static drop, VDD and VSS          0.365% and       TC7_IR           1.0%
-                                      0.350% (TB6)
-Top clock slew at TT                  31.6 ps (TB6)    TC7_SLEW         60 ps
+Top setup slack                       +46.8 ps (TB6)   +45.8 ps         met
+Top hold slack                        +11.0 ps (TB6)   +10.2 ps         met
+Top power at the workload             504.6 mW (TB6)   553.7 mW
+Top static drop, VDD and VSS          0.365% and       0.292% and       1.0%
+                                      0.350% (TB6)     0.296%
+Top clock slew at TT                  31.6 ps (TB6)    32.5 ps          60 ps
 ====================================  ===============  ===============  ==========

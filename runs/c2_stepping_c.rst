@@ -129,6 +129,30 @@ partition's release run SC3, started before the patch, was stopped, and
 the partition's figures were recorded again on the patched sources (SC4)
 beside the top's whole run (TC7).
 
+The whole record run of the top on the patched sources and the final
+layouts (TC7, commit 3c870c4, 13:50 to 17:16 UTC with 6 threads) gave SIGNOFF
+PASS with 29 checks passed, beside the partition's record run SC4 and its
+release run SC5 (29 passed). Its figures are listed below.
+
+=================================  ==========  ==========  ==========
+Figure                             SC4         SC5         TC7
+=================================  ==========  ==========  ==========
+Setup slack, SS                    +26.8 ps    +26.8 ps    +45.8 ps
+Hold slack, FF                     +6.5 ps     +6.5 ps     +10.2 ps
+Power at the workload              68.65 mW    68.65 mW    553.7 mW
+Static drop, VDD                   0.587%      0.587%      0.292%
+Static drop, VSS                   n/r         n/r         0.296%
+Clock slew at TT                   39.2 ps     39.2 ps     32.5 ps
+Mutants caught, all and control    30, 19      30, 19      29, 16
+Lines and branches covered         99.8%,      99.8%,      99.7%,
+                                   99.6%       99.6%       99.6%
+Verdict                            PASS, 28    PASS, 29    PASS, 29
+=================================  ==========  ==========  ==========
+
+TC7 recorded the top's figures in ``runs/signoff.csv``, so the top's release
+run can follow. It has not run yet. The verdict lines of the three runs are
+in ``c2_stepping_c_excerpts.txt``.
+
 4. Stepping A and B
 ===================
 

@@ -66,7 +66,7 @@ Job                             Peak GiB    Start (UTC)           Samples
 
 MS2 sampled the process tree of the top's run TC7 every 5 s from 14:56 UTC,
 after its DRC check, to its end. Its earlier phases, the routing tiles
-among them, were not measured. TC7_MEMORY
+among them, were not measured. Its process tree peaked at 12.4 GB in that time, and the machine's used memory at 24.4 GB.
 
 MS3 ran ``make signoff STEPPINGS="a b c" SIGNED=`` (no sign-off
 configuration) from a clean clone of commit 2cb3d7e with an empty build

@@ -100,7 +100,7 @@ LAB2   3c870c4     steppings A, B    6_final, GDS     n/a      n/a      n/a    n
 SC5    3c870c4     cne_subcarrier_c  release run      +26.8    0        +6.5   n/a       0      9,974    c2_stepping_c.rst
 CK3    0b5e2b5     stepping C        own checks       +20.8    0        +9.5   n/a       n/a    n/a      c2_stepping_c.rst
 MS1    5ab0a1a     jobs of signoff   memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
-TC7    3c870c4     zorilla_cne_c     record run       TC7_W    TC7_T    TC7_H  n/a       0      TC7_A    c2_stepping_c.rst
+TC7    3c870c4     zorilla_cne_c     record run       +45.8    0        +10.2  n/a       0      136,522    c2_stepping_c.rst
 MS2    3c870c4     zorilla_cne_c     memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 MS3    2cb3d7e     three steppings   layouts, checks  n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 MS4    84be920     three steppings   layouts, checks  n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst

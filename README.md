@@ -41,22 +41,22 @@ commit 3c870c4), on the layouts of commit 3c870c4 (record
 | Clock | clk_dsp 1.0 GHz (stepping C 1.1 GHz), clk_mon 500 MHz | 1.0 ns | 1.0 ns | 0.909 ns | |
 | Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | S13, SB4, SC4 |
 | Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | 26,185 cells, 11 SRAMs, and 288 spare cells | S13, SB4, SC4 |
-| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | TC7_CELLS cells, and 55 spare cells | S14, TB6, TC7 |
+| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | 13,053 cells, and 55 spare cells | S14, TB6, TC7 |
 | ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | n/a | SB4 |
 | Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | +26.8 ps, +6.5 ps | S13, SB4, SC4 |
-| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | TC7_SETUP, TC7_HOLD | S14, TB6, TC7 |
+| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | +45.8 ps, +10.2 ps | S14, TB6, TC7 |
 | Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | S13, SB4, SC4 |
 | Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | the same, with stepping A's port places | S14, TB6, TC7 |
 | SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | 7.3% partition, 7.0% top | own checks, CK2, CK3 |
 | Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | 0.587% | S13, SB4, SC4 |
-| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | TC7_IR | S14, TB6, TC7 |
-| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | 68.65 mW partition, TC7_POWER top | S13, SB4, SC4, S14, TB6, TC7 |
-| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | 39.2 ps partition, TC7_SLEW top | S13, SB4, SC4, S14, TB6, TC7 |
+| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | 0.292% (VDD; VSS 0.296%) | S14, TB6, TC7 |
+| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | 68.65 mW partition, 553.7 mW top | S13, SB4, SC4, S14, TB6, TC7 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | 39.2 ps partition, 32.5 ps top | S13, SB4, SC4, S14, TB6, TC7 |
 | Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | 515.1 to 627.3 ps, mean 541.1, skew 112.2 | C1, CK3 |
 | Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | 42.0 ps (path groups) | own checks, CK2, PG5 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top TC7_MUTANTS | S13, SB4, S14, TB6, SC4, TC7 |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top TC7_COVERAGE | S13, SB4, S14, TB6, SC4, TC7 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | partition SIGNOFF PASS with `--record` (SC4) and SIGNOFF PASS with `--release` (SC5, 29 passed), top TC7_VERDICT | S13, S14, SB4, TB6 (M1), SC4, SC5, TC7 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | S13, SB4, S14, TB6, SC4, TC7 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S13, SB4, S14, TB6, SC4, TC7 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | partition SIGNOFF PASS with `--record` (SC4) and SIGNOFF PASS with `--release` (SC5, 29 passed), top SIGNOFF PASS with `--record` (TC7, 29 passed) | S13, S14, SB4, TB6 (M1), SC4, SC5, TC7 |
 
 ## Status
 
@@ -74,7 +74,7 @@ cover them.
 
 Stepping C is built from a clean checkout by make, and its layouts close
 at 909 ps. Its partition gave SIGNOFF PASS with `--record` (SC4, 28 passed)
-and with `--release` (SC5, 29 passed). Its top TC7_STATUS The project's
+and with `--release` (SC5, 29 passed). Its top gave SIGNOFF PASS with `--record` (TC7, 29 passed), and has no `--release` run yet. The project's
 checks of stepping C passed, ten of ten (run CK3). Release 1.1, a whole
 `make signoff` of all three steppings from a clean checkout with stepping
 C's configurations run with `--release`, has not been run yet.
