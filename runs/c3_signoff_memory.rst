@@ -38,7 +38,7 @@ Phase  Jobs                                 At once     Peak memory
 The checks never run beside a top sign-off, and at most two tops run at a
 time, so the whole run is expected to peak at about 40 GiB in phase 4. That
 figure is expected, not measured, because no ``make signoff`` of all three
-steppings has run. With three steppings the tops take two waves of about
+steppings with their sign-off configurations has run. With three steppings the tops take two waves of about
 3.5 hours, about 8 hours in all. ``STEPPINGS`` chooses the steppings to build
 and check, and ``SIGNED`` those whose configurations run, so a release that
 changes stepping C alone runs ``STEPPINGS="a b c" SIGNED=c``: three layouts,
@@ -92,6 +92,13 @@ Job (MS3)                    Peak GiB    Start (UTC)           Time
 
 The machine's used memory, sampled every 5 s from 14:56 UTC beside TC7,
 through a CI run of the project (15:26 to 15:45) and MS3, peaked at 21.2 GB.
+
+MS4 repeated MS3 in the same clone at commit 84be920, on its layouts
+(which were not rebuilt, 2 s). All nine jobs passed and the verdict line
+read ``signoff: all 9 jobs passed`` (16:40:41 to 17:20:49 UTC). The checks
+took 12.70 GiB (``check-own``), 12.76 GiB (``check-own-b``) and 13.19 GiB
+(``check-own-c``), and the whole run peaked at 13.20 GiB over 1,141
+samples, since its jobs ran one after another.
 
 No top sign-off was measured whole, and no whole ``make signoff`` of all
 three steppings has run, so the schedule's peak stands as an estimate.

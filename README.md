@@ -114,7 +114,9 @@ Closed:
   (`build/signoff_memory.txt`). Measured peaks (runs MS1 and MS3): 8.5 GiB
   for a partition sign-off, 12.7 to 13.2 GiB for each of `check-own`,
   `check-own-b` and `check-own-c`, and 3.3 GiB for the layouts of all three
-  steppings from RTL, which took 5 min 55 s. A top sign-off takes 11 to 14 GB and its
+  steppings from RTL, which took 5 min 55 s. A `make signoff STEPPINGS="a b c"
+  SIGNED=` of the layouts and checks of all three passed all nine jobs and
+  peaked at 13.2 GiB (MS4). A top sign-off takes 11 to 14 GB and its
   routing tiles 5 to 6 GB more at times, which is not measured here whole
   (MS2 sampled TC7 from its IR check on). A whole run of all three
   steppings is expected to peak near 40 GiB, with two tops, and to take
