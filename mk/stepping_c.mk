@@ -204,3 +204,20 @@ $(TOP_C)-route:     $(TOP_C_DIR)/5_route.odb ;
 $(TOP_C)-finish:    $(TOP_C_DIR)/6_final.odb ;
 $(TOP_C)-gds:       $(TOP_C_DIR)/6_final.gds ;
 $(TOP_C)-views:     $(VIEWS_OUT_C) ;
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The specification's pictures of stepping C's routed partition and top,
+# reduced as the README's picture
+.PHONY: doc-pictures-c
+doc-pictures-c: $(C_DIR)/6_final.odb $(TOP_C_DIR)/6_final.odb
+	DESIGN=$(PART) LEVEL=$(PART_C) BUILD_DIR=$(C_DIR) STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(NUM_THREADS) -no_splash -exit flow/common/picture.tcl \
+	    > $(C_DIR)/logs/picture_6_final.log 2>&1 || { tail -20 $(C_DIR)/logs/picture_6_final.log ; exit 1 ; }
+	DESIGN=$(TOP) LEVEL=$(TOP_C) BUILD_DIR=$(TOP_C_DIR) STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(NUM_THREADS) -no_splash -exit flow/common/picture.tcl \
+	    > $(TOP_C_DIR)/logs/picture_6_final.log 2>&1 || { tail -20 $(TOP_C_DIR)/logs/picture_6_final.log ; exit 1 ; }
+	convert $(C_DIR)/reports/6_final.png -resize 720x -colors 64 PNG8:doc/images/$(PART_C)_routed.png
+	convert $(TOP_C_DIR)/reports/6_final.png -resize 720x -colors 64 PNG8:doc/images/$(TOP_C)_routed.png
