@@ -88,7 +88,8 @@ Status bit 12                      Always 0                                    `
 
 Stepping C's figures are listed below beside stepping B's, from its
 partition's record run SC4 and its top's run TC7 (record
-``c2_stepping_c.rst``). The RAM figures are estimates (typical-only views).
+``c2_stepping_c.rst``). Release 1.1's runs SC6 and TC8 gave the same
+figures on the same layouts (record ``c4_release_1_1.rst``). The RAM figures are estimates (typical-only views).
 
 =================================  ==========================================  ==========================================
 Figure                             Stepping B                                  Stepping C

@@ -1342,7 +1342,10 @@ The sign-off figures of stepping C are listed below beside stepping B's.
 Setup is at SS and hold at FF, in the functional mode, which binds in both
 levels. The partition's figures come from its record run SC4 and its
 release run SC5, and the top's from run TC7 (record ``c2_stepping_c.rst``).
-Power and drop rest on the RAMs' typical-only views and are estimates.
+Release 1.1's runs SC6 and TC8, both with ``--release`` in one ``make
+signoff`` from a clean checkout (run M2, record ``c4_release_1_1.rst``),
+gave the same figures on the same layouts. Power and drop rest on the RAMs'
+typical-only views and are estimates.
 
 ====================================  ===============  ===============  ==========
 Figure                                Stepping B       Stepping C       Limit
@@ -1359,3 +1362,16 @@ Top static drop, VDD and VSS          0.365% and       0.292% and       1.0%
                                       0.350% (TB6)     0.296%
 Top clock slew at TT                  31.6 ps (TB6)    32.5 ps          60 ps
 ====================================  ===============  ===============  ==========
+
+.. figure:: images/cne_subcarrier_c_routed.png
+
+   Routed ``cne_subcarrier_c``, the layout that SC5 and SC6 signed off
+   (``make doc-pictures-c``)
+
+.. figure:: images/zorilla_cne_c_routed.png
+
+   Routed ``zorilla_cne_c``, the layout that TC7 and TC8 signed off
+   (``make doc-pictures-c``)
+
+The partition's macros stand where stepping A's do (section 5.2), and the
+top keeps stepping A's eight partitions in two rows facing the spine.

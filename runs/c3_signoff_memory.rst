@@ -4,7 +4,7 @@
    ===========================================================================
 
 ===========================================================
-MS1 to MS4: the memory of make signoff and its schedule
+MS1 to MS6: the memory of make signoff and its schedule
 ===========================================================
 
 A check of release 1.0 on a machine of 15 cores and 47 GB ran ``make
@@ -20,8 +20,7 @@ and logs the peak memory of every job to ``build/signoff_memory.txt``.
 ===========
 
 The phases of ``make signoff`` are listed below, with the peak memory that
-was measured for each kind of job (run MS1) or, where no figure was
-measured, the one expected.
+was measured for each kind of job (runs MS1, MS5 and MS6).
 
 =====  ===================================  ==========  =====================================
 Phase  Jobs                                 At once     Peak memory
@@ -31,15 +30,17 @@ Phase  Jobs                                 At once     Peak memory
 3      The project's checks                 1 job, up   12.3 GiB measured (``check-own``, 3
                                             to 3        sessions), 0.7 GiB for a noise-sum
                                             sessions    margin check
-4      Top sign-offs                        up to 2     about 14 to 20 GB each expected, 6.5
-                                                        GiB measured in TC7's IR check (MS2)
+4      Top sign-offs                        up to 2     18.1 GiB (TC8, stepping C) and 20.2
+                                                        GiB (TB7, stepping B) measured whole;
+                                                        37.5 GiB of the machine with both
+                                                        side by side (MS6)
 =====  ===================================  ==========  =====================================
 
 The checks never run beside a top sign-off, and at most two tops run at a
-time, so the whole run is expected to peak at about 40 GiB in phase 4. That
-figure is expected, not measured, because no ``make signoff`` of all three
-steppings with their sign-off configurations has run. With three steppings the tops take two waves of about
-3.5 hours, about 8 hours in all. ``STEPPINGS`` chooses the steppings to build
+time. Two tops side by side took at most 37.5 GiB of the machine's 47 GiB
+(MS6, below), 5 minutes into both runs, so the schedule fits the machine
+with about 9 GiB to spare; phases 1 to 3 take at most 13.2 GiB. With three
+steppings the tops take two waves of about 3.5 hours, about 8 hours in all. ``STEPPINGS`` chooses the steppings to build
 and check, and ``SIGNED`` those whose configurations run, so a release that
 changes stepping C alone runs ``STEPPINGS="a b c" SIGNED=c``: three layouts,
 one partition, the checks of all three, one top, and ``check-released`` for
@@ -100,5 +101,57 @@ took 12.70 GiB (``check-own``), 12.76 GiB (``check-own-b``) and 13.19 GiB
 (``check-own-c``), and the whole run peaked at 13.20 GiB over 1,141
 samples, since its jobs ran one after another.
 
-No top sign-off was measured whole, and no whole ``make signoff`` of all
-three steppings has run, so the schedule's peak stands as an estimate.
+MS5 is the memory log of release 1.1's ``make signoff SIGNOFF_FLAGS=--release
+STEPPINGS="a b c" SIGNED=c NUM_THREADS=4`` (run M2, record
+``c4_release_1_1.rst``), from a clean clone of commit 485254b with an empty
+build folder. All eleven jobs passed ("signoff: all 11 jobs passed"), one
+phase after another, in 4 h 26 min 45 s (18:08:03 to 22:34:48 UTC):
+
+==============================  ==========  ====================  ==============
+Job (MS5)                       Peak GiB    Start (UTC)           Time
+==============================  ==========  ====================  ==============
+``signoff-layouts`` (A B C)     3.165       18:08:03              5 min 6 s
+``signoff-cne_subcarrier_c``    8.130       18:13:09              15 min 48 s
+``check-released-a``            0.004       18:28:57              0 s
+``check-own``                   12.722      18:28:57              13 min 47 s
+``check-noise-margin``          0.659       18:42:44              18 s
+``check-released-b``            unmeasured  18:43:02              1 s
+``check-own-b``                 12.766      18:43:03              13 min 5 s
+``check-noise-margin-b``        0.660       18:56:08              20 s
+``cne_subcarrier_b-equiv``      0.854       18:56:28              11 s
+``check-own-c``                 13.160      18:56:39              14 min 35 s
+``signoff-zorilla_cne_c``       18.076      19:11:14              3 h 23 min 34 s
+whole schedule                  18.087      18:08:03              4 h 26 min 45 s
+==============================  ==========  ====================  ==============
+
+``check-released-b`` ended before the logger's second sample, and the log
+says so rather than give a figure; it compares two files' checksums.
+
+MS6 measured two top sign-offs side by side. Beside M2, a scratch clone of
+the same commit with a build folder of its own built stepping B's layouts,
+ran stepping B's partition configuration (run SB5, SIGNOFF PASS, 30 passed,
+10.42 GiB, 18:11 to 18:26 UTC), and started stepping B's top configuration
+without flags (run TB7) when M2's top run appeared, 12 s after it. TB7 gave
+SIGNOFF PASS, 31 passed, with TB6's figures (setup +46.8 ps, hold +11.0 ps,
+504.59 mW), and peaked at 20.185 GiB over 5,813 samples (19:11:26 to
+22:37:33 UTC). The scratch runs ran with an out-of-memory score of 1000, so
+that the kernel would have stopped them first. The machine's used memory
+(``free``, page cache not counted), sampled every 5 s from 18:08:34 to
+22:39:50 UTC (3,250 samples):
+
+=====================================================  ============  ==========
+Span (UTC)                                             Peak MiB      At
+=====================================================  ============  ==========
+Before the tops (layouts, partitions, checks)          16,240        18:13:54
+Both tops, 19:11:26 to 22:14                           38,380        19:16:32
+Both tops after 19:40, their routing, DRC and IR       21,346        21:00:34
+Both tops' ends with a CI run of the project beside    21,517        22:14:27
+=====================================================  ============  ==========
+
+The sum of the two tops' own peaks is 38.26 GiB, and the machine's peak
+37.5 GiB (38,380 MiB) came in their first minutes, while both ran their
+early checks at once. The pictures of ``make doc-pictures-c`` (12 s, at
+21:14) and a CI run of the project (22:14 to 22:31) also ran beside the two
+tops, after that peak. A ``make signoff`` of all three steppings with all
+six configurations has not run whole; its fourth phase runs two tops as
+MS6 did, and its first three phases are those of MS4 and MS5.

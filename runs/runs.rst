@@ -104,6 +104,15 @@ TC7    3c870c4     zorilla_cne_c     record run       +45.8    0        +10.2  n
 MS2    3c870c4     zorilla_cne_c     memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 MS3    2cb3d7e     three steppings   layouts, checks  n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 MS4    84be920     three steppings   layouts, checks  n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
+FZ3    trial       zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      c4_release_1_1.rst
+M2     485254b     three steppings   6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      c4_release_1_1.rst
+SC6    485254b     cne_subcarrier_c  release run      +26.8    0        +6.5   n/a       0      9,974    c4_release_1_1.rst
+CK4    485254b     three steppings   own checks       n/a      n/a      n/a    n/a       n/a    n/a      c4_release_1_1.rst
+TC8    485254b     zorilla_cne_c     release run      +45.8    0        +10.2  n/a       0      136,522  c4_release_1_1.rst
+MS5    485254b     three steppings   memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
+SB5    485254b     cne_subcarrier_b  sign-off, whole  +26.9    0        +8.7   n/a       0      9,876    c3_signoff_memory.rst
+TB7    485254b     zorilla_cne_b     sign-off, whole  +46.8    0        +11.0  n/a       0      136,245  c3_signoff_memory.rst
+MS6    485254b     two tops          memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -195,4 +204,14 @@ scripts of their commits and gave release 1.0's checksums. CK3 is ``make
 check-own-c`` on the layouts of LC5 and LC6, whose WNS and hold are those of
 its flat timing. MS1 to MS4 measured the memory of ``make signoff``'s jobs, MS3 and MS4
 in whole runs of its layouts and checks (record ``c3_signoff_memory.rst``).
+
+M2 is release 1.1: one ``make signoff SIGNOFF_FLAGS=--release STEPPINGS="a
+b c" SIGNED=c`` from a clean clone of 485254b with an empty build folder
+(record ``c4_release_1_1.rst``). It rebuilt steppings A and B to release
+1.0's checksums and stepping C to the layouts of SC5 and TC7, and its
+release runs SC6 and TC8 gave SIGNOFF PASS; CK4 is the project's checks of
+all three steppings within it, and MS5 its memory log. SB5 and TB7 ran
+stepping B's configurations without flags in a scratch clone beside M2, so
+that MS6 measured two top sign-offs side by side. FZ3 tried the frozen
+check of stepping B's top again.
 

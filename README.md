@@ -33,8 +33,14 @@ from a clean clone of that commit with an empty build folder (record
 `runs/r3_make_signoff.rst`). Stepping C's figures come from its sign-off
 runs SC4 (partition, commit a248485), SC5 (partition) and TC7 (top, both
 commit 3c870c4), on the layouts of commit 3c870c4 (record
-`runs/c2_stepping_c.rst`). Steppings A and B rebuild from the present scripts to release
-1.0's checksums (run LAB2), so their figures stand.
+`runs/c2_stepping_c.rst`). Release 1.1 is commit 485254b: one `make signoff
+SIGNOFF_FLAGS=--release STEPPINGS="a b c" SIGNED=c`, run M2, from a clean
+clone of that commit with an empty build folder, rebuilt all three
+steppings, gave stepping C's release runs SC6 and TC8 with the figures of
+SC5 and TC7 on the same layouts, and held steppings A and B to release 1.0's
+checksums (record `runs/c4_release_1_1.rst`). Steppings A and B rebuild from
+the present scripts to release 1.0's checksums (runs LAB2 and M2), so their
+figures stand.
 
 | Target | Requirement | Stepping A | Stepping B | Stepping C | Runs |
 |---|---|---|---|---|---|
@@ -56,7 +62,7 @@ commit 3c870c4), on the layouts of commit 3c870c4 (record
 | Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | 42.0 ps (path groups) | own checks, CK2, PG5 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | S13, SB4, S14, TB6, SC4, TC7 |
 | Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S13, SB4, S14, TB6, SC4, TC7 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` | partition SIGNOFF PASS with `--record` (SC4) and SIGNOFF PASS with `--release` (SC5, 29 passed), top SIGNOFF PASS with `--record` (TC7, 29 passed) | S13, S14, SB4, TB6 (M1), SC4, SC5, TC7 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` (release 1.0) | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` (release 1.0) | SIGNOFF PASS at both levels with `--record` (SC4, TC7) and with `--release` in one `make signoff` (release 1.1: SC6, 29 passed; TC8, 30 passed) | S13, S14, SB4, TB6 (M1), SC4, TC7, SC6, TC8 (M2) |
 
 ## Status
 
@@ -67,17 +73,20 @@ both from RTL to GDS and gave SIGNOFF PASS in all four release runs: S13
 (stepping A's partition, 29 passed), SB4 (stepping B's partition, 30
 passed), S14 (stepping A's top, 30 passed) and TB6 (stepping B's top, 31
 passed), and the project's checks of both passed in it (CK2). Both rebuild
-from the present scripts to release 1.0's checksums (run LAB2, `make
-check-released`), and their sign-off configurations, constraints, patches,
+from the present scripts to release 1.0's checksums (runs LAB2 and M2,
+`make check-released`), and their sign-off configurations, constraints, patches,
 RTL, model and testbenches are unchanged since d6021e9, so those runs still
 cover them.
 
-Stepping C is built from a clean checkout by make, and its layouts close
-at 909 ps. Its partition gave SIGNOFF PASS with `--record` (SC4, 28 passed)
-and with `--release` (SC5, 29 passed). Its top gave SIGNOFF PASS with `--record` (TC7, 29 passed), and has no `--release` run yet. The project's
-checks of stepping C passed, ten of ten (run CK3). Release 1.1, a whole
-`make signoff` of all three steppings from a clean checkout with stepping
-C's configurations run with `--release`, has not been run yet.
+Release 1.1 (commit 485254b) adds stepping C, signed off at both levels.
+One `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a b c" SIGNED=c
+NUM_THREADS=4` from a clean clone of that commit with an empty build folder
+(run M2, 4 h 27 min on 15 cores and 47 GB) rebuilt all three steppings
+from RTL to GDS, held steppings A and B to release 1.0's checksums, gave
+SIGNOFF PASS in stepping C's release runs SC6 (partition, 29 passed) and
+TC8 (top, 30 passed), and passed the project's checks of all three
+steppings (CK4): "signoff: all 11 jobs passed". Stepping C's partition and
+top had passed with `--record` before (SC4, TC7), on the same layouts.
 
 Closed:
 
@@ -111,30 +120,29 @@ Closed:
   steppings whose sign-off configurations run, default all chosen), runs
   the partitions side by side, the project's checks one after another and
   the tops two at a time, and logs each job's peak memory
-  (`build/signoff_memory.txt`). Measured peaks (runs MS1 and MS3): 8.5 GiB
-  for a partition sign-off, 12.7 to 13.2 GiB for each of `check-own`,
-  `check-own-b` and `check-own-c`, and 3.3 GiB for the layouts of all three
-  steppings from RTL, which took 5 min 55 s. A `make signoff STEPPINGS="a b c"
-  SIGNED=` of the layouts and checks of all three passed all nine jobs and
-  peaked at 13.2 GiB (MS4). A top sign-off takes 11 to 14 GB and its
-  routing tiles 5 to 6 GB more at times, which is not measured here whole
-  (MS2 sampled TC7 from its IR check on). A whole run of all three
-  steppings is expected to peak near 40 GiB, with two tops, and to take
-  about 8 hours (record `runs/c3_signoff_memory.rst`).
+  (`build/signoff_memory.txt`). Measured peaks (runs MS1, MS3 and MS5):
+  3.2 to 3.3 GiB for the layouts of all three steppings from RTL (5 to 6
+  minutes), 8.1 to 10.4 GiB for a partition sign-off, 12.7 to 13.2 GiB for
+  each of `check-own`, `check-own-b` and `check-own-c`, and 18.1 GiB (TC8)
+  and 20.2 GiB (TB7) for a top sign-off, measured whole. Release 1.1's run
+  M2 peaked at 18.1 GiB (MS5). Two tops side by side, as the schedule runs
+  them, took at most 37.5 GiB of the machine's 47 GiB (MS6), so the
+  schedule fits with about 9 GiB to spare. A run of all six configurations
+  takes about 8 hours and has not run whole (record
+  `runs/c3_signoff_memory.rst`).
 - `make handoff` writes `build/handoff/a`, `b` and `c`, stepping C's with
-  both levels' spare-cell lists.
+  both levels' spare-cell lists (run on M2's build folder).
+- Pictures of stepping C's routed partition and top in the specification's
+  section 13 (`make doc-pictures-c`).
 - The locked limits of all three steppings are copied unchanged.
 
 Open:
 
-- Release 1.1 is not made: the whole `make signoff SIGNOFF_FLAGS=--release
-  STEPPINGS="a b c" SIGNED=c` from a clean checkout has not run, and
-  stepping C's top has no `--release` run. The schedule's peak memory with
-  two top sign-offs is expected, not measured.
 - Stepping B's top: the sign-off command's frozen check refuses a start DEF
   that equals the final one, and stepping B's top DEF is stepping A's.
   Placement, pins, pin order and outline stand in `signoff/pending` as tool
-  items, and check-top-frozen stands in for them (run FZ2 tried again).
+  items, and check-top-frozen stands in for them (runs FZ2 and FZ3 tried
+  again).
 - Review finding DR-25: a record header can show a saturation of the next
   window, or miss one that a clear took away (interface, section 4.3). No
   testbench run clears status between a window's end and its headers.
