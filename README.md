@@ -138,6 +138,10 @@ Closed:
 
 Open:
 
+- No `make signoff` of all six configurations of the three steppings has
+  run whole (about 8 hours). Its phases have run: the layouts and checks of
+  all three (MS4, M2), the partitions (M1, M2) and two tops side by side
+  (M1, MS6).
 - Stepping B's top: the sign-off command's frozen check refuses a start DEF
   that equals the final one, and stepping B's top DEF is stepping A's.
   Placement, pins, pin order and outline stand in `signoff/pending` as tool
