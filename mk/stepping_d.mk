@@ -1,0 +1,124 @@
+# ============================================================================
+# stepping_d.mk : stepping D, a metal-only revision of stepping C
+# ============================================================================
+
+# Stepping D adds status bit 13 (window_overflow) to stepping C from
+# stepping C's spare cells, in V0 and the metal and via layers above it.
+# Its RTL is stepping C's patched RTL with the patches of eco/stepping_d,
+# and its model and testbenches are stepping B's, patched by the same
+# folder. The partition is a script on stepping C's final partition
+# database; the top is stepping C's top layout with stepping D's partition
+# merged into its GDS.
+
+PART_D    := $(PART)_d
+TOP_D     := $(TOP)_d
+D_DIR     := $(BUILD)/$(PART_D)
+TOP_D_DIR := $(BUILD)/$(TOP_D)
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# Stepping C's RTL and stepping B's model and testbenches, copied and
+# patched by the patches of eco/stepping_d in name order. A patch that does
+# not apply cleanly stops the build.
+STEP_D    := $(BUILD)/stepping_d
+D_PATCHES  = $(sort $(wildcard eco/stepping_d/*.patch))
+RTL_D     := $(patsubst rtl/%,$(STEP_D)/rtl/%,$(RTL_$(PART)))
+
+.PHONY: stepping-d-source
+stepping-d-source: $(STEP_D)/source.done
+
+$(STEP_D)/source.sig: $(STEP_C)/source.done FORCE
+	$(call signature,$(RTL_C) $(filter-out $(RTL_C),$(RTL_TOP_C)) $(STEP_B_TREE) $(ECO_PATCHES) $(D_PATCHES),)
+
+$(STEP_D)/source.done: $(STEP_D)/source.sig
+	rm -rf $(STEP_D)/rtl $(STEP_D)/model $(STEP_D)/tb
+	cp -r $(STEP_C)/rtl $(STEP_D)/
+	cp -r $(STEP_B)/model $(STEP_B)/tb $(STEP_D)/
+	for patch in $(D_PATCHES) ; do \
+	    patch -d $(STEP_D) -p0 -s --no-backup-if-mismatch < $$patch || exit 1 ; \
+	done
+	touch $@
+
+$(RTL_D): $(STEP_D)/source.done ;
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+# Synthesis of the patched RTL at stepping C's constraints, the reference
+# against which the changed layout is proved
+$(D_DIR)/1_synth.sig: $(STEP_D)/source.done FORCE
+	$(call signature,$(RTL_D) $(SDC_C) tools/synth.tcl,$(SYNTH_VERSION))
+
+$(D_DIR)/1_synth.v: $(D_DIR)/1_synth.sig
+	$(call synthesize,$(PART),$(RTL_D),,,$(D_DIR),$(SDC_C))
+
+.PHONY: $(PART_D)-synth
+$(PART_D)-synth: $(D_DIR)/1_synth.v ;
+
+# The change on stepping C's final database, with stepping C's settings
+D_ECO_INPUTS = $(C_DIR)/6_final.def $(C_DIR)/scan_chains.txt $(SDC_C) flow/stepping_d/eco.tcl flow/stepping_d/window_paths.tcl \
+               $(call c_flow_files,$(PART_C),$(PART),report.tcl)
+
+$(D_DIR)/6_final.sig: $(C_DIR)/6_final.odb FORCE
+	$(call signature,$(D_ECO_INPUTS),$(PNR_VERSION))
+
+$(D_DIR)/6_final.odb: $(D_DIR)/6_final.sig
+	mkdir -p $(D_DIR)/reports $(D_DIR)/logs
+	ECO_START=$(C_DIR)/6_final.odb ECO_SDC=$(SDC_C) ECO_SCAN=$(C_DIR)/scan_chains.txt \
+	LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/stepping_d/eco.tcl,6_eco)
+	grep '^eco:' $(D_DIR)/logs/6_eco.log
+	REPORT_STAGE=6_final REPORT_MODE=func LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/report.tcl,6_final_func)
+	REPORT_STAGE=6_final REPORT_MODE=shift LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/report.tcl,6_final_shift)
+	rm -f $(D_DIR)/reports/6_final_window_paths.txt
+	LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/stepping_d/window_paths.tcl,6_final_window_paths)
+
+$(D_DIR)/6_final.gds: $(D_DIR)/6_final.odb flow/common/def2gds.py
+	DESIGN=$(PART) BUILD_DIR=$(D_DIR) $(PYTHON_EXE) flow/common/def2gds.py $(MACRO_LEFS_$(PART)) \
+	    > $(D_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(D_DIR)/logs/6_final_gds.log ; exit 1 ; }
+	tail -1 $(D_DIR)/logs/6_final_gds.log
+
+.PHONY: $(PART_D)-eco $(PART_D)-gds
+$(PART_D)-eco: $(D_DIR)/6_final.odb ;
+$(PART_D)-gds: $(D_DIR)/6_final.gds ;
+
+# Abstract and timing views of stepping D, one corner a session. The top
+# is stepping C's, so the abstract's outline and pins must equal stepping
+# C's. Its obstructions may differ only where the new wires reach the band
+# that the abstract draws in detail, and the count is given.
+VIEWS_D := $(D_DIR)/views/$(PART).lef $(D_DIR)/views/$(PART)_slow.lib $(D_DIR)/views/$(PART)_fast.lib
+
+$(D_DIR)/views.sig: $(D_DIR)/6_final.odb FORCE
+	$(call signature,$(D_DIR)/6_final.def $(call c_flow_files,$(PART_C),$(PART),views.tcl),6_final)
+
+$(VIEWS_D) &: $(D_DIR)/views.sig $(VIEWS_C)
+	VIEWS_STAGE=6_final VIEW_CORNER=slow LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/views.tcl,views_slow)
+	VIEWS_STAGE=6_final VIEW_CORNER=fast LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/views.tcl,views_fast)
+	cmp <($(call lef_pins,$(D_DIR)/views/$(PART).lef)) <($(call lef_pins,$(C_DIR)/views/$(PART).lef)) || \
+	    { echo "stepping D's abstract has other pins or another outline than stepping C's" ; exit 1 ; }
+	diff $(D_DIR)/views/$(PART).lef $(C_DIR)/views/$(PART).lef | grep -c RECT | \
+	    xargs printf "stepping D's abstract: %s obstruction lines differ from stepping C's\n"
+
+$(D_DIR)/views/$(PART)_typical.lib: $(D_DIR)/views.sig flow/common/view_typical.tcl
+	VIEWS_STAGE=6_final LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/view_typical.tcl,views_typical)
+
+.PHONY: $(PART_D)-views
+$(PART_D)-views: $(VIEWS_D) $(D_DIR)/views/$(PART)_typical.lib ;
+
+# ============================================================================
+# Top
+# ============================================================================
+
+# Stepping C's top layout with stepping D's partition merged in. The top's
+# netlist, abstract, constraints and scan description stay stepping C's.
+$(TOP_D_DIR)/6_final.gds: $(TOP_C_DIR)/6_final.odb $(D_DIR)/6_final.gds $(VIEWS_D) flow/common/def2gds.py
+	mkdir -p $(TOP_D_DIR)/logs
+	cp $(TOP_C_DIR)/6_final.def $(TOP_D_DIR)/6_final.def
+	DESIGN=$(TOP) BUILD_DIR=$(TOP_D_DIR) $(PYTHON_EXE) flow/common/def2gds.py $(D_DIR)/views/$(PART).lef $(D_DIR)/6_final.gds \
+	    > $(TOP_D_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP_D_DIR)/logs/6_final_gds.log ; exit 1 ; }
+	tail -1 $(TOP_D_DIR)/logs/6_final_gds.log
+
+.PHONY: $(TOP_D)-gds
+$(TOP_D)-gds: $(TOP_D_DIR)/6_final.gds ;
