@@ -162,7 +162,10 @@ $(VIEWS_OUT_$(TOP)) &: $(BUILD)/$(TOP)/views.sig
 # shares the top's layout, netlist, views and constraints with stepping A,
 # and the hand-off stops if they differ. Stepping C has layouts, views and
 # functional constraints of its own at both levels, takes stepping A's
-# shift constraints, and adds the lists of its spare cells.
+# shift constraints, and adds the lists of its spare cells. Stepping D
+# shares stepping C's top netlist, views, parasitics and constraints, and
+# the hand-off stops if they differ; its partition lists only the spares
+# still free, with the used ones and the change list apart.
 HANDOFF := $(BUILD)/handoff
 
 # Sources of each folder. Stepping B's and C's variables are set further
@@ -170,30 +173,37 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_GDS_a      = $(BUILD)/$(TOP)/6_final.gds
 HANDOFF_GDS_b      = $(TOP_B_DIR)/6_final.gds
 HANDOFF_GDS_c      = $(TOP_C_DIR)/6_final.gds
+HANDOFF_GDS_d      = $(TOP_D_DIR)/6_final.gds
 HANDOFF_VIEWS_a    = $(VIEWS_OUT_$(TOP))
 HANDOFF_VIEWS_b    = $(VIEWS_OUT_$(TOP))
 HANDOFF_VIEWS_c    = $(VIEWS_OUT_C)
+HANDOFF_VIEWS_d    = $(VIEWS_OUT_C)
 HANDOFF_TOP_a      = $(BUILD)/$(TOP)
 HANDOFF_TOP_b      = $(BUILD)/$(TOP)
 HANDOFF_TOP_c      = $(TOP_C_DIR)
+HANDOFF_TOP_d      = $(TOP_C_DIR)
 HANDOFF_PART_a     = $(BUILD)/$(PART)
 HANDOFF_PART_b     = $(B_DIR)
 HANDOFF_PART_c     = $(C_DIR)
+HANDOFF_PART_d     = $(D_DIR)
 HANDOFF_TOP_SDC_a  = constraints/$(TOP).func.sdc
 HANDOFF_TOP_SDC_b  = constraints/$(TOP).func.sdc
 HANDOFF_TOP_SDC_c  = $(SDC_TOP_C)
+HANDOFF_TOP_SDC_d  = $(SDC_TOP_C)
 HANDOFF_PART_SDC_a = constraints/$(PART).func.sdc
 HANDOFF_PART_SDC_b = $(SDC_B)
 HANDOFF_PART_SDC_c = $(SDC_C)
+HANDOFF_PART_SDC_d = $(SDC_C)
 
 # Files of each level, as FILE:SUFFIX of the copy
 HANDOFF_LEVEL_a    = 6_final.v:v 6_final.spef:spef scan_chains.txt:scan_chains.txt
 HANDOFF_LEVEL_b    = $(HANDOFF_LEVEL_a)
 HANDOFF_LEVEL_c    = $(HANDOFF_LEVEL_a) spare_cells.txt:spare_cells.txt
+HANDOFF_LEVEL_d    = $(HANDOFF_LEVEL_c)
 
-HANDOFF_INPUTS = $(foreach stepping,a b c,$(HANDOFF_GDS_$(stepping)) $(HANDOFF_VIEWS_$(stepping)) \
+HANDOFF_INPUTS = $(foreach stepping,a b c d,$(HANDOFF_GDS_$(stepping)) $(HANDOFF_VIEWS_$(stepping)) \
                      $(HANDOFF_TOP_$(stepping))/6_final.odb $(HANDOFF_PART_$(stepping))/6_final.odb) \
-                 $(C_DIR)/spare_cells.txt $(TOP_C_DIR)/spare_cells.txt
+                 $(C_DIR)/spare_cells.txt $(TOP_C_DIR)/spare_cells.txt $(D_DIR)/spare_cells.txt $(D_DIR)/change_list.txt
 
 # $(call handoff_folder,STEPPING)
 define handoff_folder
@@ -215,10 +225,18 @@ handoff: $$(HANDOFF_INPUTS)
 	$(call handoff_folder,a)
 	$(call handoff_folder,b)
 	$(call handoff_folder,c)
+	$(call handoff_folder,d)
+	cp $(D_DIR)/spares_used.txt $(HANDOFF)/d/$(PART).spares_used.txt
+	cp $(D_DIR)/change_list.txt $(HANDOFF)/d/$(PART).change_list.txt
+	cd $(HANDOFF)/d && sha256sum * > SHA256SUMS
 	for file in $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc ; do \
 	    cmp $(HANDOFF)/a/$$file $(HANDOFF)/b/$$file || { echo "handoff: stepping B's $$file differs from stepping A's" ; exit 1 ; } ; \
 	done
 	cmp -s $(HANDOFF)/a/$(TOP).gds $(HANDOFF)/b/$(TOP).gds && { echo "handoff: stepping B's GDS is stepping A's" ; exit 1 ; } || true
+	for file in $(TOP).v $(TOP).lef $(TOP).spef $(TOP).scan_chains.txt $(TOP).func.sdc $(TOP).shift.sdc ; do \
+	    cmp $(HANDOFF)/c/$$file $(HANDOFF)/d/$$file || { echo "handoff: stepping D's $$file differs from stepping C's" ; exit 1 ; } ; \
+	done
+	cmp -s $(HANDOFF)/c/$(TOP).gds $(HANDOFF)/d/$(TOP).gds && { echo "handoff: stepping D's GDS is stepping C's" ; exit 1 ; } || true
 
 # ============================================================================
 # Targets per level
@@ -304,6 +322,7 @@ ci-flow: $(PART)-place-check $(PART)-floorplan-check
 include mk/stepping_b.mk
 include mk/stepping_b_test.mk
 include mk/stepping_c.mk
+include mk/stepping_d.mk
 include mk/spares.mk
 include mk/path_groups.mk
 

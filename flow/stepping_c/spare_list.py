@@ -49,11 +49,22 @@ def group_order(spare):
 def main():
     parser = argparse.ArgumentParser(description="List the spare cells of a final DEF.")
     parser.add_argument("def_file")
+    parser.add_argument("--used", help="list of spares that a change has taken, which are left out")
     args = parser.parse_args()
 
     design, units, spares = read_spares(args.def_file)
     if not spares:
         sys.exit(f"spare_list: {args.def_file} has no instance named {PREFIX}*")
+
+    # A used spare keeps its name, so only the list tells it apart.
+    used = set()
+    if args.used:
+        with open(args.used) as source:
+            used = {line.split()[0] for line in source if line.strip() and not line.startswith("#")}
+        unknown = used - {spare[0] for spare in spares}
+        if unknown:
+            sys.exit(f"spare_list: {args.used} names {len(unknown)} cells that are no spares, such as {sorted(unknown)[0]}")
+        spares = [spare for spare in spares if spare[0] not in used]
 
     groups = {name.split("_")[1] for name, *_ in spares}
     counts = {}
@@ -61,6 +72,8 @@ def main():
         counts[cell] = counts.get(cell, 0) + 1
 
     print(f"# Spare cells of {design}, {len(spares)} in {len(groups)} groups, from {args.def_file}")
+    if used:
+        print(f"# Free spares only: the {len(used)} cells listed in {args.used} are in use.")
     print("# Locations are the lower left corners in um, in the design's own coordinates.")
     print(f"# {'instance':<24} {'cell':<22} {'x_um':>9} {'y_um':>9}  orient  status")
     for name, cell, x, y, orient, status in sorted(spares, key=group_order):
