@@ -2,7 +2,7 @@
 # cne_subcarrier_c.toml : partition sign-off configuration, stepping C
 # ============================================================================
 
-include = ["signoff/cne_subcarrier_c.limits.toml", "signoff/cne_subcarrier.common.toml"]
+include = ["signoff/cne_subcarrier_c.limits.toml", "signoff/cne_subcarrier.common.toml", "signoff/cne_subcarrier_c.common.toml"]
 name    = "cne_subcarrier_c"
 design  = "designs/cne_subcarrier_c.json"
 
@@ -11,30 +11,3 @@ design  = "designs/cne_subcarrier_c.json"
 synth = "build/cne_subcarrier_c/1_synth.v"
 def   = "build/cne_subcarrier_c/6_final.def"
 gds   = "build/cne_subcarrier_c/6_final.gds"
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/cne_subcarrier_c.func.sdc"]
-
-# The shift mode is stepping A's, at 100 MHz.
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cne_subcarrier.shift.sdc"]
-
-# ============================================================================
-# Memories
-# ============================================================================
-
-# The RAM models are stepping B's patched copies, with the testbench's own
-# load.
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["build/stepping_b/tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["build/stepping_b/tb/models/fakeram_256x128.sv"]
