@@ -85,9 +85,8 @@ $(PART_D)-eco: $(D_DIR)/6_final.odb ;
 $(PART_D)-gds: $(D_DIR)/6_final.gds ;
 
 # Abstract and timing views of stepping D, one corner a session. The top
-# is stepping C's, so the abstract's outline and pins must equal stepping
-# C's. Its obstructions may differ only where the new wires reach the band
-# that the abstract draws in detail, and the count is given.
+# is stepping C's layout, routed against stepping C's abstract, so stepping
+# D's abstract must equal it, obstructions included.
 VIEWS_D := $(D_DIR)/views/$(PART).lef $(D_DIR)/views/$(PART)_slow.lib $(D_DIR)/views/$(PART)_fast.lib
 
 $(D_DIR)/views.sig: $(D_DIR)/6_final.odb FORCE
@@ -98,8 +97,10 @@ $(VIEWS_D) &: $(D_DIR)/views.sig $(VIEWS_C)
 	VIEWS_STAGE=6_final VIEW_CORNER=fast LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/views.tcl,views_fast)
 	cmp <($(call lef_pins,$(D_DIR)/views/$(PART).lef)) <($(call lef_pins,$(C_DIR)/views/$(PART).lef)) || \
 	    { echo "stepping D's abstract has other pins or another outline than stepping C's" ; exit 1 ; }
-	diff $(D_DIR)/views/$(PART).lef $(C_DIR)/views/$(PART).lef | grep -c RECT | \
-	    xargs printf "stepping D's abstract: %s obstruction lines differ from stepping C's\n"
+	cmp -s $(D_DIR)/views/$(PART).lef $(C_DIR)/views/$(PART).lef || \
+	    { diff $(D_DIR)/views/$(PART).lef $(C_DIR)/views/$(PART).lef | grep -c RECT | \
+	      xargs printf "stepping D's abstract: %s obstruction lines differ from stepping C's\n" ; exit 1 ; }
+	@echo "stepping D's abstract equals stepping C's"
 
 $(D_DIR)/views/$(PART)_typical.lib: $(D_DIR)/views.sig flow/common/view_typical.tcl
 	VIEWS_STAGE=6_final LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/view_typical.tcl,views_typical)

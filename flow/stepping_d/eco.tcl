@@ -245,6 +245,7 @@ rewire [$flag findITerm D] $flag_next
 # keeps its place, clock, scan links and status output, and its D input
 # leaves the tie.
 set overflow [find_inst "u_regs.reserved_q\[5\]\$_DFF_P_"]
+if {![ungated [pin_net $overflow CLK]]} { error "eco: the clock leaf of [$overflow getName] is gated" }
 set select [use_spare $sequencer_group AOI22x1 window_overflow_select "window_start ? window_saturated : reserved_q\[5\]" \
     [list A1 $start A2 $flag_n B1 $start_n B2 [pin_net $overflow QN]]]
 set overflow_next [use_spare $sequencer_group AND2x2 window_overflow_next "reserved_q\[5\] next state" \
