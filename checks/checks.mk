@@ -7,11 +7,13 @@ include tools/sim.mk
 CHECK_LEVELS  := $(PART) $(TOP)
 CHECK_TIMEOUT ?= 3600
 
-# Stepping under check, a, b or c. Stepping B reads its own partition build,
-# RTL, models and functional constraints, and stepping A's top. Stepping C
-# has a build and settings of its own at both levels, its own RTL patched
-# after stepping B's, stepping B's models, and functional constraints at
-# 909 ps; its shift constraints are stepping A's.
+# Stepping under check, a, b, c or d. Stepping B reads its own partition
+# build, RTL, models and functional constraints, and stepping A's top.
+# Stepping C has a build and settings of its own at both levels, its own RTL
+# patched after stepping B's, stepping B's models, and functional
+# constraints at 909 ps; its shift constraints are stepping A's. Stepping D
+# reads its own partition build and RTL and everything else of stepping
+# C's, whose top layout it shares.
 STEPPING ?= a
 ifeq ($(STEPPING),b)
 CHECKS        := $(BUILD)/checks_b
@@ -39,6 +41,21 @@ PART_FUNC_SDC := $(SDC_C)
 TOP_FUNC_SDC  := $(SDC_TOP_C)
 FEED_POINTS   := signoff/$(TOP_C).feed_points.toml
 PERIOD_PS     := 909
+else ifeq ($(STEPPING),d)
+CHECKS        := $(BUILD)/checks_d
+PART_DIR      := $(D_DIR)
+TOP_DIR       := $(TOP_C_DIR)
+PART_LEVEL    := $(PART_C)
+TOP_LEVEL     := $(TOP_C)
+SOURCES       := $(STEP_B)/
+CHECK_RTL     := $(RTL_D)
+CHECK_TOP_RTL := $(filter $(STEP_C)/rtl/top/%,$(RTL_TOP_C))
+PART_FUNC_SDC := $(SDC_C)
+TOP_FUNC_SDC  := $(SDC_TOP_C)
+FEED_POINTS   := signoff/$(TOP_C).feed_points.toml
+PERIOD_PS     := 909
+BASE_REVISION     := $(D_DIR)/6_final.gds
+TOP_BASE_REVISION := $(TOP_D_DIR)/6_final.gds
 else
 CHECKS        := $(BUILD)/checks
 PART_DIR      := $(BUILD)/$(PART)
@@ -61,12 +78,15 @@ level_dir = $(if $(filter $(PART),$(1)),$(PART_DIR),$(TOP_DIR))
 # $(call level_sdc,LEVEL,MODE)
 level_sdc = $(if $(filter func,$(2)),$(if $(filter $(PART),$(1)),$(PART_FUNC_SDC),$(TOP_FUNC_SDC)),constraints/$(1).$(2).sdc)
 
-.PHONY: check-own-b check-own-c
+.PHONY: check-own-b check-own-c check-own-d
 check-own-b:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-own STEPPING=b
 
 check-own-c:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-own STEPPING=c
+
+check-own-d:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-own STEPPING=d
 
 # $(call field,RUN,N): word N of a run name such as func-slow
 field = $(word $(2),$(subst -, ,$(1)))
@@ -79,6 +99,9 @@ OWN_CHECKS += check-top-frozen
 endif
 ifeq ($(STEPPING),c)
 OWN_CHECKS += check-outline-a
+endif
+ifeq ($(STEPPING),d)
+OWN_CHECKS += check-base-layers check-top-base-layers
 endif
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
@@ -112,8 +135,9 @@ endef
 
 # Outline, macros, partition rows and channels, pin sides and pitch, routing
 # layers and scan chains of both levels, placed and routed, each against
-# its level's settings. Stepping B has only a routed layout of its own.
-ifeq ($(STEPPING),b)
+# its level's settings. Steppings B and D have only a routed layout of
+# their own.
+ifneq ($(filter b d,$(STEPPING)),)
 check-floorplan: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 else
 check-floorplan: $(PART_LEVEL)-floorplan-check $(TOP_LEVEL)-floorplan-check $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
@@ -349,6 +373,38 @@ check-outline-a: $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(TOP)/6_final.odb $(PART
 	@$(call verdict,$(CHECKS)/outline_a.log,$(call outline_a,$(PART_DIR)/6_final.def,$(TOP_DIR)/6_final.def) --report $(CHECKS)/outline_a.rpt,^PASS: outlines)
 
 # ============================================================================
+# Base layers of a metal-only revision
+# ============================================================================
+
+# A metal-only revision may change V0 and the metal and via layers above it,
+# and nothing else. The partition check compares two streamed partitions
+# cell by cell on every other layer, together with the place and
+# orientation of every cell that is not a router via, and notes which metal
+# and via layers differ. The top check adds the same comparison inside the
+# partition cell to the top-frozen comparison outside it. Neither has a
+# revision by default, so each fails until BASE_REVISION or
+# TOP_BASE_REVISION names one.
+BASE_REFERENCE     ?= $(C_DIR)/6_final.gds
+BASE_REVISION      ?=
+TOP_BASE_REFERENCE ?= $(TOP_C_DIR)/6_final.gds
+TOP_BASE_REVISION  ?=
+GDSCHECK           := $(CHECKS)
+
+base_layers     = $(PYTHON_EXE) checks/base_layers.py $(1) $(2)
+top_base_layers = $(PYTHON_EXE) checks/top_base_layers.py $(1) $(2) --free $(PART)
+
+.PHONY: check-base-layers check-top-base-layers check-base-layers-fault check-top-base-layers-fault
+check-base-layers: $(BASE_REFERENCE) $(BASE_REVISION)
+	@$(if $(BASE_REVISION),,echo "FAIL: base layers: no revision given (BASE_REVISION)" ; exit 1 ;)
+	@mkdir -p $(GDSCHECK)
+	@$(call verdict,$(GDSCHECK)/base_layers.log,$(call base_layers,$(BASE_REFERENCE),$(BASE_REVISION)),^PASS: base layers)
+
+check-top-base-layers: $(TOP_BASE_REFERENCE) $(TOP_BASE_REVISION)
+	@$(if $(TOP_BASE_REVISION),,echo "FAIL: top base layers: no revision given (TOP_BASE_REVISION)" ; exit 1 ;)
+	@mkdir -p $(GDSCHECK)
+	@$(call verdict,$(GDSCHECK)/top_base_layers.log,$(call top_base_layers,$(TOP_BASE_REFERENCE),$(TOP_BASE_REVISION)),^PASS: top base layers)
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -366,7 +422,8 @@ define expect_fault
 	@echo "$(1): fails on its bad input: $$(grep -m1 -E '$(2)' $(FAULTS)/$(1).log | sed 's/^ *//')"
 endef
 
-FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS)) check-top-frozen-fault check-outline-a-fault
+FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS)) check-top-frozen-fault check-outline-a-fault \
+                 check-base-layers-fault check-top-base-layers-fault
 .PHONY: $(FAULT_TARGETS)
 check-own-faults: $(FAULT_TARGETS)
 
@@ -433,3 +490,28 @@ check-outline-a-fault: $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(TOP)/6_final.odb
 	@mkdir -p $(FAULTS)
 	python3 tests/cases/outline_a_bad.py $(BUILD)/$(TOP)/6_final.def $(FAULTS)/outline_a_bad.def
 	$(call expect_fault,outline-a,FAIL: port .* moved,$(call outline_a,$(BUILD)/$(PART)/6_final.def,$(FAULTS)/outline_a_bad.def))
+
+# The bad copies start from stepping A's layouts, which continuous
+# integration builds anyway; the checks read any two layouts of a level.
+BASE_FAULT     := $(BUILD)/$(PART)/6_final.gds
+TOP_BASE_FAULT := $(BUILD)/$(TOP)/6_final.gds
+
+# Copies of the partition with one logic cell moved by one site and with
+# one Active box added, and a metal-only copy that must pass
+check-base-layers-fault: $(BASE_FAULT)
+	@mkdir -p $(FAULTS)
+	$(PYTHON_EXE) tests/cases/base_layers_bad.py move $(BASE_FAULT) $(FAULTS)/base_layers_move.gds
+	$(PYTHON_EXE) tests/cases/base_layers_bad.py shape $(BASE_FAULT) $(FAULTS)/base_layers_shape.gds
+	$(PYTHON_EXE) tests/cases/base_layers_bad.py metal $(BASE_FAULT) $(FAULTS)/base_layers_metal.gds
+	$(call expect_fault,base-layers-move,cell $(PART): .* only in B,$(call base_layers,$(BASE_FAULT),$(FAULTS)/base_layers_move.gds))
+	$(call expect_fault,base-layers-shape,layer 11/0 \(Active\): 0 shapes in A. 1 in B,$(call base_layers,$(BASE_FAULT),$(FAULTS)/base_layers_shape.gds))
+	@$(call verdict,$(FAULTS)/base-layers-metal.log,$(call base_layers,$(BASE_FAULT),$(FAULTS)/base_layers_metal.gds),^PASS: base layers)
+
+# Copies of the top with one logic cell of the partition cell
+# moved by one site, and with one logic cell of the top cell moved
+check-top-base-layers-fault: $(TOP_BASE_FAULT)
+	@mkdir -p $(FAULTS)
+	$(PYTHON_EXE) tests/cases/base_layers_bad.py move $(TOP_BASE_FAULT) $(FAULTS)/top_base_layers_inside.gds --cell $(PART)
+	$(PYTHON_EXE) tests/cases/top_frozen_bad.py $(TOP_BASE_FAULT) $(FAULTS)/top_base_layers_outside.gds
+	$(call expect_fault,top-base-layers-inside,FAIL: top base layers: 0 differences outside [^ ]+ [1-9][0-9]* on the base layers inside,$(call top_base_layers,$(TOP_BASE_FAULT),$(FAULTS)/top_base_layers_inside.gds))
+	$(call expect_fault,top-base-layers-outside,FAIL: top base layers: [1-9][0-9]* differences outside [^ ]+ 0 on the base layers inside,$(call top_base_layers,$(TOP_BASE_FAULT),$(FAULTS)/top_base_layers_outside.gds))

@@ -83,21 +83,8 @@ def compare_cell(name, a, ca, b, cb, keys_a, keys_b, problems):
                         + (f"; first only in B: {only_b[0]}" if only_b else ""))
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("gds_a")
-    parser.add_argument("gds_b")
-    parser.add_argument("--free", action="append", default=[],
-                        help="cell whose content may differ (its bounding box may not)")
-    args = parser.parse_args()
-
-    a = db.Layout()
-    a.read(args.gds_a)
-    b = db.Layout()
-    b.read(args.gds_b)
-    if len(a.top_cells()) != 1 or len(b.top_cells()) != 1:
-        print("FAIL: top frozen: each GDS must have exactly one top cell")
-        return 1
+def compare_outside(a, b, free):
+    """Differences outside the free cells, and the number of cells compared."""
     top_a, top_b = a.top_cell(), b.top_cell()
     problems = []
     if top_a.name != top_b.name:
@@ -106,7 +93,6 @@ def main():
         problems.append(f"database units differ: {a.dbu} in A, {b.dbu} in B")
 
     keys_a, keys_b = layer_keys(a), layer_keys(b)
-    free = set(args.free)
     cells_a = {a.cell(i).name for i in reached(a, top_a, free)}
     cells_b = {b.cell(i).name for i in reached(b, top_b, free)}
     if cells_a != cells_b:
@@ -125,9 +111,29 @@ def main():
             continue
         compare_cell(name, a, a.cell(name), b, b.cell(name), keys_a, keys_b, problems)
         compared += 1
+    return problems, compared
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("gds_a")
+    parser.add_argument("gds_b")
+    parser.add_argument("--free", action="append", default=[],
+                        help="cell whose content may differ (its bounding box may not)")
+    args = parser.parse_args()
+
+    a = db.Layout()
+    a.read(args.gds_a)
+    b = db.Layout()
+    b.read(args.gds_b)
+    if len(a.top_cells()) != 1 or len(b.top_cells()) != 1:
+        print("FAIL: top frozen: each GDS must have exactly one top cell")
+        return 1
+    free = set(args.free)
+    problems, compared = compare_outside(a, b, free)
 
     print(f"top frozen: {compared} cells compared outside {', '.join(sorted(free)) or 'no free cell'}; "
-          f"{top_a.child_instances()} instances in the top cell")
+          f"{a.top_cell().child_instances()} instances in the top cell")
     if problems:
         for line in problems[:20]:
             print(f"  {line}")

@@ -2,18 +2,18 @@
 # signoff.mk : whole sign-off of the chosen steppings
 # ============================================================================
 
-STEPPINGS     ?= a b c
+STEPPINGS     ?= a b c d
 SIGNOFF_FLAGS ?=
 
 # The sign-off configurations run for the steppings in SIGNED, by default
 # all chosen ones. The others are built and checked, and steppings A and B
 # are held to their released checksums, so that their release runs still
-# cover the same layouts (STEPPINGS="a b c" SIGNED=c at a release that
-# changes stepping C alone).
+# cover the same layouts (STEPPINGS="a b c d" SIGNED=d at a release that
+# changes stepping D alone).
 SIGNED ?= $(STEPPINGS)
 
-ifneq ($(filter-out a b c,$(STEPPINGS)),)
-$(error STEPPINGS takes a, b and c, not $(filter-out a b c,$(STEPPINGS)))
+ifneq ($(filter-out a b c d,$(STEPPINGS)),)
+$(error STEPPINGS takes a, b, c and d, not $(filter-out a b c d,$(STEPPINGS)))
 endif
 ifneq ($(filter-out $(STEPPINGS),$(SIGNED)),)
 $(error SIGNED names $(filter-out $(STEPPINGS),$(SIGNED)), which STEPPINGS does not)
@@ -28,22 +28,28 @@ endif
 
 # Stepping B's layouts start from stepping A's partition, and its checks
 # compare its top with stepping A's. Stepping C's checks compare its
-# outlines with stepping A's final layouts.
+# outlines with stepping A's final layouts. Stepping D starts from stepping
+# C's final layouts, and its checks compare its GDS with stepping C's.
 SIGNOFF_LAYOUTS_a   := $(PART)-gds $(PART)-views $(TOP)-gds
 SIGNOFF_LAYOUTS_b   := $(PART)-gds $(TOP)-gds stepping-b-source $(PART_B)-synth $(PART_B)-gds $(PART_B)-views $(TOP_B)-gds
 SIGNOFF_LAYOUTS_c   := stepping-b-source stepping-c-source $(PART_C)-gds $(PART_C)-views $(TOP_C)-gds $(PART)-finish $(TOP)-finish
+SIGNOFF_LAYOUTS_d   := stepping-b-source stepping-c-source stepping-d-source $(PART_C)-gds $(PART_C)-views $(TOP_C)-gds \
+                       $(PART_D)-synth $(PART_D)-gds $(PART_D)-views $(TOP_D)-gds
 
 SIGNOFF_PARTITION_a := $(PART)
 SIGNOFF_PARTITION_b := $(PART_B)
 SIGNOFF_PARTITION_c := $(PART_C)
+SIGNOFF_PARTITION_d := $(PART_D)
 
 SIGNOFF_TOP_a       := $(TOP)
 SIGNOFF_TOP_b       := $(TOP_B)
 SIGNOFF_TOP_c       := $(TOP_C)
+SIGNOFF_TOP_d       := $(TOP_D)
 
 SIGNOFF_CHECKS_a    := check-released-a check-own check-noise-margin
 SIGNOFF_CHECKS_b    := check-released-b check-own-b check-noise-margin-b $(PART_B)-equiv
-SIGNOFF_CHECKS_c    := check-own-c
+SIGNOFF_CHECKS_c    := check-released-c check-own-c
+SIGNOFF_CHECKS_d    := check-own-d
 
 # $(call chosen,TABLE,STEPPINGS): the table's entries for those steppings
 chosen = $(foreach stepping,$(2),$($(1)_$(stepping)))
@@ -53,8 +59,8 @@ SIGNOFF_TOPS       := $(call chosen,SIGNOFF_TOP,$(SIGNED))
 SIGNOFF_CHECKS     := $(call chosen,SIGNOFF_CHECKS,$(STEPPINGS))
 SIGNOFF_JOBS       := signoff-layouts $(addprefix signoff-,$(SIGNOFF_PARTITIONS)) $(SIGNOFF_CHECKS) $(addprefix signoff-,$(SIGNOFF_TOPS))
 
-SIGNOFF_RUNS       := $(PART) $(PART_B) $(PART_C) $(TOP) $(TOP_B) $(TOP_C)
-CHECK_JOBS_ALL     := $(SIGNOFF_CHECKS_a) $(SIGNOFF_CHECKS_b) $(SIGNOFF_CHECKS_c)
+SIGNOFF_RUNS       := $(PART) $(PART_B) $(PART_C) $(PART_D) $(TOP) $(TOP_B) $(TOP_C) $(TOP_D)
+CHECK_JOBS_ALL     := $(SIGNOFF_CHECKS_a) $(SIGNOFF_CHECKS_b) $(SIGNOFF_CHECKS_c) $(SIGNOFF_CHECKS_d)
 
 # ============================================================================
 # Memory and stamps
@@ -84,7 +90,7 @@ PASSED := $(BUILD)/signoff_passed
 CHECK_JOBS ?= 3
 TOP_JOBS   := 2
 
-.PHONY: signoff signoff-all signoff-layouts $(addprefix signoff-layouts-,a b c) signoff-checks
+.PHONY: signoff signoff-all signoff-layouts $(addprefix signoff-layouts-,a b c d) signoff-checks
 
 # A job that fails leaves the others going, but nothing runs after failed
 # layouts. The stamps give the verdict at the end.
@@ -117,6 +123,7 @@ signoff-layouts: $(addprefix signoff-layouts-,$(STEPPINGS))
 signoff-layouts-a: $(SIGNOFF_LAYOUTS_a)
 signoff-layouts-b: $(SIGNOFF_LAYOUTS_b)
 signoff-layouts-c: $(SIGNOFF_LAYOUTS_c)
+signoff-layouts-d: $(SIGNOFF_LAYOUTS_d)
 
 # ============================================================================
 # Sign-off runs and checks
@@ -136,6 +143,7 @@ $(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%:
 signoff-$(TOP):   $(PASSED)/signoff-$(PART)
 signoff-$(TOP_B): $(PASSED)/signoff-$(PART_B)
 signoff-$(TOP_C): $(PASSED)/signoff-$(PART_C)
+signoff-$(TOP_D): $(PASSED)/signoff-$(PART_D)
 
 $(PASSED)/signoff-%:
 	@echo "signoff-$*: no passing run in $(BUILD), which the top's levels check reads" ; exit 1
@@ -150,11 +158,13 @@ $(addprefix job-,$(CHECK_JOBS_ALL)): job-%:
 # Released layouts
 # ============================================================================
 
-# Release 1.0's final layouts, by their paths in the build folder. Neither
-# DEF holds a date line, so every file is compared whole.
+# Released final layouts, by their paths in the build folder: release
+# 1.0's of steppings A and B, and release 1.1's of stepping C. No DEF holds
+# a date line, so every file is compared whole.
 RELEASED   := signoff/released.sha256
 RELEASED_a := $(PART)/6_final.def $(TOP)/6_final.def $(PART)/6_final.gds $(TOP)/6_final.gds
 RELEASED_b := $(PART_B)/6_final.gds $(TOP_B)/6_final.gds
+RELEASED_c := $(PART_C)/6_final.def $(TOP_C)/6_final.def $(PART_C)/6_final.gds $(TOP_C)/6_final.gds
 RULE       := ============================================================================
 
 # $(call released_list,FOLDER,FILES)
@@ -174,21 +184,21 @@ define released_check
 	done ; [ $$status -eq 0 ]
 endef
 
-.PHONY: check-released check-released-a check-released-b check-released-fault released-checksums
+.PHONY: check-released check-released-a check-released-b check-released-c check-released-fault released-checksums
 
 # The files are checked as they stand; make signoff builds them first.
 check-released:
-	@$(call released_check,$(RELEASED),$(BUILD),$(RELEASED_a) $(RELEASED_b))
+	@$(call released_check,$(RELEASED),$(BUILD),$(RELEASED_a) $(RELEASED_b) $(RELEASED_c))
 
-check-released-a check-released-b: check-released-%:
+check-released-a check-released-b check-released-c: check-released-%:
 	@$(call released_check,$(RELEASED),$(BUILD),$(RELEASED_$*))
 
 # Only at a release, from the build folder that was signed off
 released-checksums:
-	{ printf '%s\n' '# $(RULE)' '# released.sha256 : final layouts of steppings A and B' '# $(RULE)' '' \
+	{ printf '%s\n' '# $(RULE)' '# released.sha256 : final layouts of steppings A, B and C' '# $(RULE)' '' \
 	      '# Written by make released-checksums from the signed-off build folder,' \
 	      '# with paths relative to it, and read by make check-released.' '' ; \
-	  ( $(call released_list,$(BUILD),$(RELEASED_a) $(RELEASED_b)) ) ; } > $(RELEASED).new || { rm -f $(RELEASED).new ; exit 1 ; }
+	  ( $(call released_list,$(BUILD),$(RELEASED_a) $(RELEASED_b) $(RELEASED_c)) ) ; } > $(RELEASED).new || { rm -f $(RELEASED).new ; exit 1 ; }
 	mv $(RELEASED).new $(RELEASED)
 
 # A small DEF stands in for a layout: listed, its copy passes, and with one

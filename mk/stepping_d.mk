@@ -123,3 +123,21 @@ $(TOP_D_DIR)/6_final.gds: $(TOP_C_DIR)/6_final.odb $(D_DIR)/6_final.gds $(VIEWS_
 
 .PHONY: $(TOP_D)-gds
 $(TOP_D)-gds: $(TOP_D_DIR)/6_final.gds ;
+
+# ============================================================================
+# Change list
+# ============================================================================
+
+# What stepping D changes against stepping C's partition: the cell count of
+# the change, the metal and via layers that differ in the GDS, and the nets
+# that were routed again.
+$(D_DIR)/change_list.txt: $(D_DIR)/6_final.gds $(C_DIR)/6_final.gds checks/base_layers.py
+	{ echo "# Change of $(PART) from stepping C to stepping D, written by make from" ; \
+	  echo "# $(D_DIR)/reports/6_eco.cells.txt, a comparison of both GDS files and" ; \
+	  echo "# $(D_DIR)/reports/6_eco.nets.txt" ; \
+	  cat $(D_DIR)/reports/6_eco.cells.txt ; \
+	  $(PYTHON_EXE) checks/base_layers.py $(C_DIR)/6_final.gds $(D_DIR)/6_final.gds | grep -E '^(PASS|note: .*changed)' ; \
+	  echo "# nets routed again" ; \
+	  sed 's/^/  /' $(D_DIR)/reports/6_eco.nets.txt ; } > $@.new
+	grep -q '^PASS: base layers' $@.new || { rm -f $@.new ; echo "stepping D's base layers differ from stepping C's" ; exit 1 ; }
+	mv $@.new $@
