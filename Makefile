@@ -323,6 +323,7 @@ include mk/stepping_b.mk
 include mk/stepping_b_test.mk
 include mk/stepping_c.mk
 include mk/stepping_d.mk
+include mk/stepping_d_test.mk
 include mk/spares.mk
 include mk/path_groups.mk
 

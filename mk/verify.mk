@@ -8,7 +8,8 @@ SIGNOFF  ?= signoff
 CI_OUT   := $(BUILD)/ci
 LEVELS   := $(PART) $(TOP)
 
-.PHONY: test ci ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-early-$(PART) ci-early-$(TOP) ci-early-$(PART_C)
+.PHONY: test ci ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-bench-$(PART_D) ci-bench-$(TOP_D) \
+        ci-early-$(PART) ci-early-$(TOP) ci-early-$(PART_C)
 
 # ============================================================================
 # Testbenches, mutants and coverage
@@ -16,7 +17,7 @@ LEVELS   := $(PART) $(TOP)
 
 # The sign-off command runs both testbenches in Verilator, with mutants and
 # coverage, exactly as the sign-off run does.
-test: ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit
+test: ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-bench-$(PART_D) ci-bench-$(TOP_D) test-b-unit test-d-unit
 
 bench_checks := lock,design,bench,mutants,coverage
 
@@ -34,6 +35,14 @@ ci-bench-$(PART_B): stepping-b-source
 
 ci-bench-$(TOP_B): stepping-b-source
 	$(SIGNOFF) run signoff/$(TOP_B).toml --only lock,design,bench,coverage -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(TOP_B)
+
+# Stepping D's benches run on its patched copy, without mutants and
+# coverage, which its whole sign-off runs.
+ci-bench-$(PART_D): stepping-d-source
+	$(SIGNOFF) run signoff/$(PART_D).toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(PART_D)
+
+ci-bench-$(TOP_D): stepping-d-source
+	$(SIGNOFF) run signoff/$(TOP_D).toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(TOP_D)
 
 # The bad layout of the reserved-track check places the partition by its
 # abstract.
@@ -58,6 +67,7 @@ ci-early-$(PART_C): $(C_DIR)/3_place.odb
 # ============================================================================
 
 CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit test-b-unit-fault \
+            ci-bench-$(PART_D) ci-bench-$(TOP_D) test-d-unit test-d-unit-fault \
             ci-flow floorplan-check-test check-own-faults check-released-fault ci-early-$(PART) ci-early-$(TOP) ci-early-$(PART_C)
 
 ci:

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Stepping D is a metal-only revision of stepping C and is judged in the
-# same modes, with the same memories.
+# same modes.
 
 # ============================================================================
 # Modes
@@ -17,17 +17,3 @@ sdc  = ["constraints/cne_subcarrier_c.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cne_subcarrier.shift.sdc"]
-
-# ============================================================================
-# Memories
-# ============================================================================
-
-# The RAM models are stepping B's patched copies, with the testbench's own
-# load.
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["build/stepping_b/tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["build/stepping_b/tb/models/fakeram_256x128.sv"]

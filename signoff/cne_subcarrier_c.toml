@@ -11,3 +11,17 @@ design  = "designs/cne_subcarrier_c.json"
 synth = "build/cne_subcarrier_c/1_synth.v"
 def   = "build/cne_subcarrier_c/6_final.def"
 gds   = "build/cne_subcarrier_c/6_final.gds"
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+# The RAM models are stepping B's patched copies, with the testbench's own
+# load.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["build/stepping_b/tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/stepping_b/tb/models/fakeram_256x128.sv"]

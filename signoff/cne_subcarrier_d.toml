@@ -16,6 +16,20 @@ def   = "build/cne_subcarrier_d/6_final.def"
 gds   = "build/cne_subcarrier_d/6_final.gds"
 
 # ============================================================================
+# Memories
+# ============================================================================
+
+# The RAM models are stepping D's patched copies, with the testbench's own
+# loads.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["build/stepping_d/tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/stepping_d/tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
 # Frozen against stepping C
 # ============================================================================
 

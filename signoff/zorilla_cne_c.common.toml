@@ -4,7 +4,7 @@
 
 # Stepping D's top is stepping C's top layout and netlist with stepping D's
 # partition merged into the GDS, so it is judged in the same modes, with
-# the same memories, crossings and scan.
+# the same crossings and scan.
 
 # ============================================================================
 # Modes
@@ -18,20 +18,6 @@ sdc  = ["constraints/zorilla_cne_c.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/zorilla_cne.shift.sdc"]
-
-# ============================================================================
-# Memories
-# ============================================================================
-
-# The RAM models are stepping B's patched copies, with the testbench's own
-# load.
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["build/stepping_b/tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["build/stepping_b/tb/models/fakeram_256x128.sv"]
 
 # ============================================================================
 # Clock-domain crossings

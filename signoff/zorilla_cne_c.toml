@@ -30,3 +30,17 @@ lef    = "build/cne_subcarrier_c/views/cne_subcarrier.lef"
 gds    = "build/cne_subcarrier_c/6_final.gds"
 lib    = { slow = "build/cne_subcarrier_c/views/cne_subcarrier_slow.lib", typical = "build/cne_subcarrier_c/views/cne_subcarrier_typical.lib", fast = "build/cne_subcarrier_c/views/cne_subcarrier_fast.lib" }
 report = "build/signoff/cne_subcarrier_c/report.json"
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+# The RAM models are stepping B's patched copies, with the testbench's own
+# load.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["build/stepping_b/tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/stepping_b/tb/models/fakeram_256x128.sv"]

@@ -35,6 +35,20 @@ lib    = { slow = "build/cne_subcarrier_d/views/cne_subcarrier_slow.lib", typica
 report = "build/signoff/cne_subcarrier_d/report.json"
 
 # ============================================================================
+# Memories
+# ============================================================================
+
+# The RAM models are stepping D's patched copies, with the testbench's own
+# loads.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["build/stepping_d/tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/stepping_d/tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
 # Frozen against stepping C
 # ============================================================================
 
