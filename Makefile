@@ -21,6 +21,7 @@ help:
 	@echo "  make LEVEL-picture STAGE=3_place    layout picture of a stage"
 	@echo "  make doc-picture                    the README's picture of the routed top"
 	@echo "  make doc-pictures-c                 pictures of stepping C's routed partition and top"
+	@echo "  make $(PART)_d-eco             stepping D's metal-only change of stepping C's partition"
 	@echo "  make LEVEL-place-check              constraints, macros and supplies at placement"
 	@echo "  make LEVEL-floorplan-check          floorplan and scan targets"
 	@echo "  make $(PART)-views             abstract and timing views for the top"

@@ -305,8 +305,11 @@ are listed in the following table.
      - Moderate
      - Interface 4.3 states what bit 12 in a header covers, and that the
        monitor clears status only after the fourth record of a window.
-     - None. The top's frozen layout cannot mark each record, and no
-       testbench run clears status between a window's end and its headers.
+     - Open in steppings A, B and C, whose layouts stay as released.
+       Stepping D reports each window's saturation in status bit 13, which
+       holds in every header of the window (specification 14.1, 14.2),
+       covered by stepping D's partition and top testbench runs that clear
+       status between a window's end and its headers (runs SD1 and TD1).
    * - DR-26
      - The cell and flip-flop counts of section 10.3 were out of date.
      - Minor
@@ -489,3 +492,150 @@ findings are listed in the following table.
        stepping B's.
      - Stepping C's top sign-off, check ``gatesim`` from three random
        starts (run TC7)
+
+3. Stepping D
+=============
+
+The plan of stepping D was read by one reader who had no part in it, with
+the requirements and the plan, and five findings changed the plan before
+work started (DR-D1 to DR-D5). Section 14 of the specification was then read
+by another reader who had no part in it and had the requirements and that
+section with the sections it cites, who worked cases through it, including
+the Boolean function of every gate of the spare map (DR-D6 onward). The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-D1
+     - Stepping C keeps every reserved status bit in a flip-flop. An RTL
+       change that drives bit 13 from new logic leaves ``reserved_q[5]``
+       without a load, which a metal-only change cannot remove, so the
+       layout would keep a flip-flop with no partner and equivalence would
+       end undecided. A spare flip-flop as the output register would also
+       rewire the status output near the south edge and change the abstract.
+     - Serious
+     - The bit-13 output register is ``u_regs.reserved_q[5]``, whose D input
+       leaves its tie. Only the window flag takes a spare flip-flop
+       (specification 14.3).
+     - Stepping D's partition sign-off, checks ``equiv`` and ``frozen``
+       (run SD1), and the abstract compared with stepping C's (equal, run
+       ED1)
+   * - DR-D2
+     - The reason for bit 13 being right in every header leaned on the
+       interface's figure of about 2,200 cycles, which is no bound, since the
+       monitor can hold ``mon_res_ready`` low for any time.
+     - Minor
+     - The sequencer starts no block of the next window before the fourth
+       record is pushed, and the top takes that header before the record can
+       finish (specification 14.2).
+     - A top testbench run that holds ``mon_res_ready`` low for longer than
+       a 16-block window, with saturations in both windows (run TD1)
+   * - DR-D3
+     - The top's scan description counts only the top's own flip-flops, and
+       the scan check adds eight partition chains, so a top description
+       lengthened by eight would count the new flip-flops twice.
+     - Minor
+     - Only the partition's scan description grows, by one flip-flop
+       (specification 14.7).
+     - The project's scan shift simulation of stepping D at both levels
+       (run CK5)
+   * - DR-D4
+     - The spare list takes every instance named as a spare, and stepping D
+       keeps those names, so the hand-off would offer the used spares as free.
+     - Minor
+     - Stepping D's list gives only the free spares, and the used ones are
+       listed apart with their new function (specification 14.8).
+     - make handoff of stepping D, against stepping C's lists
+   * - DR-D5
+     - A top frozen against stepping A's netlist, as stepping B's is, would
+       compare stepping D with a netlist from which stepping C's resynthesized
+       top already differs.
+     - Minor
+     - The top's frozen start is stepping C's final top netlist, and the
+       project's GDS comparison is against stepping C's top.
+     - Stepping D's top sign-off, check ``frozen`` (run TD1), and the
+       project's top comparison (run CK5)
+   * - DR-D6
+     - Section 14 named no testbench run for bit 13. Stepping B's testbenches
+       saturate the noise sums, so on stepping D they would either fail on
+       bit 13 or leave it unchecked.
+     - Serious
+     - Stepping D's model and testbench patches check bits 12 and 13 of
+       every header against the model, with runs for DR-25's case, a
+       saturation in the last block of a window, a long stall of the monitor,
+       a reset alone and run cleared and set in mid-window
+       (specification 14.9).
+     - Stepping D's partition and top testbench runs (runs SD1 and TD1)
+   * - DR-D7
+     - A block still being processed when ``CONTROL.run`` is set again can
+       write a saturated update after the rising run, which then counts in
+       the new window although the block belongs to the abandoned one.
+     - Moderate
+     - Section 14.1 states the rule and how long firmware keeps run low to
+       keep the windows apart. A metal-only change has no spare state that
+       could mark each update with its window, so the behavior stays.
+     - None. It is stated, not tested.
+   * - DR-D8
+     - The abstract was said to be equal to stepping C's without a check,
+       and ``reserved_q[5]`` lies in the band along the south edge that the
+       abstract draws in detail.
+     - Moderate
+     - Stepping D's views stop unless its abstract equals stepping C's, on
+       which stepping C's top is routed.
+     - make of stepping D's views (run ED1)
+   * - DR-D9
+     - The status output path was said to stay as stepping C's, but the
+       multiplexer's feedback branch loads the QN of ``reserved_q[5]``.
+     - Minor
+     - Section 14.3 gives the clock-to-output arcs of ``status[13]`` in both
+       views, which the top's sign-off times.
+     - Stepping D's top sign-off, check ``slack`` (run TD1)
+   * - DR-D10
+     - The cycle in which bit 13 changes was left open against bit 3.
+     - Minor
+     - Section 14.1 states that bit 13 changes at the edge at which bit 3
+       rises.
+     - Stepping D's testbench runs, which compare every header with the
+       model (runs SD1 and TD1)
+   * - DR-D11
+     - The clock leaf of ``reserved_q[5]`` was not stated to be ungated,
+       though a closed gate at a window's end would lose the flag.
+     - Minor
+     - Section 14.3 names the leaf, and the change stops if it is gated.
+     - The change script (run ED1)
+   * - DR-D12
+     - The register map of the equivalence was not stated for the spare
+       flip-flop, which keeps its spare name.
+     - Minor
+     - Section 14.3 states that the check matches it by its function.
+       Sign-off's ``rtl`` check compares the final netlist with the RTL as
+       well.
+     - Stepping D's partition sign-off, checks ``equiv`` and ``rtl`` (run
+       SD1)
+   * - DR-D13
+     - The hold of the scan link into the flag was not given, and a
+       metal-only change cannot add a hold buffer.
+     - Minor
+     - Section 14.6 gives the hold of both scan links and the start of each
+       hold row.
+     - The flow's report of stepping D's window paths (run ED1) and the
+       sign-off's ``slack`` check in the shift mode (run SD1)
+   * - DR-D14
+     - The partition power that the top's drop analysis draws was left open,
+       though the analysis needs it.
+     - Minor
+     - Section 14.8 gives it, rounded up from stepping D's partition run.
+     - Stepping D's top sign-off, check ``ir`` (run TD1)
+   * - DR-D15
+     - The figure of 100,000 cycles read as a limit of the monitor.
+     - Minor
+     - Section 14.2 states that the stall has no bound.
+     - None needed
+

@@ -19,13 +19,16 @@ east edge. Its behavior at the ports is specified in the *zorilla-cne
 interface* document, and its floorplan, power and timing in the *zorilla-cne
 specification*.
 
-Three steppings are delivered. Stepping A is the frozen design. Stepping B
+Four steppings are delivered. Stepping A is the frozen design. Stepping B
 saturates the noise-power accumulators and reports it in status bit 12, with
 changes inside the partition only (specification, section 10). Stepping C is
 stepping B's function for ``clk_dsp`` at 1.1 GHz, a new layout of both levels
 from synthesis, in stepping A's outlines and with the top's ports in stepping
 A's places, so that the chip floorplan takes it unchanged (specification,
 section 13). Stepping C also carries spare cells for metal-only fixes.
+Stepping D is a metal-only revision of stepping C that reports the noise
+saturation of each window in status bit 13, built from stepping C's spare
+cells (specification, section 14).
 
 2. Deliverables
 ===============
@@ -47,8 +50,13 @@ SPEF                Both levels           Extracted parasitics, one per level: t
                                           TT and FF
 SDC                 Both levels           One per mode, func and shift
 Scan description    Both levels           Chain order, lengths and inversion counts
-Spare cells         Both levels           Stepping C only: each spare cell's instance,
-                                          cell, location and orientation
+Spare cells         Both levels           Steppings C and D: each spare cell's instance,
+                                          cell, location and orientation. Stepping D's
+                                          partition list holds only the free spares.
+Used spares         ``cne_subcarrier``    Stepping D only: each used spare cell with its
+                                          new function
+Change list         ``cne_subcarrier``    Stepping D only: the nets and the layers that
+                                          changed from stepping C
 ==================  ====================  ===============================================
 
 The top is not touched in stepping B, and the partition's outline, pins and
@@ -114,10 +122,57 @@ partition and top are new layouts at the faster clock. Its top netlist, SPEF,
 Liberty, GDS and functional SDC are its own. The LEF has stepping A's outline,
 pins and supply straps. The partition's pins are in stepping A's places.
 
+Stepping D changes the partition alone, in V0 and the metal and via layers
+above it. Its figures are listed below beside stepping C's, from its
+partition's run
+SD1
+and its top's run
+TD1.
+
+=================================  ==========================================  ==========================================================================
+Figure                             Stepping C                                  Stepping D
+=================================  ==========================================  ==========================================================================
+``clk_dsp``                        1.1 GHz (909 ps)                            1.1 GHz (909 ps)
+Spare cells                        288 per partition and 55 at the top,        12 of each partition's 288 used for the window flag (11 gates and one
+                                   with 48 and 15 tie cells                    flip-flop), the top's 55 as in stepping C
+Change from stepping C                                                         30 nets of the partition routed again. No cell added, removed, resized or
+                                                                               moved, and the top's layout unchanged.
+Layers changed                                                                 V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6
+                                                                               at the partition,
+                                                                               the same layers inside the partition cell and none outside it
+                                                                               at the top
+Worst setup slack, SS              +26.8 ps partition, +45.8 ps top            +26.8 ps partition,
+                                                                               not signed off yet (TD1) top
+Worst hold slack, FF               +6.5 ps partition, +10.2 ps top             +7.6 ps partition,
+                                                                               not signed off yet (TD1) top
+Static IR drop                     0.587% partition, 0.292% (VDD; VSS 0.296%)  0.587% partition,
+                                   top                                         not signed off yet (TD1) top
+Power at the workload              68.6 mW per partition, 553.7 mW at          68.65 mW per partition,
+                                   the top with all eight                      not signed off yet (TD1) at the top with all eight
+Partition abstract                 Stepping A's outline, pins in stepping      Byte-identical to stepping C's, with the same outline, pins and
+                                   A's edge stretches                          obstructions
+Scan chain lengths                 The same lengths as stepping B. Each top    Chain 4 holds one flip-flop more in each partition, 678, and eight more
+                                   chain ends on a top flip-flop beside its    in the block
+                                   ``scan_out`` pin
+Status bit 12                      ``noise_overflow``, sticky                  ``noise_overflow``, sticky
+Status bit 13                      0                                           ``window_overflow``, the saturation of the last window that ended
+=================================  ==========================================  ==========================================================================
+
+Stepping D's top netlist, LEF, Liberty, SPEF, SDC and scan description are
+stepping C's, and ``make handoff`` stops if they differ. Its top GDS, with
+stepping D's partition merged, and the partition's netlist, SPEF and scan
+description are new. In the functional mode the window logic has more than
+550 ps of setup slack at SS and more than 40 ps of hold slack at FF, and the
+partition's worst slacks in the flow's report are stepping C's
+(specification, section 14.6).
+
 The steppings are told apart at the ports in two ways. A scan shift
 through chain 5 or 7 takes 8 more clocks in stepping B, and a window that
-saturates a noise accumulator sets status bit 12 in stepping B only. The
-checksums of each stepping's files stand in its hand-off folder.
+saturates a noise accumulator sets status bit 12 in stepping B only.
+Stepping D is told apart from stepping C by chain 4, whose shift takes 8
+more clocks, and by status bit 13, which is set in the headers of a window
+in which a noise accumulator saturated. The checksums of each stepping's
+files stand in its hand-off folder.
 
 3. Placement and orientation
 ============================
@@ -213,10 +268,11 @@ Clock        Corner  Minimum  Mean   Maximum  Skew
 ``clk_mon``  FF      109.9    112.1  115.1    5.2
 ===========  ======  =======  =====  =======  =====
 
-Stepping C runs ``clk_dsp`` at 1.1 GHz (909 ps). Its block has a clock tree of
-its own, and its insertion delays are listed below in the same way, in ps
-(run CK3, on the layouts of stepping C's sign-off run TC7). Stepping B's
-tree is stepping A's.
+Steppings C and D run ``clk_dsp`` at 1.1 GHz (909 ps). Stepping C's block has
+a clock tree of its own, and its insertion delays are listed below in the
+same way, in ps (run CK3, on the layouts of stepping C's sign-off run TC7).
+Stepping B's tree is stepping A's. Stepping D's tree is stepping C's, apart
+from the window flag of each partition, which joins an ungated leaf.
 
 ===========  ======  =======  =====  =======  =====
 Clock        Corner  Minimum  Mean   Maximum  Skew
@@ -295,6 +351,13 @@ own top flip-flops, so the chain lengths are stepping B's. The scan
 description lists it last in its chain, with a note line. Stepping C's spare
 flip-flops are in no chain.
 
+In stepping D the window flag of each partition joins chain 4 after
+``u_sequencer.run_seen``, so chain 4 of the block is eight flip-flops longer
+than in stepping C. The partition's scan description of stepping D gives the
+order. The top's scan description is stepping C's, because its figures count
+only the top's own flip-flops of each chain. The free spare flip-flops of
+stepping D are in no chain.
+
 10. Known limitations
 =====================
 
@@ -304,7 +367,20 @@ The known limitations are listed below.
   accumulator can wrap at 2^14 and 2^15 on a noisy link of high power.
   Firmware for stepping A must keep the window at 2^13 or below. Stepping B
   saturates the accumulator and sets status bit 12, which covers every
-  saturation since the last clear (interface, section 4.3).
+  saturation since the last clear (interface, section 4.3). Stepping D also
+  reports each window's saturation in status bit 13 of that window's
+  headers, so its firmware may clear the status at any time.
+* Stepping D is signed off by runs
+  SD1
+  and
+  TD1
+  with the result
+  SIGNOFF PASS for the partition with --record (SD1) and --release (SD2); the top's run TD1 had not ended.
+  Its top DEF is stepping C's, so the sign-off command's frozen check judges
+  only the top's netlist, ports, clock tree and logic. The project's GDS
+  comparison of the two steppings' tops covers placement, pins, pin order,
+  outline and base layers, with the result
+  Passed at the partition and the top (CK5).
 * The SRAM macros have abstract views only, with timing at the typical corner.
   Their timing at the slow and fast corners is derated from it, and the figures
   that rest on it are estimates (specification, sections 8.3 and 8.4). The kit
@@ -329,7 +405,9 @@ The known limitations are listed below.
   one unit. Their inputs are tied low through tie cells, which a fix must cut
   away from the inputs that it uses, and each spare flip-flop's clock pin is
   tied and must be joined to the clock leaf beside it (specification, section
-  13.6).
-* In stepping C the partition's pins lie within stepping A's edge stretches
-  but not all in stepping A's places, which matters only to a top that reads
-  the partition's abstract. The block's own ports are in stepping A's places.
+  13.6). Stepping D uses 12 spares of each partition for the window flag, and
+  its spare list of the partition holds only the free ones.
+* In steppings C and D the partition's pins lie within stepping A's edge
+  stretches but not all in stepping A's places, which matters only to a top
+  that reads the partition's abstract. The block's own ports are in stepping
+  A's places.

@@ -230,11 +230,18 @@ Bits   Field                 Meaning
                              is offered on ``res_*``.
 7:4    ``window``            The window exponent in force
 11:8   reserved              0
-12     ``noise_overflow``    0 in stepping A. Sticky in stepping B: a noise
-                             accumulator saturated since the last clear.
-                             Set in the cycle after the bank write of a
-                             saturated word.
-15:13  reserved              0
+12     ``noise_overflow``    0 in stepping A. Sticky in steppings B, C and
+                             D: a noise accumulator saturated since the last
+                             clear. Set in the cycle after the bank write of
+                             a saturated word.
+13     ``window_overflow``   0 in steppings A, B and C. In stepping D, a
+                             noise accumulator saturated in a block of the
+                             last window that ended. Changes at the edge at
+                             which bit 3 rises and holds until the next
+                             window's end. 0 after reset. Neither
+                             ``CONTROL.clear_status`` nor an abandoned window
+                             changes it.
+15:14  reserved              0
 =====  ====================  ================================================
 
 When the partition takes the burst that holds a window's last block after it
@@ -245,12 +252,31 @@ sampled on ``tap_data`` with ``tap_valid`` high at rising edge n of
 the rise can come later.
 
 A record header carries the status word of the cycle in which the top forms
-it, and the top may form the headers of a window's records up to about 2,200
-``clk_dsp`` cycles after the window ends, when the monitor link is busy. Bit
-12 in a header therefore covers every saturation from the last clear up to
-that cycle. To tell which window saturated, the monitor writes
-``CONTROL.clear_status`` only after it has received the fourth record of a
-window.
+it. When the monitor link is busy the top forms the headers of a window's
+records after the window ends, typically within about 2,200 ``clk_dsp``
+cycles, and later for as long as the monitor holds ``mon_res_ready`` low.
+Bit 12 in a header therefore covers every saturation from the last clear up
+to that cycle.
+
+Bit 13 in every header of a window is that window's, however long the
+monitor holds ``mon_res_ready`` low. The partition starts no block of the
+next window until the last beats of the window's fourth record are in its
+output registers, and the top forms a record's header before the record can
+finish. Every header of a window is therefore formed before the next window
+ends.
+
+The use of ``CONTROL.clear_status`` depends on the stepping. In steppings A,
+B and C the monitor writes it only after it has received the fourth record
+of a window, so that bit 12 tells which window saturated. In stepping D the
+monitor may write it at any time and reads the saturation of each window
+from bit 13 of that window's headers.
+
+A saturation counts in bit 13 of the window that is open when its update is
+written, and setting ``CONTROL.run`` opens a new window. A block still being
+processed when run is set again can therefore count in the new window. To
+keep the windows apart, the monitor leaves run low for at least 9,452
+``clk_dsp`` cycles, the time of the four blocks that full capture halves can
+hold.
 
 5. Result link
 ==============

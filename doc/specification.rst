@@ -1375,3 +1375,364 @@ Top clock slew at TT                  31.6 ps (TB6)    32.5 ps          60 ps
 
 The partition's macros stand where stepping A's do (section 5.2), and the
 top keeps stepping A's eight partitions in two rows facing the spine.
+
+14. Stepping D
+==============
+
+14.1 Window overflow
+--------------------
+
+Stepping D is a metal-only revision of stepping C that reports the noise
+saturation of each window. Its sign-off configurations are
+``cne_subcarrier_d`` and ``zorilla_cne_d``, and the modules keep their names.
+Steppings A, B and C stay as released. Status bit 13 is listed below for each
+stepping.
+
+=========  =====================  ====================================================
+Stepping   Bit 13                 Meaning
+=========  =====================  ====================================================
+A, B, C    Reserved               Reads 0
+D          ``window_overflow``    A noise accumulator update saturated in a block of
+                                  the last window that ended
+=========  =====================  ====================================================
+
+At the end of each window bit 13 takes whether a noise accumulator saturated
+in any block of that window, the updates of the last block included. It
+changes at the clock edge at which status bit 3 (``window_end``) rises, holds
+its value until the next window's end and is 0 after the partition's reset.
+``CONTROL.clear_status`` does not change it. A window that is abandoned
+because ``CONTROL.run`` was cleared has no end and does not change it
+either.
+
+A saturation counts in the window that is open when its update is written,
+and a rising ``CONTROL.run`` opens a new window. An update of a block that
+is still being processed when ``CONTROL.run`` is set again therefore counts
+in the new window, although that block's data does not reach the new
+window's accumulators. Firmware that must keep the two windows apart leaves
+``CONTROL.run`` low until the blocks already taken are done, which is at
+most four blocks of section 8.3 (9,452 cycles) with both capture halves
+full.
+
+Bit 12 keeps its meaning of section 10.1. It is sticky, is set by the same
+saturated updates and is cleared by ``CONTROL.clear_status``.
+
+14.2 Bit 13 in the record headers
+---------------------------------
+
+The top copies the status word into a record header in the cycle in which it
+forms the header, which can come long after the window's end. The figure of
+about 2,200 cycles in the interface document (section 4.3) is typical and is
+not a bound, because the monitor may hold ``mon_res_ready`` low for any time.
+Bit 13 is still correct in every header of a window, however long the link
+stalls, for the two reasons below.
+
+* The sequencer starts no block of the next window until the last beats of
+  the current window's fourth record are in the partition's output
+  registers. While ``window_closing`` is set it holds the first transform of
+  the next block.
+* The top takes a record's header before the partition can finish that
+  record.
+
+Every header of a window is therefore formed before the next window's first
+block starts, and so before the next window's end, which is the first cycle
+in which bit 13 can change again.
+
+Bit 12 in a header still covers every saturation from the last clear up to
+the cycle in which the top forms the header. In stepping D the firmware may
+therefore write ``CONTROL.clear_status`` at any time and read the saturation
+of each window from bit 13 of that window's headers. In steppings A, B and C
+the rule of the interface document (section 4.3) stands, and status is
+cleared only after the fourth record of a window has been received.
+
+14.3 Logic
+----------
+
+The RTL change, a patch on stepping C's RTL, passes two signals of the
+sequencer to ``cne_regs``. ``window_start`` is the sequencer's one-cycle
+pulse in the cycle in which ``window_end`` rises, given only for a window
+that ends with ``run`` high. ``run_rise`` is ``run`` and not ``run_seen``,
+with which a rising ``CONTROL.run`` restarts the window. The flag is held in
+the two registers listed below. Both are reset to 0 by the partition's reset
+(``rst_boundary_n``).
+
+=====================  =====================================================
+Register               Next value
+=====================  =====================================================
+``window_saturated``   ``noise_saturated`` or (``window_saturated`` and not
+                       (``window_start`` or ``run_rise``))
+``reserved_q[5]``      ``window_saturated`` when ``window_start`` is high,
+                       otherwise held. Drives status bit 13.
+=====================  =====================================================
+
+``noise_saturated`` is ``update_write`` and ``sum_saturated`` of either noise
+update path, X or Y, the event that sets bit 12. A saturation in the cycle of
+``window_start`` counts for the next window. The sequencer raises
+``window_start`` only when no update path is busy, so the last block's
+updates have all reached ``window_saturated`` by then.
+
+Bit 13 is held in stepping C's reserved flip-flop of that bit,
+``u_regs.reserved_q[5]``, on the ungated leaf ``clknet_leaf_55_clk_dsp``.
+Its D input leaves its tie, and its QN also feeds the multiplexer of section
+14.4. The register, its clock arrival, the inverter to the ``status[13]`` pin
+and the partition's abstract therefore stay as in stepping C, and the
+equivalence check finds a partner for the register in the synthesized
+netlist. The feedback branch (47.3 um) loads the QN, so the clock-to-output
+arc of ``status[13]`` in the partition's slow view grows from 326 ps to
+377 ps (177 ps to 200 ps in the fast view), which the top's sign-off times.
+Only the window flag takes a spare flip-flop, whose register the equivalence
+check matches by its function, since the spare keeps its name.
+
+14.4 Spare cells used
+---------------------
+
+The logic takes 12 of the partition's 288 spare cells, 11 gates and one
+flip-flop, from group 5 beside the noise update paths and group 9 in the
+sequencer. They are listed below. The location is the cell's lower-left
+corner, and each length, in um, is the routed length of the whole net. A QN
+net carries the complement of its register.
+
+======================  ====================  =====  ================  ==================================================  ==============================
+Instance                Cell                  Group  Location (um)     Nets                                                Function
+======================  ====================  =====  ================  ==================================================  ==============================
+``spare_5_8_NOR2x1``    NOR2x1_ASAP7_75t_L    5      103.518, 22.950   A takes the QN of                                   ``update_write`` and
+                                                                       ``u_spectra.u_noise_x.update_write`` (26.6) and B   ``sum_saturated`` of X
+                                                                       that of ``u_spectra.u_noise_x.sum_saturated``
+                                                                       (19.1). Y drives ``window_saturated_x`` (1.7).
+``spare_5_9_NOR2x1``    NOR2x1_ASAP7_75t_L    5      104.490, 22.680   A takes the QN of                                   ``update_write`` and
+                                                                       ``u_spectra.u_noise_y.update_write`` (55.7) and B   ``sum_saturated`` of Y
+                                                                       that of ``u_spectra.u_noise_y.sum_saturated``
+                                                                       (24.2). Y drives ``window_saturated_y`` (0.8).
+``spare_5_13_OR2x2``    OR2x2_ASAP7_75t_SL    5      104.868, 23.490   A takes ``window_saturated_x`` (1.7) and B          ``noise_saturated``
+                                                                       ``window_saturated_y`` (0.8). Y drives
+                                                                       ``window_noise_saturated`` (35.9).
+``spare_9_23_SDFHx1``   SDFHx1_ASAP7_75t_L    9      75.060, 18.090    CLK takes ``clknet_leaf_36_clk_dsp`` (30.9), D      ``window_saturated`` register
+                                                                       ``window_saturated_next`` (5.5), SE the scan
+                                                                       enable net of ``u_sequencer.run_seen`` (58.6) and
+                                                                       SI the QN of ``u_sequencer.run_seen`` (7.9). QN
+                                                                       drives ``window_saturated_n`` (7.4).
+``spare_9_0_INVx2``     INVx2_ASAP7_75t_L     9      75.708, 14.580    A takes the QN of ``u_sequencer.window_start``      ``window_start``
+                                                                       (36.4). Y drives ``window_start`` (3.7).
+``spare_9_6_NAND2x1``   NAND2x1_ASAP7_75t_L   9      77.814, 15.390    A takes ``run``, the output of the inverter on the  Not ``run_rise``
+                                                                       QN of ``u_regs.run`` (73.5), and B the QN of
+                                                                       ``run_seen`` (7.9). Y drives
+                                                                       ``window_run_rise_n`` (0.9).
+``spare_9_7_NAND2x1``   NAND2x1_ASAP7_75t_L   9      78.786, 15.390    A takes the QN of ``window_start`` (36.4) and B     ``window_start`` or
+                                                                       ``window_run_rise_n`` (0.9). Y drives               ``run_rise``
+                                                                       ``window_restart`` (3.7).
+``spare_9_8_NOR2x1``    NOR2x1_ASAP7_75t_L    9      75.492, 15.660    A takes ``window_saturated_n`` (7.4) and B          ``window_saturated`` and not
+                                                                       ``window_restart`` (3.7). Y drives                  the restart
+                                                                       ``window_keep`` (1.7).
+``spare_9_13_OR2x2``    OR2x2_ASAP7_75t_SL    9      76.734, 16.470    A takes ``window_noise_saturated`` (35.9) and B     ``noise_saturated`` or
+                                                                       ``window_keep`` (1.7). Y drives                     ``window_keep``
+                                                                       ``window_collect`` (2.2).
+``spare_9_10_AND2x2``   AND2x2_ASAP7_75t_SL   9      78.138, 15.390    A takes ``window_collect`` (2.2) and B the true     Next value of
+                                                                       value of ``rst_boundary_n``, net559 at the          ``window_saturated``
+                                                                       inverter on its QN (52.8). Y drives
+                                                                       ``window_saturated_next`` (5.5).
+``spare_9_21_AOI22x1``  AOI22x1_ASAP7_75t_L   9      76.842, 17.010    A1 takes ``window_start`` (3.7), A2                 ``window_start`` ?
+                                                                       ``window_saturated_n`` (7.4), B1 the QN of          ``window_saturated`` :
+                                                                       ``window_start`` (36.4) and B2 the QN of            ``reserved_q[5]``
+                                                                       ``u_regs.reserved_q[5]`` (47.3). Y drives
+                                                                       ``window_overflow_select`` (2.8).
+``spare_9_11_AND2x2``   AND2x2_ASAP7_75t_SL   9      78.732, 15.660    A takes ``window_overflow_select`` (2.8) and B      Next value of
+                                                                       net559 (52.8). Y drives ``window_overflow_next``    ``reserved_q[5]``
+                                                                       (42.2) to ``u_regs.reserved_q[5]``/D.
+======================  ====================  =====  ================  ==================================================  ==============================
+
+The kit has no 2:1 multiplexer, and the AOI22 of the two complements gives
+the multiplexer of bit 13 directly, without the inverter that section 13.6
+pairs with an AO22. The flag flip-flop takes the ungated leaf of
+``run_seen``, so that no window end is lost behind a closed clock gate.
+``u_regs.reserved_q[5]`` stands by the south edge at 107.244, 1.890 um,
+which makes ``window_overflow_next`` the longest new net.
+
+14.5 The change
+---------------
+
+Stepping D is a script on stepping C's final partition database. It takes
+the spare group nearest to the four noise registers and the one nearest to
+``run_seen``, takes the cells of each kind in index order, moves their used
+inputs off the tie nets onto the nets of section 14.4 and gives each output a
+new net. The tie cell of the D input of ``reserved_q[5]`` stays, with its
+output left without a load. The flag joins the scan chain of ``run_seen``
+(section 14.7). No cell is added, removed, resized or moved, and the fill
+stays.
+
+The change touches 30 nets, which are routed again by incremental global
+and detailed routing, with no violation in detailed routing. The clock leaf
+and the scan enable net keep their wires, and the router only adds the
+flag's pins to them.
+
+The partition's abstract of stepping D is byte-identical to stepping C's,
+with the same outline, pins and obstructions, so the top keeps stepping C's
+layout (section 14.8).
+
+14.6 Timing at 909 ps
+---------------------
+
+The window logic is timed with stepping C's constraints on stepping D's final
+layout and its extracted parasitics, in the flow's report of run
+ED1.
+Its worst paths are listed below, in ps.
+
+==========  =============================  ===========================  =======  =======
+Check       Endpoint                       Worst path from              SS       FF
+==========  =============================  ===========================  =======  =======
+Setup       Flag flip-flop, D              ``u_noise_y.update_write``,  +552.2   +714.9
+                                           through
+                                           ``window_noise_saturated``
+Setup       ``u_regs.reserved_q[5]``, D    ``rst_boundary_n``           +574.8   +730.3
+Hold        Flag flip-flop, D                                           +112.9   +53.9
+Hold        ``u_regs.reserved_q[5]``, D                                 +88.0    +43.3
+==========  =============================  ===========================  =======  =======
+
+Both hold rows start at the flag flip-flop, through ``window_keep`` back into
+its own D input and through the multiplexer into ``reserved_q[5]``. At FF the
+worst setup path into ``reserved_q[5]`` starts at ``u_sequencer.window_start``
+instead of ``rst_boundary_n``. The scan links on both
+sides of the flag are timed in the same report. The link into the flag, from
+``run_seen``, has +81.0 ps of hold at SS and +31.2 ps at FF, and the link
+after it, to ``u_spectra.u_terms.error_im[2]``/SI, +31.7 ps and +14.5 ps. The
+partition's worst slacks in the flow's final report are stepping C's,
++19.88 ps of setup and +8.05 ps of hold. The sign-off figures are listed in
+section 14.9.
+
+14.7 Scan
+---------
+
+The flag flip-flop joins scan chain 4 right after ``run_seen``, which shares
+its clock leaf. Its scan input takes the QN of ``run_seen``, and its QN drives
+the scan input of ``u_spectra.u_terms.error_im[2]``, which followed
+``run_seen`` in stepping C. Chain 4 grows from 677 to 678 flip-flops. Chains
+3, 4 and 7 then hold 678 and the others 677, so the lengths still differ by
+one at most. The top's chain 4 becomes eight flip-flops longer, one in each
+partition.
+
+Only the partition's scan description changes. The top's description stays
+as stepping C's, because its figures count the top's own flip-flops of each
+chain, to which the chains of the eight partitions are added. The scan shift
+simulation runs through every chain at both levels. It passed in run CK5,
+with 256 bits compared on every chain and no mismatch. The partition's chains
+hold 677 to 678 flip-flops and the top's 6,091 to 6,100, where chain 4 holds
+6,099 against stepping C's 6,091.
+
+14.8 Masks and hand-off
+-----------------------
+
+The base layers, which are all mask layers other than V0 and the metal and
+via layers above it, are stepping C's. The project's GDS comparison checks
+this at the partition and at the top, in run
+CK5.
+The layers that differ from stepping C are
+V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6
+at the partition and
+the same layers inside the partition cell and none outside it
+at the top.
+
+The sign-off of ``cne_subcarrier_d`` checks the layout against stepping C's
+final DEF. Its frozen table keeps the base layers, ports, pins, pin order,
+outline and clock tree, the tree apart from the spare flip-flop that joins
+the leaf. Its goals are no cell added, removed, resized or moved, and it
+reports the nets rerouted. Its equivalence check proves the final netlist
+equal to the synthesized stepping-D RTL, and passed in run
+SD1.
+
+The top's layout is stepping C's DEF, netlist, abstract, constraints and scan
+description, with stepping D's partition merged into the GDS. The frozen
+check of ``zorilla_cne_d`` starts from stepping C's final top netlist and
+keeps its ports, netlist, clock tree and logic. The sign-off command refuses
+a start DEF equal to the final one, so it does not judge the top's
+placement, pins, pin order, outline or base layers. The project's GDS
+comparison of stepping D's top with stepping C's covers them. The top's
+analysis draws each partition's power as stepping D's partition figure
+rounded up, which is
+68.7 mW, an estimate on the RAMs' typical-only views.
+
+Stepping D's hand-off folder holds the same views as stepping C's. The top's
+netlist, abstract, Liberty views, parasitics, constraints and scan
+description are stepping C's, and the hand-off stops if they differ. The
+partition's constraints are stepping C's as well. The top GDS and the
+partition's netlist, parasitics and scan description are stepping D's. The
+partition's spare list holds only the free spares. A second list gives each
+used spare with its new function, and a change list gives the nets and the
+layers that changed.
+
+14.9 Results
+------------
+
+The sign-off figures of stepping D are listed below beside stepping C's. The
+partition's come from run
+SD1
+and the top's from run
+TD1.
+Setup is at SS and hold at FF, in the functional mode. Power and drop rest on
+the RAMs' typical-only views and are estimates.
+
+====================================  ===============  =====================================================  ==========
+Figure                                Stepping C       Stepping D                                             Limit
+====================================  ===============  =====================================================  ==========
+Partition setup slack                 +26.8 ps         +26.8 ps           met
+Partition hold slack                  +6.5 ps          +7.6 ps            met
+Partition power at the workload       68.65 mW         68.65 mW
+Partition static drop                 0.587%           0.587%                    2.0%
+Partition clock slew at TT            39.2 ps          39.2 ps               60 ps
+Top setup slack                       +45.8 ps         not signed off yet (TD1)                 met
+Top hold slack                        +10.2 ps         not signed off yet (TD1)                  met
+Top power at the workload             553.7 mW         not signed off yet (TD1)
+Top static drop, VDD and VSS          0.292% and       not signed off yet (TD1)             1.0%
+                                      0.296%
+Top clock slew at TT                  32.5 ps          not signed off yet (TD1)                     60 ps
+====================================  ===============  =====================================================  ==========
+
+The checks of the change are listed below.
+
+==================================  ====================================================================================
+Check                               Result
+==================================  ====================================================================================
+Cells changed and nets rerouted     0 cells added, removed, resized or moved and 30 nets rerouted in the flow. The
+                                    sign-off's frozen check gives
+                                    the same, 0 and 30 (SD1)
+Partition equivalence               Passed, the final netlist against the synthesized stepping-D RTL
+                                    (SD1)
+Scan shift simulation               Passed at both levels (CK5), every chain over 256 bits
+GDS comparison with stepping C      Passed at the partition and the top (CK5)
+Testbenches                         Partition 12 of 12 runs passed (SD1), top 12 of 12 (VD1), unit testbench passed
+==================================  ====================================================================================
+
+Stepping D's model and testbench patches, applied after stepping B's to
+copies, check bits 12 and 13 of every record header against the model. The
+partition testbench also fails if bit 13 changes in any cycle other than the
+one at which bit 3 rises. A header's bit 12 is taken at the window's end
+unless a ``CONTROL.clear_status`` reaches the partition before the top forms
+the header, so the top testbench accepts for each header the window-end
+status or one left by a later write, in order. Every stepping-C run passes
+on stepping D, and the top has the four runs listed below.
+
+=========================  ===================================================================
+Top run                    Case
+=========================  ===================================================================
+``+test=status_clear``     DR-25's case. A window saturates and is abandoned, and in the next
+                           window, with ``mon_res_ready`` held low, one write packet carries
+                           ``clear_status`` and an out-of-range ``WINDOW`` write after the first
+                           header has left. Bit 2 of each header shows on which side of the
+                           clear it was formed, which fixes its bit 12.
+``+test=window_flag``      A saturation in the last block of a window that run abandons, then a
+                           clean window, and the reverse order on a second subcarrier
+``+test=window_hold``      Records held for 45,000 cycles, longer than a 16-block window, with
+                           saturations in the windows before and after the held one
+``+test=window_restart``   ``CONTROL.run`` cleared and set again in mid-window, then
+                           ``rst_dsp_n`` alone while a subcarrier saturates
+=========================  ===================================================================
+
+A noise accumulator saturates only while a window of w = 14 or 15 is in
+force, since below that the leak of a full accumulator exceeds any term. The
+shortest window that can end with a saturation therefore lasts 2^14 blocks,
+about 37.5 million cycles, beyond any testbench run. No run of either level
+shows bit 13 set in a header, so the runs catch a flag that follows bit 12
+or never clears, but not one that never sets. The unit testbench of
+``cne_regs`` (``make test-d-unit``) drives the status registers directly
+through 4,000 windows of five kinds and checks bits 12 and 13 after every
+edge. It fails on a flag that never clears and on one that never sets
+(``make test-d-unit-fault``), and the partition's mutant that holds the
+flag at 0, which survives the partition testbench, is caught only there.
+The final netlist is proved equal to the synthesized RTL.

@@ -113,6 +113,14 @@ MS5    485254b     three steppings   memory           n/a      n/a      n/a    n
 SB5    485254b     cne_subcarrier_b  sign-off, whole  +26.9    0        +8.7   n/a       0      9,876    c3_signoff_memory.rst
 TB7    485254b     zorilla_cne_b     sign-off, whole  +46.8    0        +11.0  n/a       0      136,245  c3_signoff_memory.rst
 MS6    485254b     two tops          memory           n/a      n/a      n/a    n/a       n/a    n/a      c3_signoff_memory.rst
+ED1    e471130     cne_subcarrier_d  6_final, GDS     +19.9    0        +8.1   0         0      9,974    d1_stepping_d.rst
+SD0    worktree    cne_subcarrier_d  sign-off piece   +26.8    0        +7.6   n/a       0      9,974    d1_stepping_d.rst
+TD0    worktree    zorilla_cne_d     sign-off piece   +45.8    0        +10.2  n/a       n/a    136,522  d1_stepping_d.rst
+CK5    a0c066b     two levels, D     own checks       +20.8    0        +9.5   n/a       n/a    n/a      d1_stepping_d.rst
+FZ4    trial       zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
+SD1    535790c     cne_subcarrier_d  sign-off, whole  +26.8    0        +7.6   n/a       0      9,974    d1_stepping_d.rst
+VD1    535790c     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
+SD2    535790c     cne_subcarrier_d  release run      +26.8    0        +7.6   n/a       0      9,974    d1_stepping_d.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -214,4 +222,13 @@ all three steppings within it, and MS5 its memory log. SB5 and TB7 ran
 stepping B's configurations without flags in a scratch clone beside M2, so
 that MS6 measured two top sign-offs side by side. FZ3 tried the frozen
 check of stepping B's top again.
+
+ED1 is stepping D's change on stepping C's final partition, whose DEF stayed
+the same from commit d447b0d to 535790c. SD0 and TD0 were pieces of stepping
+D's sign-off before its testbench patch, CK5 is ``make check-own-d``, whose
+WNS and hold are those of its flat timing, and VD1 the top's testbench alone.
+SD1 is stepping D's partition sign-off with ``--record``, SD2 with
+``--release``, and TD1 the top's with ``--record`` (record
+``d1_stepping_d.rst``). FZ4 tried the frozen check of stepping D's top with
+stepping C's top DEF as its start.
 

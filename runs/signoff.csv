@@ -40,6 +40,21 @@ cne_subcarrier_c,setup_slack_ns,0.026798
 cne_subcarrier_c,synth_cells,26185
 cne_subcarrier_c,timed_endpoints,23566
 cne_subcarrier_c,wire_length_um,200561
+cne_subcarrier_d,bench_block_cycles,2286
+cne_subcarrier_d,cell_area_um2,4957.71
+cne_subcarrier_d,core_area_um2,16563.8
+cne_subcarrier_d,die_area_um2,16563.8
+cne_subcarrier_d,eco_cells,0
+cne_subcarrier_d,eco_nets,30
+cne_subcarrier_d,excepted_endpoints,0
+cne_subcarrier_d,exceptions,2
+cne_subcarrier_d,hold_slack_ns,0.007586
+cne_subcarrier_d,period_ns,0.909
+cne_subcarrier_d,power_mw,68.6517
+cne_subcarrier_d,setup_slack_ns,0.026798
+cne_subcarrier_d,synth_cells,26409
+cne_subcarrier_d,timed_endpoints,23572
+cne_subcarrier_d,wire_length_um,200841
 zorilla_cne,cell_area_um2,3734.77
 zorilla_cne,core_area_um2,84130.1
 zorilla_cne,die_area_um2,229346

@@ -8,12 +8,15 @@ and the error power spectrum over a window of 2^w blocks, and at each
 window's end returns 64 taps of residual impulse response and 64 lags of
 noise autocorrelation per polarization to the link monitor. The partition
 `cne_subcarrier` (two transform engines, 11 SRAMs) is hardened once and
-placed eight times under the top `zorilla_cne`. Three steppings are
+placed eight times under the top `zorilla_cne`. Four steppings are
 delivered. Stepping A runs at 1.0 GHz. Stepping B saturates the noise
 accumulators and reports it in status bit 12, and is built by an ECO on
 stepping A's routed partition. Stepping C is stepping B's function laid out
 again from synthesis for `clk_dsp` at 1.1 GHz (909 ps), in stepping A's
-outlines and with spare cells for metal-only fixes.
+outlines and with spare cells for metal-only fixes. Stepping D is a
+metal-only revision of stepping C that reports each window's saturation in
+status bit 13 (`window_overflow`), built from 12 of stepping C's spare cells
+in V0 and the metal and via layers above it.
 
 ![Routed zorilla_cne top](doc/images/zorilla_cne_routed.png)
 
@@ -42,27 +45,27 @@ checksums (record `runs/c4_release_1_1.rst`). Steppings A and B rebuild from
 the present scripts to release 1.0's checksums (runs LAB2 and M2), so their
 figures stand.
 
-| Target | Requirement | Stepping A | Stepping B | Stepping C | Runs |
-|---|---|---|---|---|---|
-| Clock | clk_dsp 1.0 GHz (stepping C 1.1 GHz), clk_mon 500 MHz | 1.0 ns | 1.0 ns | 0.909 ns | |
-| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | S13, SB4, SC4 |
-| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | 26,185 cells, 11 SRAMs, and 288 spare cells | S13, SB4, SC4 |
-| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | 13,053 cells, and 55 spare cells | S14, TB6, TC7 |
-| ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | n/a | SB4 |
-| Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | +26.8 ps, +6.5 ps | S13, SB4, SC4 |
-| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | +45.8 ps, +10.2 ps | S14, TB6, TC7 |
-| Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | S13, SB4, SC4 |
-| Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | the same, with stepping A's port places | S14, TB6, TC7 |
-| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | 7.3% partition, 7.0% top | own checks, CK2, CK3 |
-| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | 0.587% | S13, SB4, SC4 |
-| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | 0.292% (VDD; VSS 0.296%) | S14, TB6, TC7 |
-| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | 68.65 mW partition, 553.7 mW top | S13, SB4, SC4, S14, TB6, TC7 |
-| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | 39.2 ps partition, 32.5 ps top | S13, SB4, SC4, S14, TB6, TC7 |
-| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | 515.1 to 627.3 ps, mean 541.1, skew 112.2 | C1, CK3 |
-| Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | 42.0 ps (path groups) | own checks, CK2, PG5 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | S13, SB4, S14, TB6, SC4, TC7 |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S13, SB4, S14, TB6, SC4, TC7 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` (release 1.0) | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` (release 1.0) | SIGNOFF PASS at both levels with `--record` (SC4, TC7) and with `--release` in one `make signoff` (release 1.1: SC6, 29 passed; TC8, 30 passed) | S13, S14, SB4, TB6 (M1), SC4, TC7, SC6, TC8 (M2) |
+| Target | Requirement | Stepping A | Stepping B | Stepping C | Stepping D | Runs |
+|---|---|---|---|---|---|---|
+| Clock | clk_dsp 1.0 GHz (steppings C and D 1.1 GHz), clk_mon 500 MHz | 1.0 ns | 1.0 ns | 0.909 ns | 0.909 ns | |
+| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | 2,286 cycles | S13, SB4, SC4, SD1 |
+| Partition size | about 26,000 cells, 11 SRAMs | 25,343 cells, 11 SRAMs | 25,632 cells from the patched RTL; the ECO adds 162 cells to stepping A's layout and removes 2 | 26,185 cells, 11 SRAMs, and 288 spare cells | stepping C's layout, 12 of its 288 spare cells rewired | S13, SB4, SC4, ED1 |
+| Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | 13,053 cells, and 55 spare cells | stepping C's layout and netlist | S14, TB6, TC7 |
+| ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | n/a | 0 added, removed, resized or moved, 30 nets rerouted | SB4, SD1 |
+| Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | +26.8 ps, +6.5 ps | +26.8 ps, +7.6 ps | S13, SB4, SC4, SD1 |
+| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | +45.8 ps, +10.2 ps | not signed off yet (TD1) | S14, TB6, TC7, TD1 |
+| Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | the same | S13, SB4, SC4, SD1 |
+| Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | the same, with stepping A's port places | stepping C's | S14, TB6, TC7 |
+| SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | 7.3% partition, 7.0% top | 7.3% partition, 7.0% top | own checks, CK2, CK3, CK5 |
+| Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | 0.587% | 0.587% | S13, SB4, SC4, SD1 |
+| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | 0.292% (VDD; VSS 0.296%) | not signed off yet (TD1) | S14, TB6, TC7, TD1 |
+| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | 68.65 mW partition, 553.7 mW top | 68.65 mW partition, top not signed off yet (TD1), top | S13, SB4, SC4, S14, TB6, TC7, SD1, TD1 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | 39.2 ps partition, 32.5 ps top | 39.2 ps partition, top not signed off yet (TD1), top | S13, SB4, SC4, S14, TB6, TC7, SD1, TD1 |
+| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | 515.1 to 627.3 ps, mean 541.1, skew 112.2 | 515.5 to 627.3 ps, mean 541.1, skew 111.8 | C1, CK3, CK5 |
+| Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | 42.0 ps (path groups) | not measured apart | own checks, CK2, PG5 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 29 and 19, top not signed off yet (TD1) | S13, SB4, S14, TB6, SC4, TC7, SD1, TD1 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top not signed off yet (TD1) | S13, SB4, S14, TB6, SC4, TC7, SD1, TD1 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` (release 1.0) | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` (release 1.0) | SIGNOFF PASS at both levels with `--record` (SC4, TC7) and with `--release` in one `make signoff` (release 1.1: SC6, 29 passed; TC8, 30 passed) | SIGNOFF PASS for the partition with `--record` (SD1, 29 passed) and `--release` (SD2, 30 passed); the top's `--record` run TD1 had not ended at this commit | S13, S14, SB4, TB6 (M1), SC4, TC7, SC6, TC8 (M2), SD1, SD2, TD1 |
 
 ## Status
 
@@ -88,6 +91,17 @@ TC8 (top, 30 passed), and passed the project's checks of all three
 steppings (CK4): "signoff: all 11 jobs passed". Stepping C's partition and
 top had passed with `--record` before (SC4, TC7), on the same layouts.
 
+Stepping D is built by make from a clean checkout as a metal-only change of
+stepping C (run ED1, commit 535790c): the script on stepping C's final
+partition database rewires 12 spare cells, adds, removes, resizes and moves
+no cell, and routes 30 nets again. Its partition GDS equals stepping C's on
+every layer below V0, and its top GDS equals stepping C's outside the
+partitions and on their base layers (CK5). Its partition abstract equals
+stepping C's. The partition passed sign-off with `--record` (SD1, 29
+passed, commit 535790c) and with `--release` (SD2, 30 passed, its record check within 2% of SD1's figures). The top's run with `--record` (TD1) had not ended at this commit. Release 1.2 has not
+been made: its one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a b c
+d" SIGNED=d` from a clean checkout has not run.
+
 Closed:
 
 - Specification (stepping C in section 13), interface document, design
@@ -112,10 +126,21 @@ Closed:
   output, and 288 spare cells per partition and 55 at the top. The
   starting picture (runs PG1 to PG4) and the runs that decided each change
   are in `runs/c1_starting_picture.rst` and `runs/c2_stepping_c.rst`.
+- Stepping D: status bit 13 `window_overflow` as an RTL patch on stepping
+  C's (`eco/stepping_d`), with patches of the model and testbenches that
+  check bits 12 and 13 of every header, four new top runs and a unit
+  testbench of the status bits. The script on stepping C's final partition
+  database takes 11 spare gates and one spare flip-flop, cuts their ties and
+  the tie of `reserved_q[5]`, joins the flip-flop to an ungated clock leaf
+  and to scan chain 4, and routes 30 nets again (ED1). The top is stepping
+  C's layout with stepping D's partition merged into its GDS. Design review
+  DR-D1 to DR-D15.
 - The project's own checks: `make check-own` (nine checks, stepping A),
-  `make check-own-b` (ten, stepping B) and `make check-own-c` (ten,
-  stepping C, with check-outline-a, which holds both outlines and every top
-  port to stepping A's). Each fails on its bad input in `make ci`.
+  `make check-own-b` (ten, stepping B), `make check-own-c` (ten, stepping
+  C, with check-outline-a, which holds both outlines and every top port to
+  stepping A's) and `make check-own-d` (twelve, stepping D, with the GDS
+  comparisons of both levels against stepping C's). Each fails on its bad
+  input in `make ci`.
 - `make signoff` takes `STEPPINGS` (default `a b c`) and `SIGNED` (the
   steppings whose sign-off configurations run, default all chosen), runs
   the partitions side by side, the project's checks one after another and
@@ -130,14 +155,33 @@ Closed:
   schedule fits with about 9 GiB to spare. A run of all six configurations
   takes about 8 hours and has not run whole (record
   `runs/c3_signoff_memory.rst`).
-- `make handoff` writes `build/handoff/a`, `b` and `c`, stepping C's with
-  both levels' spare-cell lists (run on M2's build folder).
+- `make handoff` writes `build/handoff/a`, `b`, `c` and `d`, stepping C's
+  with both levels' spare-cell lists, and stepping D's with the free spares
+  only, the used spares with their function and the change list (run on
+  M2's build folder for a, b and c, and on the main build folder for all
+  four).
 - Pictures of stepping C's routed partition and top in the specification's
   section 13 (`make doc-pictures-c`).
-- The locked limits of all three steppings are copied unchanged.
+- The locked limits of all three steppings are copied unchanged, and
+  stepping D includes stepping C's. `make check-released` holds steppings
+  A, B and C to the checksums of releases 1.0 and 1.1.
 
 Open:
 
+- Release 1.2: the one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a
+  b c d" SIGNED=d` from a clean checkout has not run, nor has stepping D's
+  top with `--release`. The top's `--record` run TD1 had not ended at this commit, so stepping D's top is not signed off.
+- No testbench run shows bit 13 set in a header. A noise accumulator
+  saturates only in windows of 2^14 blocks or more, which no run can reach,
+  so a flag that never sets is caught only by the unit testbench of the
+  status bits and by equivalence with the RTL.
+- Review finding DR-D7: a block still being processed when `CONTROL.run` is
+  set again can count its saturation in the new window. The specification
+  states how long firmware keeps run low to avoid it, and no run tests it.
+- Stepping D's top: the frozen check refuses a start DEF that equals the
+  final one, so placement, pins, pin order, outline and base layers stand in
+  `signoff/pending` as tool items (run FZ4), and check-top-base-layers
+  stands in for them.
 - No `make signoff` of all six configurations of the three steppings has
   run whole (about 8 hours). Its phases have run: the layouts and checks of
   all three (MS4, M2), the partitions (M1, M2) and two tops side by side
@@ -147,9 +191,10 @@ Open:
   Placement, pins, pin order and outline stand in `signoff/pending` as tool
   items, and check-top-frozen stands in for them (runs FZ2 and FZ3 tried
   again).
-- Review finding DR-25: a record header can show a saturation of the next
-  window, or miss one that a clear took away (interface, section 4.3). No
-  testbench run clears status between a window's end and its headers.
+- Review finding DR-25 in steppings A, B and C: a record header can show a
+  saturation of the next window, or miss one that a clear took away
+  (interface, section 4.3). Stepping D's bit 13 answers it, and its top run
+  `status_clear` clears status between a window's end and its headers.
 - The RTL assertions of steppings A and B arm at the first low reset cycle,
   and their top's gate-level runs fail from some random start states
   (stepping A's released top netlist from 4 of 16 tried). Their release
@@ -176,18 +221,20 @@ Verilator and KLayout (ImageMagick for the pictures).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the testbenches of both steppings with mutants and coverage (the stepping-B top without mutants), the unit testbench of the noise update path, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: the testbenches of steppings A and B with mutants and coverage (the stepping-B top without mutants), stepping D's testbenches without them, the unit testbenches of the noise update path and of stepping D's status bits with their failing cases, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
 | `make cne_subcarrier-gds`, `make zorilla_cne-gds` | Stepping A's partition and top from RTL to the streamed layout |
 | `make cne_subcarrier_b-eco` | Stepping B: the patches of `eco/` applied to a copy, and the ECO on stepping A's final partition database |
 | `make cne_subcarrier_b-gds`, `make zorilla_cne_b-gds` | Stepping B's partition layout, and the top's layout with it merged |
 | `make cne_subcarrier_b-equiv` | Stepping B's netlist proved equal to the patched RTL |
 | `make check-own`, `make check-own-b`, `make check-own-c` | The project's own checks on the final layouts of stepping A, B and C |
 | `make cne_subcarrier_c-gds`, `make zorilla_cne_c-gds`, `make spare-lists` | Stepping C's layouts at 909 ps, and the lists of its spare cells |
+| `make cne_subcarrier_d-eco`, `make cne_subcarrier_d-gds`, `make zorilla_cne_d-gds` | Stepping D: the patches of `eco/stepping_d` applied to a copy, the change on stepping C's final partition database, and the top's layout with it merged |
+| `make check-own-d`, `make test-d-unit` | The project's checks of stepping D with both GDS comparisons, and the unit testbench of its status bits |
 | `make path-groups-b`, `make path-groups-c` | Stepping B's and C's final layouts timed at 909 ps by path group |
 | `make feed-points-c` | Stepping C's top IR-drop sources, from its final DEF |
 | `make signoff` | The steppings named in `STEPPINGS` (default `a b c`) from a clean checkout to GDS, then their partitions' sign-off side by side, the project's checks, and the tops' sign-off two at a time; the peak memory of each job and of the whole run goes to `build/signoff_memory.txt`; `SIGNOFF_FLAGS` takes `--record` or `--release` |
-| `make check-released` | Stepping A's and B's final DEF and GDS files against the checksums of release 1.0 |
-| `make handoff` | `build/handoff/a`, `b` and `c`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, and for stepping C both levels' spare-cell lists, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
+| `make check-released` | Stepping A's, B's and C's final DEF and GDS files against the checksums of releases 1.0 and 1.1 |
+| `make handoff` | `build/handoff/a`, `b`, `c` and `d`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, and for stepping C both levels' spare-cell lists, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
 | `make feed-points` | The top's IR-drop sources, from its final DEF |
 
 `build/` holds every generated file and can be a link to a folder outside
@@ -200,13 +247,13 @@ both levels rebuild to the same DEF and GDS checksums.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | Stepping A's RTL: `common/` wrappers and package, `partition/`, `top/` |
-| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, and in `eco/stepping_c` stepping C's patch after them |
+| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_c` stepping C's patch after them, and in `eco/stepping_d` stepping D's |
 | `model/` | Bit-exact reference model |
 | `tb/` | Testbenches and simulation models of the RAMs and the clock gate |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Layout flow: setup, floorplan, power grid, placement, clock tree, routing, finish, reports, views; settings per level, `LEVEL_c` for stepping C; `stepping_b/` holds the ECO, `stepping_c/` the spare cells and the path-group report |
+| `flow/` | Layout flow: setup, floorplan, power grid, placement, clock tree, routing, finish, reports, views; settings per level, `LEVEL_c` for stepping C; `stepping_b/` holds the ECO, `stepping_c/` the spare cells and the path-group report, `stepping_d/` stepping D's change |
 | `tools/` | Tool commands, synthesis script, equivalence job |
 | `checks/`, `tests/` | The project's own checks, their benches and their bad inputs |
 | `scripts/` | Generators of the twiddle ROM and of the top's IR-drop feed points |
-| `signoff/` | Sign-off configurations of the three steppings, locked limits, release 1.0's checksums and pending items |
+| `signoff/` | Sign-off configurations of the four steppings, locked limits, the released checksums and pending items |
 | `runs/` | Table of runs and their records, and the recorded sign-off figures |
