@@ -124,10 +124,7 @@ pins and supply straps. The partition's pins are in stepping A's places.
 
 Stepping D changes the partition alone, in V0 and the metal and via layers
 above it. Its figures are listed below beside stepping C's, from its
-partition's run
-SD1
-and its top's run
-TD1.
+partition's run SD1 and its top's run TD1.
 
 =================================  ==========================================  ==========================================================================
 Figure                             Stepping C                                  Stepping D
@@ -137,18 +134,15 @@ Spare cells                        288 per partition and 55 at the top,        1
                                    with 48 and 15 tie cells                    flip-flop), the top's 55 as in stepping C
 Change from stepping C                                                         30 nets of the partition routed again. No cell added, removed, resized or
                                                                                moved, and the top's layout unchanged.
-Layers changed                                                                 V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6
-                                                                               at the partition,
+Layers changed                                                                 V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 at the partition,
                                                                                the same layers inside the partition cell and none outside it
                                                                                at the top
-Worst setup slack, SS              +26.8 ps partition, +45.8 ps top            +26.8 ps partition,
-                                                                               not signed off yet (TD1) top
-Worst hold slack, FF               +6.5 ps partition, +10.2 ps top             +7.6 ps partition,
-                                                                               not signed off yet (TD1) top
-Static IR drop                     0.587% partition, 0.292% (VDD; VSS 0.296%)  0.587% partition,
-                                   top                                         not signed off yet (TD1) top
-Power at the workload              68.6 mW per partition, 553.7 mW at          68.65 mW per partition,
-                                   the top with all eight                      not signed off yet (TD1) at the top with all eight
+Worst setup slack, SS              +26.8 ps partition, +45.8 ps top            +26.8 ps partition, top not signed off yet (TD1)
+Worst hold slack, FF               +6.5 ps partition, +10.2 ps top             +7.6 ps partition, top not signed off yet (TD1)
+Static IR drop                     0.587% partition, 0.292% (VDD; VSS 0.296%)  0.587% partition, top not signed off yet (TD1)
+                                   top
+Power at the workload              68.6 mW per partition, 553.7 mW at          68.65 mW per partition, top not signed off yet (TD1)
+                                   the top with all eight
 Partition abstract                 Stepping A's outline, pins in stepping      Byte-identical to stepping C's, with the same outline, pins and
                                    A's edge stretches                          obstructions
 Scan chain lengths                 The same lengths as stepping B. Each top    Chain 4 holds one flip-flop more in each partition, 678, and eight more
@@ -370,17 +364,11 @@ The known limitations are listed below.
   saturation since the last clear (interface, section 4.3). Stepping D also
   reports each window's saturation in status bit 13 of that window's
   headers, so its firmware may clear the status at any time.
-* Stepping D is signed off by runs
-  SD1
-  and
-  TD1
-  with the result
-  SIGNOFF PASS for the partition with --record (SD1) and --release (SD2); the top's run TD1 had not ended.
-  Its top DEF is stepping C's, so the sign-off command's frozen check judges
+* Stepping D's partition passed sign-off with ``--record`` (SD1) and
+  ``--release`` (SD2). The top's run with ``--record`` (TD1) had not ended at this commit. Its top DEF is stepping C's, so the sign-off command's frozen check judges
   only the top's netlist, ports, clock tree and logic. The project's GDS
   comparison of the two steppings' tops covers placement, pins, pin order,
-  outline and base layers, with the result
-  Passed at the partition and the top (CK5).
+  outline and base layers, and passed at the partition and the top (CK5).
 * The SRAM macros have abstract views only, with timing at the typical corner.
   Their timing at the slow and fast corners is derated from it, and the figures
   that rest on it are estimates (specification, sections 8.3 and 8.4). The kit

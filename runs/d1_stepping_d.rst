@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================================================
-ED1, CK5, SD1, SD2, TD1: stepping D
+ED1, LD1, CK5, SD1, SD2, TD1: stepping D
 =====================================================================
 
 Stepping D adds status bit 13 ``window_overflow`` to stepping C as a
@@ -52,6 +52,12 @@ obstruction lines within the south edge's band, and the clock-to-output arc
 of ``status[13]`` came to 355 ps at SS against 377 ps with the multiplexer in
 group 9 and 326 ps in stepping C. The multiplexer stays in group 9, and the
 abstract equals stepping C's. The views now stop on any difference.
+
+LD1 is ``make signoff-layouts STEPPINGS="c d" NUM_THREADS=4`` in a clean
+clone of commit 2af638c with an empty build folder (02:37 to 02:43 UTC, 5
+min 22 s). Stepping C came out at release 1.1's checksums, and stepping D's
+files equal those of ED1: partition DEF ``36d08f5c``, partition GDS
+``625ba139``, top GDS ``0b79ce3a`` and netlist ``720351d9``.
 
 2. Checks of the project (CK5)
 ==============================

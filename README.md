@@ -91,14 +91,15 @@ TC8 (top, 30 passed), and passed the project's checks of all three
 steppings (CK4): "signoff: all 11 jobs passed". Stepping C's partition and
 top had passed with `--record` before (SC4, TC7), on the same layouts.
 
-Stepping D is built by make from a clean checkout as a metal-only change of
-stepping C (run ED1, commit 535790c): the script on stepping C's final
-partition database rewires 12 spare cells, adds, removes, resizes and moves
-no cell, and routes 30 nets again. Its partition GDS equals stepping C's on
-every layer below V0, and its top GDS equals stepping C's outside the
-partitions and on their base layers (CK5). Its partition abstract equals
-stepping C's. The partition passed sign-off with `--record` (SD1, 29
-passed, commit 535790c) and with `--release` (SD2, 30 passed, its record check within 2% of SD1's figures). The top's run with `--record` (TD1) had not ended at this commit. Release 1.2 has not
+Stepping D is built by make as a metal-only change of stepping C (run ED1,
+commit 535790c): the script on stepping C's final partition database
+rewires 12 spare cells, adds, removes, resizes and moves no cell, and routes
+30 nets again. A clean clone of commit 2af638c rebuilt steppings C and D from RTL to GDS in 5 min 22 s, with stepping C at release 1.1's checksums and stepping D at those of ED1 (run LD1). Its partition GDS equals stepping C's on every
+layer other than V0 and the metal and via layers above it, and its top GDS
+equals stepping C's outside the partitions and on their base layers (CK5).
+Its partition abstract equals stepping C's. The partition passed sign-off
+with `--record` (SD1, 29 passed, commit 535790c) and with `--release` (SD2,
+30 passed, its record check within 2% of SD1's figures). The top's run with `--record` (TD1) had not ended at this commit. Release 1.2 has not
 been made: its one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a b c
 d" SIGNED=d` from a clean checkout has not run.
 
