@@ -1565,7 +1565,11 @@ flag's pins to them.
 
 The partition's abstract of stepping D is byte-identical to stepping C's,
 with the same outline, pins and obstructions, so the top keeps stepping C's
-layout (section 14.8).
+layout (section 14.8). The build of the views stops on any difference. A
+trial that took the multiplexer from the group by the registers (group 10),
+to shorten the feedback branch of section 14.3, changed 38 obstruction lines
+in the band along the south edge and was not kept. The change gives the same
+DEF with 4 and with 8 threads and in a clean clone (run LD1).
 
 14.6 Timing at 909 ps
 ---------------------
