@@ -572,7 +572,9 @@ findings are listed in the following table.
        saturation in the last block of a window, a long stall of the monitor,
        a reset alone and run cleared and set in mid-window
        (specification 14.9).
-     - Stepping D's partition and top testbench runs (runs SD1 and TD1)
+     - Stepping D's partition and top testbench runs (runs SD1 and TD1),
+       the partition's long run ``window_long``, the only one that ends a
+       saturated window (run WL1), and the unit testbench of the status bits
    * - DR-D7
      - A block still being processed when ``CONTROL.run`` is set again can
        write a saturated update after the rising run, which then counts in

@@ -1731,12 +1731,17 @@ Top run                    Case
 A noise accumulator saturates only while a window of w = 14 or 15 is in
 force, since below that the leak of a full accumulator exceeds any term. The
 shortest window that can end with a saturation therefore lasts 2^14 blocks,
-about 37.5 million cycles, beyond any testbench run. No run of either level
-shows bit 13 set in a header, so the runs catch a flag that follows bit 12
-or never clears, but not one that never sets. The unit testbench of
+about 35 million cycles, beyond the time of a sign-off run. No sign-off run
+of either level shows bit 13 set in a header, so those runs catch a flag
+that follows bit 12 or never clears, but not one that never sets. Two runs
+outside the sign-off cover it. The partition testbench's run
+``window_long`` (``make test-d-window-long``) loads the noise banks at full
+scale, ends a window at w = 14 and finds bit 13 set in all four headers,
+then clears status and finds it clear after the next window at w = 4. It
+took 2 min 21 s for 35,068,800 cycles (run WL1). The unit testbench of
 ``cne_regs`` (``make test-d-unit``) drives the status registers directly
 through 4,000 windows of five kinds and checks bits 12 and 13 after every
-edge. It fails on a flag that never clears and on one that never sets
-(``make test-d-unit-fault``), and the partition's mutant that holds the
-flag at 0, which survives the partition testbench, is caught only there.
-The final netlist is proved equal to the synthesized RTL.
+edge. Both fail on a flag that never sets (``make test-d-window-long-fault``
+and ``make test-d-unit-fault``), which is the one mutant of the new logic
+that survives the sign-off's runs. The final netlist is proved equal to the
+synthesized RTL.

@@ -121,8 +121,29 @@ clock tree, with the flag's flip-flop excepted from the tree, and the
 equivalence check proved the final netlist equal to the synthesized
 stepping-D RTL. The hold slack grew by 1.1 ps, on a net that the change
 routed again. The one surviving mutant of the new logic holds the flag at 0.
-No testbench run ends a window that saturated (specification 14.9), so only
-the unit testbench of the status bits catches it (``make test-d-unit``).
+No sign-off run ends a window that saturated (specification 14.9), so it is
+caught by the unit testbench of the status bits (``make test-d-unit``) and by
+the long run below.
+
+WL1 is ``make test-d-window-long``: the partition testbench's run
+``window_long`` on stepping D's RTL in Verilator, outside the sign-off and
+``make ci``. It loads the noise banks at full scale (``ffffffffffffffff``;
+the ``saturate`` run's word never saturates at w = 14), sends the 2^14
+blocks of a window at w = 14, then clears status and runs a window at w = 4.
+It took 2 min 21 s, 38 s to build and 102 s for 35,068,800 cycles. The same
+run on a flag that never sets failed at cycle 35,030,469.
+
+::
+
+   BENCH header window 0 kind 0 polarization 0: status 30e9 window_overflow 1 noise_overflow 1
+   BENCH header window 1 kind 0 polarization 0: status 0049 window_overflow 0 noise_overflow 0
+   BENCH window_overflow set in 4 record headers
+   BENCH PASS
+   test-d-window-long: fails on stepping_d_flag_stuck: ERROR cycle 35030469: record 0 header: STATUS.window_overflow 0, expected 1
+
+The run was added to the testbench patch after SD1, SD2 and TD1, which ran
+the testbench of commit 535790c. The 12 partition runs of the sign-off gave
+the same BENCH and ERROR lines with and without it.
 
 TD1 started at 01:54 UTC on the levels of SD1 and had not ended when this record was written.
 
@@ -131,4 +152,5 @@ TD1 started at 01:54 UTC on the levels of SD1 and had not ended when this record
 
 Release 1.2, one ``make signoff SIGNOFF_FLAGS=--release STEPPINGS="a b c
 d" SIGNED=d`` from a clean checkout, has not run. The top's release run of
-stepping D has not run. No testbench run shows bit 13 set in a header.
+stepping D has not run. No sign-off testbench run shows bit 13 set in a
+header; only WL1 does.

@@ -122,6 +122,7 @@ SD1    535790c     cne_subcarrier_d  sign-off, whole  +26.8    0        +7.6   n
 VD1    535790c     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
 SD2    535790c     cne_subcarrier_d  release run      +26.8    0        +7.6   n/a       0      9,974    d1_stepping_d.rst
 LD1    2af638c     steppings C, D    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
+WL1    worktree    cne_subcarrier_d  testbench, long  n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -232,5 +233,6 @@ SD1 is stepping D's partition sign-off with ``--record``, SD2 with
 ``--release``, and TD1 the top's with ``--record`` (record
 ``d1_stepping_d.rst``). FZ4 tried the frozen check of stepping D's top with
 stepping C's top DEF as its start. LD1 rebuilt steppings C and D from RTL to
-GDS in a clean clone.
+GDS in a clean clone, and WL1 is the partition testbench's long run of a
+saturated window.
 

@@ -1,7 +1,8 @@
 Stepping D: the model's window flag and window_overflow (status bit 13),
 checks of bits 12 and 13 in every record header at both levels, a later
 test-only RAM load, the top's window overflow runs, and a unit testbench
-of the status overflow bits.
+of the status overflow bits. The partition testbench also has window_long,
+a run that ends a saturated window of 2^14 blocks.
 
 --- model/cne_model_pkg.sv
 +++ model/cne_model_pkg.sv
@@ -164,7 +165,26 @@ of the status overflow bits.
        end
 --- tb/cne_subcarrier_tb.sv
 +++ tb/cne_subcarrier_tb.sv
-@@ -199,11 +199,13 @@
+@@ -47,6 +47,10 @@
+   localparam int BLOCK_DRAIN       = 7000;
+   localparam int CLEAR_SETTLE      = 4;
+ 
++  // A window of 2^14 blocks, about 35 million cycles
++  localparam int LONG_WINDOW       = 14;
++  localparam int LONG_WATCHDOG     = 40_000_000;
++
+   localparam logic [3:0] CONTROL = 4'd0;
+   localparam logic [3:0] WINDOW  = 4'd1;
+ 
+@@ -152,6 +156,7 @@
+   int     errors            = 0;
+   bit     finished          = 1'b0;
+   longint cycle             = 0;
++  longint watchdog_cycles   = WATCHDOG_CYCLES;
+   int     tone_bin;
+   int     cut_beat;
+   int     forced_style      = -1;
+@@ -199,11 +204,13 @@
    int     reset_cycles      = 0;
    bit     reset_acted       = 1'b0;
  
@@ -179,7 +199,7 @@ of the status overflow bits.
  
    // ==========================================================================
    // Failure reporting
-@@ -218,6 +220,7 @@
+@@ -218,6 +225,7 @@
               cycle, bursts_taken, records_received, ready_falls, expected_falls, model.engine.saturations);
      $display("BENCH noise_overflow set in %0d cycles under clear_status, in %0d record headers, clear in %0d",
               overflow_cycles, headers_set, headers_clear);
@@ -187,7 +207,22 @@ of the status overflow bits.
      if (errors == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -311,10 +314,16 @@
+@@ -236,9 +244,12 @@
+     end
+   endfunction
+ 
++  // A test can raise the limit while it runs
+   initial begin
+-    repeat (WATCHDOG_CYCLES) @(posedge clk_dsp);
+-    fail($sformatf("watchdog expired after %0d cycles", WATCHDOG_CYCLES));
++    while (cycle < watchdog_cycles) begin
++      @(posedge clk_dsp);
++    end
++    fail($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
+     finish_bench();
+   end
+ 
+@@ -311,10 +322,16 @@
        check_result();
      end
  
@@ -205,7 +240,7 @@ of the status overflow bits.
      // The model runs ahead of the design, so the bit may lag it but never lead it
      if (reset_acted && rst_dsp_n && (status[12] !== 1'b0) && (model.noise_saturations == 0)) begin
        fail("STATUS.noise_overflow set with no saturated update");
-@@ -380,18 +389,26 @@
+@@ -380,18 +397,26 @@
        window_times.push_back(cycle);
      end
  
@@ -233,7 +268,23 @@ of the status overflow bits.
      end
  
      beat_in_record++;
-@@ -695,9 +712,9 @@
+@@ -685,6 +710,15 @@
+   //
+   //   large     One window at w = 6 with random res_ready, for larger block
+   //             exponents and saturation in the inverse transform.
++  //   window_long
++  //             Noise banks loaded as in saturate, with all ones so that
++  //             they saturate at w = 14, and one burst of full-scale errors
++  //             sent as fast as ready allows for the 2^14 blocks of a
++  //             window, about 35 million cycles. Every header of that
++  //             window has window_overflow and noise_overflow set. After
++  //             clear_status, a window at w = 4 sends them both clear. The
++  //             run is far longer than a sign-off run and is made by make
++  //             test-d-window-long.
+   //   saturate  Noise banks loaded with +ram_load_word by the RAM model after
+   //             the first block, at w = 15, and full-scale errors. The bit
+   //             sets on the first saturated update, clear_status clears it,
+@@ -695,9 +729,9 @@
    //
    //   Every run checks the transform and record conversion of the model first,
    //   keeps the reserved status bits at 0 and noise_overflow at 0 until the
@@ -246,6 +297,110 @@ of the status overflow bits.
  
    task automatic run_workload();
      int    windows;
+@@ -1073,6 +1107,71 @@
+     end
+   endtask
+ 
++  task automatic run_window_long();
++    beat_t       beats [BURST_BEATS];
++    logic [63:0] load_word;
++    if (!$value$plusargs("ram_load_word=%h", load_word)) begin
++      fail("window_long needs +ram_load and +ram_load_word");
++      return;
++    end
++    watchdog_cycles = LONG_WATCHDOG;
++    apply_reset(RESET_CYCLES);
++    write_register(WINDOW, 32'(LONG_WINDOW));
++    model.load_noise_after_block(load_word);
++    start_run();
++
++    // The window that saturates, with w = 4 requested for the next one
++    make_burst(beats, STYLE_OVERFLOW);
++    for (int b = 0; b < (1 << LONG_WINDOW) / 2; b++) begin
++      send_burst(beats, 0, 0, 1'b1);
++      if (b == (1 << LONG_WINDOW) / 4) begin
++        write_register(WINDOW, 32'd4);
++        idle(CONFIG_SETTLE);
++        check_status("mid-window");
++        if (!status[12]) begin
++          fail("STATUS.noise_overflow not set in the long window");
++        end
++      end
++    end
++    fork
++      show_headers();
++    join_none
++    wait_records(RECORD_TIMEOUT);
++    idle(CONFIG_SETTLE);
++    check_status("after the long window");
++    if ((headers_window != 4) || (headers_set != 4)) begin
++      fail($sformatf("%0d headers with window_overflow set and %0d with noise_overflow, expected 4 and 4",
++                     headers_window, headers_set));
++    end
++
++    // clear_status leaves window_overflow, and a clean window clears it
++    write_register(CONTROL, 32'd3);
++    idle(CONFIG_SETTLE);
++    check_status("after clear_status");
++    send_bursts(BURSTS_PER_WINDOW, 0);
++    finish_records();
++    if ((headers_window != 4) || (headers_clear != 4)) begin
++      fail($sformatf("%0d headers with window_overflow set and %0d with noise_overflow clear, expected 4 and 4",
++                     headers_window, headers_clear));
++    end
++  endtask
++
++  // Header lines, sampled at the edge as the monitor samples the port
++  task automatic show_headers();
++    bit header;
++    header = 1'b1;
++    forever begin
++      @(posedge clk_dsp);
++      if (rst_dsp_n && res_valid && res_ready) begin
++        if (header) begin
++          $display("BENCH header window %0d kind %0d polarization %0d: status %h window_overflow %b noise_overflow %b",
++                   res_data[15:0], res_data[31:28], res_data[27], status, status[13], status[12]);
++        end
++        header = res_last;
++      end
++    end
++  endtask
++
+   // ==========================================================================
+   // Main
+   // ==========================================================================
+@@ -1099,18 +1198,19 @@
+ 
+     @(negedge clk_dsp);
+     case (test_name)
+-      "workload": run_workload();
+-      "reset":    run_reset();
+-      "window":   run_window();
+-      "stall":    run_stall();
+-      "framing":  run_framing();
+-      "large":    run_large();
+-      "latency":  run_latency();
+-      "exponent": run_exponent();
+-      "levels":   run_levels();
+-      "gaps":     run_gaps();
+-      "saturate": run_saturate();
+-      default:    fail($sformatf("unknown test %s", test_name));
++      "workload":    run_workload();
++      "reset":       run_reset();
++      "window":      run_window();
++      "stall":       run_stall();
++      "framing":     run_framing();
++      "large":       run_large();
++      "latency":     run_latency();
++      "exponent":    run_exponent();
++      "levels":      run_levels();
++      "gaps":        run_gaps();
++      "saturate":    run_saturate();
++      "window_long": run_window_long();
++      default:       fail($sformatf("unknown test %s", test_name));
+     endcase
+     idle(200);
+     if (model.pending_beats() != 0) begin
 --- tb/zorilla_cne_tb.sv
 +++ tb/zorilla_cne_tb.sv
 @@ -73,6 +73,18 @@

@@ -172,10 +172,15 @@ Open:
 - Release 1.2: the one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a
   b c d" SIGNED=d` from a clean checkout has not run, nor has stepping D's
   top with `--release`. The top's `--record` run TD1 had not ended at this commit, so stepping D's top is not signed off.
-- No testbench run shows bit 13 set in a header. A noise accumulator
-  saturates only in windows of 2^14 blocks or more, which no run can reach,
-  so a flag that never sets is caught only by the unit testbench of the
-  status bits and by equivalence with the RTL.
+- No sign-off testbench run shows bit 13 set in a header. A noise
+  accumulator saturates only in windows of 2^14 blocks or more, which no run
+  within the sign-off's time can reach. The partition testbench's long run
+  `window_long` (`make test-d-window-long`, 35 million cycles in 2 min 21 s,
+  run WL1) ends such a window with bit 13 set in all four headers, and with
+  the unit testbench it catches a flag that never sets, which the sign-off's
+  runs and mutants miss. The long run is outside `make ci` and the sign-off,
+  and SD1, SD2 and TD1 ran the testbench of commit 535790c, before it was
+  added.
 - Review finding DR-D7: a block still being processed when `CONTROL.run` is
   set again can count its saturation in the new window. The specification
   states how long firmware keeps run low to avoid it, and no run tests it.
@@ -231,6 +236,7 @@ Verilator and KLayout (ImageMagick for the pictures).
 | `make cne_subcarrier_c-gds`, `make zorilla_cne_c-gds`, `make spare-lists` | Stepping C's layouts at 909 ps, and the lists of its spare cells |
 | `make cne_subcarrier_d-eco`, `make cne_subcarrier_d-gds`, `make zorilla_cne_d-gds` | Stepping D: the patches of `eco/stepping_d` applied to a copy, the change on stepping C's final partition database, and the top's layout with it merged |
 | `make check-own-d`, `make test-d-unit` | The project's checks of stepping D with both GDS comparisons, and the unit testbench of its status bits |
+| `make test-d-window-long`, `make test-d-window-long-fault` | Stepping D's partition testbench through a saturated window of 2^14 blocks in Verilator, about 2.5 minutes and outside `make ci`, and the same run failing on a window flag that never sets |
 | `make path-groups-b`, `make path-groups-c` | Stepping B's and C's final layouts timed at 909 ps by path group |
 | `make feed-points-c` | Stepping C's top IR-drop sources, from its final DEF |
 | `make signoff` | The steppings named in `STEPPINGS` (default `a b c`) from a clean checkout to GDS, then their partitions' sign-off side by side, the project's checks, and the tops' sign-off two at a time; the peak memory of each job and of the whole run goes to `build/signoff_memory.txt`; `SIGNOFF_FLAGS` takes `--record` or `--release` |
