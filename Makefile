@@ -22,6 +22,7 @@ help:
 	@echo "  make doc-picture                    the README's picture of the routed top"
 	@echo "  make doc-pictures-c                 pictures of stepping C's routed partition and top"
 	@echo "  make $(PART)_d-eco             stepping D's metal-only change of stepping C's partition"
+	@echo "  make doc-picture-d                  picture of the nets that stepping D routed again"
 	@echo "  make LEVEL-place-check              constraints, macros and supplies at placement"
 	@echo "  make LEVEL-floorplan-check          floorplan and scan targets"
 	@echo "  make $(PART)-views             abstract and timing views for the top"

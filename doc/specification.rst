@@ -1571,6 +1571,14 @@ to shorten the feedback branch of section 14.3, changed 38 obstruction lines
 in the band along the south edge and was not kept. The change gives the same
 DEF with 4 and with 8 threads and in a clean clone (run LD1).
 
+.. figure:: images/cne_subcarrier_d_change.png
+
+   The nets that stepping D routed again, selected over stepping C's routed
+   partition, with the clock leaf left out (``make doc-picture-d``, layout of
+   run ED1). The flag's logic stands in group 9 at the bottom centre and the
+   saturation gates in group 5 to its right, and ``reserved_q[5]`` lies at
+   the south edge.
+
 14.6 Timing at 909 ps
 ---------------------
 

@@ -141,3 +141,16 @@ $(D_DIR)/change_list.txt: $(D_DIR)/6_final.gds $(C_DIR)/6_final.gds checks/base_
 	  sed 's/^/  /' $(D_DIR)/reports/6_eco.nets.txt ; } > $@.new
 	grep -q '^PASS: base layers' $@.new || { rm -f $@.new ; echo "stepping D's base layers differ from stepping C's" ; exit 1 ; }
 	mv $@.new $@
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The specification's picture of the nets that stepping D routed anew, over
+# stepping C's partition
+.PHONY: doc-picture-d
+doc-picture-d: $(D_DIR)/6_final.odb
+	BUILD_DIR=$(D_DIR) LEVEL=$(PART_C) QT_QPA_PLATFORM=offscreen \
+	openroad -gui -threads $(NUM_THREADS) -no_splash flow/stepping_d/picture.tcl \
+	    > $(D_DIR)/logs/picture_change.log 2>&1 || { tail -20 $(D_DIR)/logs/picture_change.log ; exit 1 ; }
+	convert $(D_DIR)/reports/6_final_change.png -resize 720x -colors 64 PNG8:doc/images/$(PART_D)_change.png

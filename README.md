@@ -162,7 +162,8 @@ Closed:
   M2's build folder for a, b and c, and on the main build folder for all
   four).
 - Pictures of stepping C's routed partition and top in the specification's
-  section 13 (`make doc-pictures-c`).
+  section 13 (`make doc-pictures-c`), and of the nets that stepping D routed
+  again in section 14 (`make doc-picture-d`).
 - The locked limits of all three steppings are copied unchanged, and
   stepping D includes stepping C's. `make check-released` holds steppings
   A, B and C to the checksums of releases 1.0 and 1.1.
