@@ -145,7 +145,11 @@ The run was added to the testbench patch after SD1, SD2 and TD1, which ran
 the testbench of commit 535790c. The 12 partition runs of the sign-off gave
 the same BENCH and ERROR lines with and without it.
 
-TD1 started at 01:54 UTC on the levels of SD1 and had not ended when this record was written.
+TD1 started at 01:54 UTC on the levels of SD1 and had not ended when this
+record was written, at 05:40. By then every check had passed but ``ir``,
+whose two analyses had finished (VDD at 03:25 and VSS at 05:18, 0.29% and
+0.30% in their logs) without the check reporting a verdict. TD1 is not a
+whole run and signs nothing off, and it must run again.
 
 4. What did not run
 ===================
