@@ -137,11 +137,11 @@ Change from stepping C                                                         3
 Layers changed                                                                 V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 at the partition,
                                                                                the same layers inside the partition cell and none outside it
                                                                                at the top
-Worst setup slack, SS              +26.8 ps partition, +45.8 ps top            +26.8 ps partition, top not signed off yet (TD1)
-Worst hold slack, FF               +6.5 ps partition, +10.2 ps top             +7.6 ps partition, top not signed off yet (TD1)
-Static IR drop                     0.587% partition, 0.292% (VDD; VSS 0.296%)  0.587% partition, top not signed off yet (TD1)
+Worst setup slack, SS              +26.8 ps partition, +45.8 ps top            +26.8 ps partition, +45.8 ps top
+Worst hold slack, FF               +6.5 ps partition, +10.2 ps top             +7.6 ps partition, +10.2 ps top
+Static IR drop                     0.587% partition, 0.292% (VDD; VSS 0.296%)  0.587% partition, 0.292% (VDD; VSS 0.296%) top
                                    top
-Power at the workload              68.6 mW per partition, 553.7 mW at          68.65 mW per partition, top not signed off yet (TD1)
+Power at the workload              68.6 mW per partition, 553.7 mW at          68.65 mW per partition, 554.5 mW at the top
                                    the top with all eight
 Partition abstract                 Stepping A's outline, pins in stepping      Byte-identical to stepping C's, with the same outline, pins and
                                    A's edge stretches                          obstructions
@@ -365,7 +365,7 @@ The known limitations are listed below.
   reports each window's saturation in status bit 13 of that window's
   headers, so its firmware may clear the status at any time.
 * Stepping D's partition passed sign-off with ``--record`` (SD1) and
-  ``--release`` (SD2). The top's run with ``--record`` (TD1) had not ended at this commit. Its top DEF is stepping C's, so the sign-off command's frozen check judges
+  ``--release`` (SD2). The top passed with ``--record`` (TD1). Its top DEF is stepping C's, so the sign-off command's frozen check judges
   only the top's netlist, ports, clock tree and logic. The project's GDS
   comparison of the two steppings' tops covers placement, pins, pin order,
   outline and base layers, and passed at the partition and the top (CK5).

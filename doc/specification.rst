@@ -1688,12 +1688,12 @@ Partition hold slack                  +6.5 ps          +7.6 ps                  
 Partition power at the workload       68.65 mW         68.65 mW
 Partition static drop                 0.587%           0.587%                                                 2.0%
 Partition clock slew at TT            39.2 ps          39.2 ps                                                60 ps
-Top setup slack                       +45.8 ps         not signed off yet (TD1)                               met
-Top hold slack                        +10.2 ps         not signed off yet (TD1)                               met
-Top power at the workload             553.7 mW         not signed off yet (TD1)
-Top static drop, VDD and VSS          0.292% and       not signed off yet (TD1)                               1.0%
+Top setup slack                       +45.8 ps         +45.8 ps                                               met
+Top hold slack                        +10.2 ps         +10.2 ps                                               met
+Top power at the workload             553.7 mW         554.5 mW
+Top static drop, VDD and VSS          0.292% and       0.292% and 0.296%                                      1.0%
                                       0.296%
-Top clock slew at TT                  32.5 ps          not signed off yet (TD1)                               60 ps
+Top clock slew at TT                  32.5 ps          32.5 ps                                                60 ps
 ====================================  ===============  =====================================================  ==========
 
 The checks of the change are listed below.

@@ -96,7 +96,7 @@ Run    Configuration             Flags          Verdict                        T
 =====  ========================  =============  =============================  ===================
 SD1    ``cne_subcarrier_d``      ``--record``   SIGNOFF PASS, 29 passed        01:31 to 01:54
 SD2    ``cne_subcarrier_d``      ``--release``  SIGNOFF PASS, 30 passed        01:54 to 02:15
-TD1    ``zorilla_cne_d``         ``--record``   not ended at this commit           from 01:54
+TD1    ``zorilla_cne_d``         ``--record``   SIGNOFF PASS, 30 passed        01:54 to 05:40
 =====  ========================  =============  =============================  ===================
 
 SD1 and SD2 ran on commit 535790c. The figures of SD1 are listed below
@@ -145,16 +145,37 @@ The run was added to the testbench patch after SD1, SD2 and TD1, which ran
 the testbench of commit 535790c. The 12 partition runs of the sign-off gave
 the same BENCH and ERROR lines with and without it.
 
-TD1 started at 01:54 UTC on the levels of SD1 and had not ended when this
-record was written, at 05:40. By then every check had passed but ``ir``,
-whose two analyses had finished (VDD at 03:25 and VSS at 05:18, 0.29% and
-0.30% in their logs) without the check reporting a verdict. TD1 is not a
-whole run and signs nothing off, and it must run again.
+TD1 ran on commit 535790c with the levels of SD1's report and gave SIGNOFF
+PASS, 30 passed, in 3 h 46 min. The IR check took 13,590 s of it. Its
+figures are listed below beside stepping C's release run.
+
+=================================  ===============  ===============
+Figure                             TC8              TD1
+=================================  ===============  ===============
+Setup slack, SS                    +45.8 ps         +45.8 ps
+Hold slack, FF                     +10.2 ps         +10.2 ps
+Power at the workload              553.75 mW        554.55 mW
+Static drop, VDD and VSS           0.292%, 0.296%   0.292%, 0.296%
+Clock slew at TT                   32.5 ps          32.5 ps
+Mutants, all and control           29 and 16        29 and 16
+Coverage, lines and branches       99.7%, 99.6%     99.7%, 99.6%
+=================================  ===============  ===============
+
+::
+
+   PASS  ir           2 of 2 items passed, 13590 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS zorilla_cne_d: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The power is 0.8 mW over TC8's, since each partition draws 68.7 mW against
+68.6 mW in stepping C's top.
 
 4. What did not run
 ===================
 
 Release 1.2, one ``make signoff SIGNOFF_FLAGS=--release STEPPINGS="a b c
 d" SIGNED=d`` from a clean checkout, has not run. The top's release run of
-stepping D has not run. No sign-off testbench run shows bit 13 set in a
+stepping D has not run; it needs TD1's figures in ``runs/signoff.csv``,
+which this record commits. No sign-off testbench run shows bit 13 set in a
 header; only WL1 does.

@@ -123,6 +123,7 @@ VD1    535790c     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n
 SD2    535790c     cne_subcarrier_d  release run      +26.8    0        +7.6   n/a       0      9,974    d1_stepping_d.rst
 LD1    2af638c     steppings C, D    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
 WL1    worktree    cne_subcarrier_d  testbench, long  n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
+TD1    535790c     zorilla_cne_d     sign-off, whole  +45.8    0        +10.2  n/a       0      136,522  d1_stepping_d.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to

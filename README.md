@@ -53,19 +53,19 @@ figures stand.
 | Top size | about 14,000 cells | 12,898 cells | 12,898 cells, the same netlist | 13,053 cells, and 55 spare cells | stepping C's layout and netlist | S14, TB6, TC7 |
 | ECO cells added or moved per partition | at most 300 | n/a | 162 added, 0 moved | n/a | 0 added, removed, resized or moved, 30 nets rerouted | SB4, SD1 |
 | Partition setup (SS) and hold (FF) | met at sign-off | +29.4 ps, +8.7 ps | +26.9 ps, +8.7 ps | +26.8 ps, +6.5 ps | +26.8 ps, +7.6 ps | S13, SB4, SC4, SD1 |
-| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | +45.8 ps, +10.2 ps | not signed off yet (TD1) | S14, TB6, TC7, TD1 |
+| Top setup (SS) and hold (FF), clk_dsp and clk_mon | met at sign-off | +46.8 ps, +11.0 ps | +46.8 ps, +11.0 ps | +45.8 ps, +10.2 ps | +45.8 ps, +10.2 ps | S14, TB6, TC7, TD1 |
 | Partition outline | 3:2 at 53%, goal at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | the same | S13, SB4, SC4, SD1 |
 | Top outline | 2:1, channels at most 10 um, goal at most 231,000 um2 | 677.4 x 338.6 um, 229,346 um2, 8.64 um channels | the same | the same, with stepping A's port places | stepping C's | S14, TB6, TC7 |
 | SLVT share | at most 35% of cells | 5.8% partition, 3.7% top | 6.3% partition, 3.7% top | 7.3% partition, 7.0% top | 7.3% partition, 7.0% top | own checks, CK2, CK3, CK5 |
 | Static IR drop, partition | at most 2.0% | 0.535% (estimate, typical-only RAM views) | 0.535% | 0.587% | 0.587% | S13, SB4, SC4, SD1 |
-| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | 0.292% (VDD; VSS 0.296%) | not signed off yet (TD1) | S14, TB6, TC7, TD1 |
-| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | 68.65 mW partition, 553.7 mW top | 68.65 mW partition, top not signed off yet (TD1), top | S13, SB4, SC4, S14, TB6, TC7, SD1, TD1 |
-| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | 39.2 ps partition, 32.5 ps top | 39.2 ps partition, top not signed off yet (TD1), top | S13, SB4, SC4, S14, TB6, TC7, SD1, TD1 |
+| Static IR drop, top | at most 1.0% | 0.365% (VDD; VSS 0.350%) | 0.365% (VDD; VSS 0.350%) | 0.292% (VDD; VSS 0.296%) | 0.292% (VDD; VSS 0.296%) | S14, TB6, TC7, TD1 |
+| Power at the workload | (reported) | 62.52 mW partition, 504.6 mW top | 62.53 mW partition, 504.6 mW top | 68.65 mW partition, 553.7 mW top | 68.65 mW partition, 554.5 mW top | S13, SB4, SC4, S14, TB6, TC7, SD1, TD1 |
+| Clock slew at TT | at most 60 ps | 34.3 ps partition, 31.6 ps top | 34.3 ps partition, 31.6 ps top | 39.2 ps partition, 32.5 ps top | 39.2 ps partition, 32.5 ps top | S13, SB4, SC4, S14, TB6, TC7, SD1, TD1 |
 | Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.8 to 604.3 ps, mean 533.1, skew 96.5 | not measured apart; the clock tree is frozen | 515.1 to 627.3 ps, mean 541.1, skew 112.2 | 515.5 to 627.3 ps, mean 541.1, skew 111.8 | C1, CK3, CK5 |
 | Setup at the noise sums | at least 75 ps in stepping A | 98.6 ps | 22.2 ps left after the saturation | 42.0 ps (path groups) | not measured apart | own checks, CK2, PG5 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 29 and 19, top not signed off yet (TD1) | S13, SB4, S14, TB6, SC4, TC7, SD1, TD1 |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top not signed off yet (TD1) | S13, SB4, S14, TB6, SC4, TC7, SD1, TD1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` (release 1.0) | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` (release 1.0) | SIGNOFF PASS at both levels with `--record` (SC4, TC7) and with `--release` in one `make signoff` (release 1.1: SC6, 29 passed; TC8, 30 passed) | SIGNOFF PASS for the partition with `--record` (SD1, 29 passed) and `--release` (SD2, 30 passed); the top's `--record` run TD1 had not ended at this commit | S13, S14, SB4, TB6 (M1), SC4, TC7, SC6, TC8 (M2), SD1, SD2, TD1 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 30 and 19, top 29 and 16 | partition 29 and 19, top 29 and 16 | S13, SB4, S14, TB6, SC4, TC7, SD1, TD1 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | partition 99.8%, 99.6%; top 99.7%, 99.6% | S13, SB4, S14, TB6, SC4, TC7, SD1, TD1 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` (release 1.0) | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` (release 1.0) | SIGNOFF PASS at both levels with `--record` (SC4, TC7) and with `--release` in one `make signoff` (release 1.1: SC6, 29 passed; TC8, 30 passed) | SIGNOFF PASS for the partition with `--record` (SD1, 29 passed) and `--release` (SD2, 30 passed); for the top with `--record` (TD1, 30 passed) | S13, S14, SB4, TB6 (M1), SC4, TC7, SC6, TC8 (M2), SD1, SD2, TD1 |
 
 ## Status
 
@@ -99,7 +99,7 @@ layer other than V0 and the metal and via layers above it, and its top GDS
 equals stepping C's outside the partitions and on their base layers (CK5).
 Its partition abstract equals stepping C's. The partition passed sign-off
 with `--record` (SD1, 29 passed, commit 535790c) and with `--release` (SD2,
-30 passed, its record check within 2% of SD1's figures). The top's run with `--record` (TD1) had not ended at this commit. Release 1.2 has not
+30 passed, its record check within 2% of SD1's figures). The top passed sign-off with `--record` (TD1, 30 passed, commit 535790c), with levels read from SD1's report. Release 1.2 has not
 been made: its one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a b c
 d" SIGNED=d` from a clean checkout has not run.
 
@@ -172,7 +172,7 @@ Open:
 
 - Release 1.2: the one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a
   b c d" SIGNED=d` from a clean checkout has not run, nor has stepping D's
-  top with `--release`. The top's `--record` run TD1 had not ended at this commit, so stepping D's top is not signed off.
+  top with `--release`. The top has passed with `--record` (TD1) only.
 - No sign-off testbench run shows bit 13 set in a header. A noise
   accumulator saturates only in windows of 2^14 blocks or more, which no run
   within the sign-off's time can reach. The partition testbench's long run
