@@ -180,19 +180,19 @@ of the block must also meet the track rule of section 5.
 Inside the block the partitions stand in two rows on either side of a
 horizontal spine that holds the top logic. Their placement in block coordinates
 is listed below, with the origin at the lower left corner of each placed
-outline of 162 um x 108 um.
+outline of 158.112 um x 104.76 um.
 
 ===========  =====  ===========  ===========  ===========
 Instance     Row    Orientation  x (um)       y (um)
 ===========  =====  ===========  ===========  ===========
-``u_sc0``    North  N            11.232       237.330
-``u_sc1``    North  N            183.168      237.330
-``u_sc2``    North  N            355.104      237.330
-``u_sc3``    North  N            527.040      237.330
-``u_sc4``    South  MX           527.040      4.590
-``u_sc5``    South  MX           355.104      4.590
-``u_sc6``    South  MX           183.168      4.590
-``u_sc7``    South  MX           11.232       4.590
+``u_sc0``    North  N            9.504        231.120
+``u_sc1``    North  N            176.256      231.120
+``u_sc2``    North  N            343.008      231.120
+``u_sc3``    North  N            509.760      231.120
+``u_sc4``    South  MX           509.760      2.160
+``u_sc5``    South  MX           343.008      2.160
+``u_sc6``    South  MX           176.256      2.160
+``u_sc7``    South  MX           9.504        2.160
 ===========  =====  ===========  ===========  ===========
 
 4. Supply
@@ -323,7 +323,8 @@ assumes 1.0 ns input and output delay against ``clk_mon``, a BUFx4 driving each
 input and 10 fF on each output. The monitor must abandon a packet that it is
 sending when ``rst_mon_n`` is asserted and start a new packet after the reset.
 It must recognize an aborted record, which ends early with one beat that has
-``mon_res_last`` high and ``mon_res_data`` all ones.
+``mon_res_last`` high and ``mon_res_data`` equal to
+``64'h8000_8000_8000_8000`` (interface, section 5.3).
 
 9. Scan
 =======

@@ -190,23 +190,30 @@ in every result record.
 =======  ============  ======  =============================================================
 Address  Register      Reset   Fields
 =======  ============  ======  =============================================================
-0        ``CONTROL``   0       Bit 0 ``run``. Bit 1 ``clear_status``, a command that reads as 0.
+0        ``CONTROL``   0       Bit 0 ``run``. Bit 1 ``clear_status``, a command that reads
+                               as 0. Bits 31:2 are ignored.
 1        ``WINDOW``    4       Bits 3:0 ``exponent`` w, the window of 2^w blocks
 =======  ============  ======  =============================================================
 
 ``CONTROL.run`` starts and stops the partition. Setting it means a write that
 changes it from 0 to 1. When it is cleared, no new
 burst is taken, captured blocks are still processed, and a window in progress
-is abandoned without results. When it is set again the partition frames
-bursts anew (see 3.2) and starts a new window with cleared accumulators.
+is abandoned without results. A window whose ``STATUS.window_end`` has risen
+is no longer in progress, and its four records are sent. When it is set again
+the partition frames bursts anew (see 3.2) and starts a new window with
+cleared accumulators.
 
 ``WINDOW.exponent`` accepts 4 to 15, and bits 31:4 of the written word are
 ignored. A write of any other value leaves the
 register unchanged and sets ``STATUS.window_error``. A new value takes effect
 at the next window boundary, and the accumulators are cleared before the first
 block of that window. The exponent of a window is the value in force when the
-window's first block starts processing. Two writes within one window leave the last one in
-force, and a write that restores the value in force changes nothing.
+update of its first block starts. A write that reaches the register before
+beat 95 of the burst holding that block is sampled on ``tap_data`` applies to
+that window. One that reaches it after beat 0 of the window's third burst is
+sampled applies to the next window, and one in between can apply to either.
+Two writes within one window leave the last one in force, and a write that
+restores the value in force changes nothing.
 
 Writing 1 to ``CONTROL.clear_status`` clears the sticky status bits. An event
 that sets a sticky bit in the same cycle wins, and the bit stays set.
@@ -227,8 +234,13 @@ Bits   Field                 Meaning
                              until the last beats of its fourth record are
                              in the output registers. It falls no earlier
                              than the cycle in which beat 64 of that record
-                             is offered on ``res_*``.
-7:4    ``window``            The window exponent in force
+                             is offered on ``res_*``. It is 1 in every
+                             header of that window's four records.
+7:4    ``window``            Exponent of the window in progress, or of the
+                             last window that started until the update of
+                             the next window's first block starts. 4 after
+                             reset. A record header therefore carries its
+                             own window's exponent.
 11:8   reserved              0
 12     ``noise_overflow``    0 in stepping A. Sticky in steppings B, C and
                              D: a noise accumulator saturated since the last
@@ -384,7 +396,9 @@ in them are lost.
   abandons any packet that it was sending and starts a new packet after the
   reset.
 * The configuration decoder drops a partial packet during the reset, and after
-  release takes the next word as a header.
+  release takes the next word as a header. Data words of that packet that
+  reached the decoder before the reset may already have been written, and the
+  others are lost.
 * On the ``clk_dsp`` side, a record that was being sent into the result FIFO
   is discarded up to its last beat. Later records are sent whole. Only the
   beats held in the result FIFO (8 deep) and the record in flight are lost.
