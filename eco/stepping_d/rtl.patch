@@ -77,7 +77,7 @@ as a patch on stepping C's RTL. The build applies it to a copy.
  
    // Capture
    input  logic        burst_ready,
-@@ -90,7 +92,6 @@
+@@ -91,7 +93,6 @@
    logic [1:0]  pending_transform;
    logic        pending_parity;
    logic        window_closing;
@@ -85,9 +85,9 @@ as a patch on stepping C's RTL. The build applies it to a copy.
  
    // ==========================================================================
    // Stages 0 to 6
-@@ -279,7 +280,6 @@
-   // block after reset or a rising run, and in the first block of a window
-   // whose exponent differs from the one before.
+@@ -290,7 +291,6 @@
+   // not counted. Its updates still reach the banks, and the first block of
+   // the new window clears them.
    logic        run_seen;
 -  logic        run_rise;
    logic        clear_pending;
@@ -95,7 +95,7 @@ as a patch on stepping C's RTL. The build applies it to a copy.
    logic [15:0] window_number;
 --- rtl/partition/cne_subcarrier.sv
 +++ rtl/partition/cne_subcarrier.sv
-@@ -115,6 +115,8 @@
+@@ -117,6 +117,8 @@
    );
  
    logic noise_saturated;
@@ -104,7 +104,7 @@ as a patch on stepping C's RTL. The build applies it to a copy.
  
    cne_regs u_regs (
      .clk             (clk_dsp),
-@@ -128,6 +130,8 @@
+@@ -130,6 +132,8 @@
      .window_end      (window_end),
      .window_active   (window_active),
      .noise_saturated (noise_saturated),
@@ -113,7 +113,7 @@ as a patch on stepping C's RTL. The build applies it to a copy.
      .status          (status)
    );
  
-@@ -367,6 +371,8 @@
+@@ -369,6 +373,8 @@
      .window_req           (window_req),
      .window_end           (window_end),
      .window_active        (window_active),
@@ -121,4 +121,4 @@ as a patch on stepping C's RTL. The build applies it to a copy.
 +    .run_rise             (run_rise),
      .burst_ready          (burst_ready),
      .burst_half           (burst_half),
-     .power_ax             (power_ax),
+     .burst_stale          (burst_stale),

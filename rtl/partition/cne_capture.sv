@@ -13,6 +13,7 @@ module cne_capture (
   output logic         framing_error,
   output logic         burst_ready,
   output logic         burst_half,
+  output logic         burst_stale,
   output logic [14:0]  power_ax,
   output logic [14:0]  power_ay,
   output logic [14:0]  power_bx,
@@ -69,7 +70,9 @@ module cne_capture (
   // there reaches beat_valid three registers after that. A ready value decided
   // in cycle d is seen at the west edge in cycle d + 3, and the beats it lets
   // through arrive in beat_valid from cycle d + 6. ready_history[4] is therefore
-  // the west-edge ready of the cycle whose beat is in beat_valid.
+  // the ready of the cycle whose beat is in beat_valid, as this register sent
+  // it. The top keeps the west edge high through a burst in motion, so the
+  // west edge may have been high where the history is low, never the reverse.
 
   logic [ROUND_TRIP-2:0] ready_history;
   logic                  genuine_idle;
@@ -139,10 +142,12 @@ module cne_capture (
   // ==========================================================================
 
   // A burst claims the write half at beat 0 if that half is free, and is
-  // dropped otherwise. Halves are claimed and released in turn.
+  // dropped otherwise. Halves are claimed and released in turn. A burst held
+  // while run is low is stale, and the sequencer discards it unprocessed.
 
   logic [1:0] owned;
   logic [1:0] complete;
+  logic [1:0] stale;
   logic       write_half;
   logic       read_half;
   logic       write_now;
@@ -164,11 +169,16 @@ module cne_capture (
     if (!rst_n) begin
       owned      <= 2'b00;
       complete   <= 2'b00;
+      stale      <= 2'b00;
       write_half <= 1'b0;
       read_half  <= 1'b0;
     end else begin
+      if (!run) begin
+        stale <= owned;
+      end
       if (claim) begin
         owned[write_half] <= 1'b1;
+        stale[write_half] <= 1'b0;
       end
       if (abort) begin
         owned[write_half] <= 1'b0;
@@ -189,18 +199,18 @@ module cne_capture (
 
   assign burst_ready = complete[read_half];
   assign burst_half  = read_half;
+  assign burst_stale = stale[read_half];
 
   // ==========================================================================
   // Ready
   // ==========================================================================
 
-  // While framed, ready falls only when beat 96 - R of a burst is in
-  // beat_valid. If that is cycle d, the beat moved at the west edge in d - 3,
-  // beat 95 moves in d + 2 and the low ready arrives there in d + 3. At any
-  // other time a burst may already be moving unseen at the west edge, so
-  // ready is held high until such a beat. A burst that finds no free half,
-  // as after framing while both halves are full, is therefore taken and
-  // dropped.
+  // While framed and between bursts, ready follows half_available, and within
+  // a burst it falls when beat 96 - R is in beat_valid. A fall decided in cycle
+  // d reaches the west edge in d + 3, where the top holds ready high until a
+  // burst in motion has moved its beat 95. A burst that started there after
+  // the idle cycle that framing was found on, and that found no free half, is
+  // therefore taken whole and dropped.
 
   logic next_claim_half;
   logic half_available;
@@ -211,11 +221,11 @@ module cne_capture (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap_ready <= 1'b0;
-    end else if (!run || !framed) begin
+    end else if (!run || !(framed || genuine_idle)) begin
       tap_ready <= 1'b1;
     end else if (beat_taken && (beat_count == READY_BEAT)) begin
       tap_ready <= half_available;
-    end else if (!tap_ready) begin
+    end else if (!tap_ready || beat_zero) begin
       tap_ready <= half_available;
     end
   end

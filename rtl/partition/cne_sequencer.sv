@@ -16,6 +16,7 @@ module cne_sequencer (
   // Capture
   input  logic        burst_ready,
   input  logic        burst_half,
+  input  logic        burst_stale,
   input  logic [14:0] power_ax,
   input  logic [14:0] power_ay,
   input  logic [14:0] power_bx,
@@ -113,12 +114,13 @@ module cne_sequencer (
   logic        block_half;
   logic        release_armed;
   logic        first_ready;
+  logic        discard;
   logic        next_ready;
   logic [2:0]  next_stage;
 
   always_comb begin
     case (transform)
-      TRANSFORM_X     : first_ready = burst_ready && !window_closing;
+      TRANSFORM_X     : first_ready = burst_ready && !burst_stale && !window_closing;
       TRANSFORM_Y     : first_ready = 1'b1;
       TRANSFORM_CROSS : first_ready = 1'b1;
       default         : first_ready = !last_busy && !last_pending;
@@ -129,6 +131,11 @@ module cne_sequencer (
       first_ready = first_ready && !(hold_active && (hold_bank == forward_parity));
     end
   end
+
+  // A stale burst is released unprocessed, once its release from an earlier
+  // cycle has landed
+  assign discard = (main_state == MAIN_IDLE) && (transform == TRANSFORM_X) && burst_ready && burst_stale
+                   && !burst_release;
 
   assign next_stage = stage_number + 3'd1;
   assign next_ready = !(hold_active && (hold_bank == (stage_parity ^ next_stage[0])))
@@ -152,7 +159,9 @@ module cne_sequencer (
 
       case (main_state)
         MAIN_IDLE : begin
-          if (first_ready) begin
+          if (discard) begin
+            block_select <= 1'b0;
+          end else if (first_ready) begin
             main_state   <= MAIN_RUN;
             stage_start  <= 1'b1;
             stage_number <= 3'd0;
@@ -235,7 +244,7 @@ module cne_sequencer (
     if (!rst_n) begin
       burst_release <= 1'b0;
     end else begin
-      burst_release <= reader_done && reader_polarization && release_armed;
+      burst_release <= (reader_done && reader_polarization && release_armed) || discard;
     end
   end
 
@@ -277,7 +286,9 @@ module cne_sequencer (
   // A window counts 2^w blocks from its first block, which takes the new
   // exponent. The accumulators start again from the new terms in the first
   // block after reset or a rising run, and in the first block of a window
-  // whose exponent differs from the one before.
+  // whose exponent differs from the one before. A block of a stale burst is
+  // not counted. Its updates still reach the banks, and the first block of
+  // the new window clears them.
   logic        run_seen;
   logic        run_rise;
   logic        clear_pending;
@@ -292,7 +303,8 @@ module cne_sequencer (
   logic        window_done;
 
   assign run_rise     = run && !run_seen;
-  assign account      = last_pending && !last_busy && !last_start && (pending_transform == TRANSFORM_X);
+  assign account      = last_pending && !last_busy && !last_start && (pending_transform == TRANSFORM_X)
+                        && run && !burst_stale;
   assign first_block  = (block_count == 16'd0);
   assign block_window = first_block ? window_req : window_active;
   assign window_mask  = (16'd1 << block_window) - 16'd1;

@@ -82,6 +82,7 @@ module cne_subcarrier #(
   logic [3:0]   window_active;
   logic         burst_ready;
   logic         burst_half;
+  logic         burst_stale;
   logic [14:0]  power_ax;
   logic [14:0]  power_ay;
   logic [14:0]  power_bx;
@@ -103,6 +104,7 @@ module cne_subcarrier #(
     .framing_error (framing_error),
     .burst_ready   (burst_ready),
     .burst_half    (burst_half),
+    .burst_stale   (burst_stale),
     .power_ax      (power_ax),
     .power_ay      (power_ay),
     .power_bx      (power_bx),
@@ -365,6 +367,7 @@ module cne_subcarrier #(
     .window_active        (window_active),
     .burst_ready          (burst_ready),
     .burst_half           (burst_half),
+    .burst_stale          (burst_stale),
     .power_ax             (power_ax),
     .power_ay             (power_ay),
     .power_bx             (power_bx),

@@ -26,12 +26,16 @@ module cne_tap_pipe (
     logic [127:0] west_data;
     logic         west_valid;
     logic         west_ready;
+    logic [6:0]   west_beat;
     logic         part_clock;
     logic [127:0] part_data;
     logic         part_valid;
     logic         part_ready;
 
     // west edge stage
+    // A burst in motion keeps ready high until its beat 95 has moved, so that
+    // a fall that the partition decides before it sees the burst never stalls
+    // it. Bursts are counted from the first beat after a cycle without one.
     assign west_take = tap_valid[lane] && west_ready;
 
     cne_clock_gate u_gate_west (
@@ -49,9 +53,15 @@ module cne_tap_pipe (
       if (!west_reset_n) begin
         west_valid <= 1'b0;
         west_ready <= 1'b0;
+        west_beat  <= '0;
       end else begin
         west_valid <= west_take;
-        west_ready <= part_ready;
+        west_ready <= part_ready || (west_take && (west_beat != 7'(cne_pkg::TAP_BEATS - 1)));
+        if (!west_take || (west_beat == 7'(cne_pkg::TAP_BEATS - 1))) begin
+          west_beat <= '0;
+        end else begin
+          west_beat <= west_beat + 7'd1;
+        end
       end
     end
 
