@@ -321,6 +321,7 @@ ci-flow: $(PART)-place-check $(PART)-floorplan-check
 # Verification, sign-off and integration targets
 # ============================================================================
 
+include mk/stepping_a.mk
 include mk/stepping_b.mk
 include mk/stepping_b_test.mk
 include mk/stepping_c.mk

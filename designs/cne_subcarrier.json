@@ -37,10 +37,12 @@
   "bench": {
     "top": "cne_subcarrier_tb",
     "files": [
-      "model/cne_model_pkg.sv",
-      "tb/cne_subcarrier_tb.sv"
+      "build/stepping_a/model/cne_model_pkg.sv",
+      "build/stepping_a/tb/cne_subcarrier_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/stepping_a/tb"
+    ],
     "data": [],
     "seconds": 10,
     "plusargs": [

@@ -40,7 +40,9 @@
       "build/stepping_b/model/cne_model_pkg.sv",
       "build/stepping_b/tb/cne_subcarrier_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/stepping_b/tb"
+    ],
     "data": [],
     "seconds": 10,
     "plusargs": [

@@ -40,7 +40,9 @@
       "build/stepping_d/model/cne_model_pkg.sv",
       "build/stepping_d/tb/cne_subcarrier_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/stepping_d/tb"
+    ],
     "data": [],
     "seconds": 10,
     "plusargs": [

@@ -56,10 +56,12 @@
   "bench": {
     "top": "zorilla_cne_tb",
     "files": [
-      "model/cne_model_pkg.sv",
-      "tb/zorilla_cne_tb.sv"
+      "build/stepping_a/model/cne_model_pkg.sv",
+      "build/stepping_a/tb/zorilla_cne_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/stepping_a/tb"
+    ],
     "data": [],
     "seconds": 25,
     "plusargs": [

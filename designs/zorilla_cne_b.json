@@ -59,7 +59,9 @@
       "build/stepping_b/model/cne_model_pkg.sv",
       "build/stepping_b/tb/zorilla_cne_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/stepping_b/tb"
+    ],
     "data": [],
     "seconds": 25,
     "plusargs": [

@@ -59,7 +59,9 @@
       "build/stepping_d/model/cne_model_pkg.sv",
       "build/stepping_d/tb/zorilla_cne_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/stepping_d/tb"
+    ],
     "data": [],
     "seconds": 25,
     "plusargs": [

@@ -10,15 +10,16 @@ STEP_B_TREE = $(shell find rtl model tb constraints -type f | sort)
 
 stepping-b-source: $(STEP_B)/source.done
 
-# Stepping A's RTL, model, testbench and constraints, copied and patched. The patches run
-# in name order, and a patch that does not apply cleanly stops the build.
+# Stepping A's RTL, model, testbench and constraints, copied and patched by
+# the patches of eco/ and then those of eco/restart, each in name order. A
+# patch that does not apply cleanly stops the build.
 $(STEP_B)/source.sig: FORCE
-	$(call signature,$(STEP_B_TREE) $(ECO_PATCHES),)
+	$(call signature,$(STEP_B_TREE) $(ECO_PATCHES) $(RESTART_PATCHES),)
 
 $(STEP_B)/source.done: $(STEP_B)/source.sig
 	rm -rf $(STEP_B)/rtl $(STEP_B)/model $(STEP_B)/tb $(STEP_B)/constraints
 	cp -r rtl model tb constraints $(STEP_B)/
-	for patch in $(ECO_PATCHES) ; do \
+	for patch in $(ECO_PATCHES) $(RESTART_PATCHES) ; do \
 	    patch -d $(STEP_B) -p0 -s --no-backup-if-mismatch < $$patch || exit 1 ; \
 	done
 	touch $@

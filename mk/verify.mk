@@ -22,10 +22,10 @@ test: ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-b
 bench_checks := lock,design,bench,mutants,coverage
 
 # Phony targets take no pattern rule, so each level has its own.
-ci-bench-$(PART):
+ci-bench-$(PART): stepping-a-source
 	$(SIGNOFF) run signoff/$(PART).toml --only $(bench_checks) -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(PART)
 
-ci-bench-$(TOP):
+ci-bench-$(TOP): stepping-a-source
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(bench_checks) -j $(NUM_THREADS) --out $(CI_OUT)/bench_$(TOP)
 
 # Stepping B's benches run on the patched copy. The top's mutants, which

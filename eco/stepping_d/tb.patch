@@ -176,7 +176,7 @@ a run that ends a saturated window of 2^14 blocks.
    localparam logic [3:0] CONTROL = 4'd0;
    localparam logic [3:0] WINDOW  = 4'd1;
  
-@@ -152,6 +156,7 @@
+@@ -156,6 +160,7 @@
    int     errors            = 0;
    bit     finished          = 1'b0;
    longint cycle             = 0;
@@ -184,7 +184,7 @@ a run that ends a saturated window of 2^14 blocks.
    int     tone_bin;
    int     cut_beat;
    int     forced_style      = -1;
-@@ -199,11 +204,13 @@
+@@ -203,11 +208,13 @@
    int     reset_cycles      = 0;
    bit     reset_acted       = 1'b0;
  
@@ -199,7 +199,7 @@ a run that ends a saturated window of 2^14 blocks.
  
    // ==========================================================================
    // Failure reporting
-@@ -218,6 +225,7 @@
+@@ -222,6 +229,7 @@
               cycle, bursts_taken, records_received, ready_falls, expected_falls, model.engine.saturations);
      $display("BENCH noise_overflow set in %0d cycles under clear_status, in %0d record headers, clear in %0d",
               overflow_cycles, headers_set, headers_clear);
@@ -207,7 +207,7 @@ a run that ends a saturated window of 2^14 blocks.
      if (errors == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -236,9 +244,12 @@
+@@ -240,9 +248,12 @@
      end
    endfunction
  
@@ -222,7 +222,7 @@ a run that ends a saturated window of 2^14 blocks.
      finish_bench();
    end
  
-@@ -311,10 +322,16 @@
+@@ -315,10 +326,16 @@
        check_result();
      end
  
@@ -240,7 +240,7 @@ a run that ends a saturated window of 2^14 blocks.
      // The model runs ahead of the design, so the bit may lag it but never lead it
      if (reset_acted && rst_dsp_n && (status[12] !== 1'b0) && (model.noise_saturations == 0)) begin
        fail("STATUS.noise_overflow set with no saturated update");
-@@ -380,18 +397,26 @@
+@@ -384,18 +401,26 @@
        window_times.push_back(cycle);
      end
  
@@ -268,7 +268,7 @@ a run that ends a saturated window of 2^14 blocks.
      end
  
      beat_in_record++;
-@@ -685,6 +710,15 @@
+@@ -689,6 +714,15 @@
    //
    //   large     One window at w = 6 with random res_ready, for larger block
    //             exponents and saturation in the inverse transform.
@@ -284,7 +284,7 @@ a run that ends a saturated window of 2^14 blocks.
    //   saturate  Noise banks loaded with +ram_load_word by the RAM model after
    //             the first block, at w = 15, and full-scale errors. The bit
    //             sets on the first saturated update, clear_status clears it,
-@@ -695,9 +729,9 @@
+@@ -699,9 +733,9 @@
    //
    //   Every run checks the transform and record conversion of the model first,
    //   keeps the reserved status bits at 0 and noise_overflow at 0 until the
@@ -297,7 +297,7 @@ a run that ends a saturated window of 2^14 blocks.
  
    task automatic run_workload();
      int    windows;
-@@ -1073,6 +1107,71 @@
+@@ -1078,6 +1112,71 @@
      end
    endtask
  
@@ -366,10 +366,10 @@ a run that ends a saturated window of 2^14 blocks.
 +    end
 +  endtask
 +
+   `include "cne_subcarrier_restart.svh"
+ 
    // ==========================================================================
-   // Main
-   // ==========================================================================
-@@ -1099,18 +1198,19 @@
+@@ -1106,18 +1205,19 @@
  
      @(negedge clk_dsp);
      case (test_name)
@@ -466,7 +466,7 @@ a run that ends a saturated window of 2^14 blocks.
        expected[s].push_back(top);
      end
    endtask
-@@ -552,6 +581,10 @@
+@@ -554,6 +583,10 @@
    int            loss_limit       [SUBCARRIERS];
    int            records_received;
    int            headers_overflow [SUBCARRIERS];
@@ -477,7 +477,7 @@ a run that ends a saturated window of 2^14 blocks.
    int            records_aborted;
    int            records_lost;
    int            records_flushed;
-@@ -617,9 +650,10 @@
+@@ -619,9 +652,10 @@
        if (data[44]) begin
          headers_overflow[s]++;
        end
@@ -490,7 +490,7 @@ a run that ends a saturated window of 2^14 blocks.
      end
      if (last) begin
        fail("mon_res_last on a header beat");
-@@ -633,6 +667,33 @@
+@@ -635,6 +669,33 @@
      rx_count           = 1;
    endtask
  
@@ -524,7 +524,7 @@ a run that ends a saturated window of 2^14 blocks.
    task automatic receive_beat(input logic [63:0] data, input logic last);
      if (rx_count == 0) begin
        receive_header(data, last);
-@@ -1091,6 +1152,42 @@
+@@ -1095,6 +1156,42 @@
    //                sends headers with status bit 12 set, while subcarrier 4
    //                beside it sends them clear, and after clear_status the
    //                next window's headers have it clear.
@@ -567,7 +567,7 @@ a run that ends a saturated window of 2^14 blocks.
  
    task automatic test_workload();
      if (self_test() != 0) begin
-@@ -1543,6 +1640,326 @@
+@@ -1547,6 +1644,326 @@
    endtask
  
    // ==========================================================================
@@ -894,7 +894,7 @@ a run that ends a saturated window of 2^14 blocks.
    // Main
    // ==========================================================================
  
-@@ -1605,6 +2022,9 @@
+@@ -1609,6 +2026,9 @@
        order_active[s]     = 1'b0;
        loss_allowed[s]     = 1'b0;
        headers_overflow[s] = 0;
@@ -904,7 +904,7 @@ a run that ends a saturated window of 2^14 blocks.
        loss_limit[s]       = 0;
      end
  
-@@ -1661,14 +2081,18 @@
+@@ -1665,17 +2085,21 @@
      join_none
  
      case (test_name)
@@ -912,15 +912,17 @@ a run that ends a saturated window of 2^14 blocks.
 -      "reset_dsp":   test_reset_dsp();
 -      "reset_mon":   test_reset_mon();
 -      "reset_sweep": test_reset_sweep();
--      "config":      test_config();
--      "windows":     test_windows();
--      "overflow":    test_overflow();
--      default:       fail($sformatf("unknown test %s", test_name));
 +      "workload":       test_workload();
 +      "reset_dsp":      test_reset_dsp();
 +      "reset_mon":      test_reset_mon();
 +      "reset_sweep":    test_reset_sweep();
-+      "config":         test_config();
+       "config":      begin
+         test_config();
+         test_restart();
+       end
+-      "windows":     test_windows();
+-      "overflow":    test_overflow();
+-      default:       fail($sformatf("unknown test %s", test_name));
 +      "windows":        test_windows();
 +      "overflow":       test_overflow();
 +      "status_clear":   test_status_clear();
@@ -1004,7 +1006,7 @@ a run that ends a saturated window of 2^14 blocks.
              for (int i = 0; i < WORDS; i++) begin
                mem[i] <= load_word;
              end
---- tb/cne_regs_tb.sv
+--- /dev/null
 +++ tb/cne_regs_tb.sv
 @@ -0,0 +1,263 @@
 +// ============================================================================
