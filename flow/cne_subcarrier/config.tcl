@@ -19,6 +19,10 @@ set macro_masters [list \
 
 set core_utilization   0.53
 set core_aspect        1.5
+
+# The released outline, which the first synthesis gave at that utilization
+# and aspect. The chip's floorplan holds it, so later RTL keeps it.
+set fixed_outline      {158.112 104.760}
 set macro_channel      8.0
 set macro_orientations {R0 MY}
 set macro_row_halo     1.08

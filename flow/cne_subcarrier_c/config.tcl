@@ -67,3 +67,9 @@ set spare_tie_fanout  16
 set spare_halo        2.0
 set spare_clearance   10.0
 set spare_spacing     15.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set routed_slew_repair 1

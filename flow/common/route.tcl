@@ -110,4 +110,25 @@ if {[info exists routed_hold_margin]} {
         -verbose 0
 }
 
+# ============================================================================
+# Slew repair on the routed layout
+# ============================================================================
+
+# Repair at placement sees estimated wires only, and a long scan-enable
+# branch can end over the slew limit once routed. A level that sets
+# routed_slew_repair repairs slew and capacitance on the extracted wires,
+# and routes the new buffers alone.
+if {[info exists routed_slew_repair]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/5_route.drc.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end] \
+        -verbose 0
+}
+
 save_stage 5_route
