@@ -6,10 +6,8 @@ STEPPINGS     ?= a b c d
 SIGNOFF_FLAGS ?=
 
 # The sign-off configurations run for the steppings in SIGNED, by default
-# all chosen ones. The others are built and checked, and steppings A and B
-# are held to their released checksums, so that their release runs still
-# cover the same layouts (STEPPINGS="a b c d" SIGNED=d at a release that
-# changes stepping D alone).
+# all chosen ones. The others are built and checked. make check-released
+# holds a build folder to the checksums of the last release.
 SIGNED ?= $(STEPPINGS)
 
 ifneq ($(filter-out a b c d,$(STEPPINGS)),)
@@ -30,7 +28,7 @@ endif
 # compare its top with stepping A's. Stepping C's checks compare its
 # outlines with stepping A's final layouts. Stepping D starts from stepping
 # C's final layouts, and its checks compare its GDS with stepping C's.
-SIGNOFF_LAYOUTS_a   := $(PART)-gds $(PART)-views $(TOP)-gds
+SIGNOFF_LAYOUTS_a   := stepping-a-source $(PART)-gds $(PART)-views $(TOP)-gds
 SIGNOFF_LAYOUTS_b   := $(PART)-gds $(TOP)-gds stepping-b-source $(PART_B)-synth $(PART_B)-gds $(PART_B)-views $(TOP_B)-gds
 SIGNOFF_LAYOUTS_c   := stepping-b-source stepping-c-source $(PART_C)-gds $(PART_C)-views $(TOP_C)-gds $(PART)-finish $(TOP)-finish
 SIGNOFF_LAYOUTS_d   := stepping-b-source stepping-c-source stepping-d-source $(PART_C)-gds $(PART_C)-views $(TOP_C)-gds \
@@ -46,9 +44,9 @@ SIGNOFF_TOP_b       := $(TOP_B)
 SIGNOFF_TOP_c       := $(TOP_C)
 SIGNOFF_TOP_d       := $(TOP_D)
 
-SIGNOFF_CHECKS_a    := check-released-a check-own check-noise-margin
-SIGNOFF_CHECKS_b    := check-released-b check-own-b check-noise-margin-b $(PART_B)-equiv
-SIGNOFF_CHECKS_c    := check-released-c check-own-c
+SIGNOFF_CHECKS_a    := check-own check-noise-margin
+SIGNOFF_CHECKS_b    := check-own-b check-noise-margin-b $(PART_B)-equiv
+SIGNOFF_CHECKS_c    := check-own-c
 SIGNOFF_CHECKS_d    := check-own-d
 
 # $(call chosen,TABLE,STEPPINGS): the table's entries for those steppings
