@@ -333,6 +333,7 @@ include mk/path_groups.mk
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk
 include mk/signoff.mk
+include mk/shift_skew.mk
 else
 test signoff ci:
 	@echo "make $@: not yet in this flow" ; exit 1
