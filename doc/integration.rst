@@ -242,6 +242,22 @@ Shift mode    100 MHz        Both clocks in phase from one source, with
                              ``scan_en`` at 1
 ============  =============  ================================================
 
+In shift mode chain 0 passes from the top's ``clk_mon`` flip-flops straight
+to ``clk_dsp`` flip-flops, with no lock-up latch, so the chip's tester clock
+must reach the two pins close together. The table below gives how late each
+clock may arrive at its pin against the other before that hop fails, in ps,
+from the final layouts by ``make shift-skew`` (run SK1). The hop's hold at
+FF sets the limit for ``clk_dsp`` and its setup at the 10 ns shift period
+the one for ``clk_mon``. Steppings B and D share the top layouts of A and
+C. The chip's tree must keep ``clk_dsp`` within 75 ps after ``clk_mon``.
+
+==========  ==================  ==================
+Steppings   ``clk_dsp`` late    ``clk_mon`` late
+==========  ==================  ==================
+A, B        82.8                9,495.4
+C, D        76.5                9,496.1
+==========  ==================  ==================
+
 Each clock port starts a tree of the block's own. ``clk_dsp`` enters at the
 west end of the spine and reaches the tap registers at the west edge, the top's
 processing logic and all eight partitions. ``clk_mon`` reaches only the monitor
@@ -297,10 +313,15 @@ block's timing assumes 400 ps input and output delay against ``clk_dsp`` at its
 pins, a BUFx4 driving each input and 5 fF on each output.
 
 The round trip from a partition's ready register to the west edge and back to
-the partition's input register is R = 6 cycles. A partition lowers
-``tap_ready`` at the west edge in the cycle after the last beat of the burst
-that fills it, and only then or during a reset (interface, section 3.3). The
-equalizer must meet the following obligations.
+the partition's input register is R = 6 cycles. While a partition is framed
+with ``CONTROL.run`` at 1, ``tap_ready`` at the west edge is high while a
+capture half is free for the next burst, and never falls while a burst is in
+motion (interface, section 3.3). It falls in the cycle after the last beat of
+the burst that fills the last free half. When framing is regained with no half
+free, as when run is set again while both halves hold bursts, it is low from
+R cycles after the idle cycle on which framing was found, and a burst that
+started in those cycles is taken whole and discarded. During a reset of
+``clk_dsp`` it is low. The equalizer must meet the following obligations.
 
 * Each subcarrier is sent in bursts of 96 beats that move in 96 consecutive
   cycles.

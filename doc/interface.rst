@@ -147,6 +147,14 @@ is low in the next cycle. The partition's ready register therefore falls in
 the cycle after beat 96 - R of that burst reaches its input register. A burst that has
 started is never stalled.
 
+When framing is regained with no half free, as when run is set again while
+both halves still hold bursts, ``tap_ready`` at the west edge is low from R
+cycles after the idle cycle on which framing was found. A burst that started
+at the west edge within those R cycles keeps it high through the cycle in
+which its beat 95 moves, and is discarded. The top's west-edge register holds
+``tap_ready`` high while a burst is in motion, so that a fall from the
+partition never stalls it.
+
 During a reset of ``clk_dsp`` ``tap_ready`` is low at the west edge. At the
 partition, ``tap_ready`` and ``res_valid`` are low from the third cycle after
 the partition's ``rst_dsp_n`` falls until it rises.
@@ -196,12 +204,13 @@ Address  Register      Reset   Fields
 =======  ============  ======  =============================================================
 
 ``CONTROL.run`` starts and stops the partition. Setting it means a write that
-changes it from 0 to 1. When it is cleared, no new
-burst is taken, captured blocks are still processed, and a window in progress
-is abandoned without results. A window whose ``STATUS.window_end`` has risen
+changes it from 0 to 1. When it is cleared, no new burst is taken, a block
+whose processing has started is finished, the other captured blocks are
+discarded, and a window in progress is abandoned without results. A window whose ``STATUS.window_end`` has risen
 is no longer in progress, and its four records are sent. When it is set again
 the partition frames bursts anew (see 3.2) and starts a new window with
-cleared accumulators.
+cleared accumulators. No block of a burst taken before run is set again
+reaches the new window.
 
 ``WINDOW.exponent`` accepts 4 to 15, and bits 31:4 of the written word are
 ignored. A write of any other value leaves the
@@ -285,10 +294,10 @@ from bit 13 of that window's headers.
 
 A saturation counts in bit 13 of the window that is open when its update is
 written, and setting ``CONTROL.run`` opens a new window. A block still being
-processed when run is set again can therefore count in the new window. To
-keep the windows apart, the monitor leaves run low for at least 9,452
-``clk_dsp`` cycles, the time of the four blocks that full capture halves can
-hold.
+processed when run is set again reaches no window's accumulators, but a
+saturation in its update counts in bit 13 of the new window and sets bit 12.
+To keep the windows apart, the monitor leaves run low for at least 2,363
+``clk_dsp`` cycles, the time of one block.
 
 5. Result link
 ==============
@@ -408,7 +417,11 @@ in them are lost.
 =======
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz, driven in
-phase from one tester clock. The top has
+phase from one tester clock. Chain 0 passes from the top's ``clk_mon``
+flip-flops straight to its ``clk_dsp`` flip-flops, without a lock-up latch.
+``clk_dsp`` may reach its pin at most 75 ps after ``clk_mon``, and
+``clk_mon`` at most 9 ns after ``clk_dsp``, which the final layout of every
+stepping meets with margin. The top has
 eight chains. Chain i enters at ``scan_in[i]``, passes through the top's own
 flip-flops of that chain, then through chain i of ``u_sc0``, ``u_sc1`` and on
 to ``u_sc7``, and leaves at ``scan_out[i]``. Scan flip-flops have only an

@@ -183,6 +183,26 @@ offered as fast as they are taken. The figure ``block_cycles`` is measured
 that way at the smallest window (w = 4). A block that completes a window waits
 for the window-end schedule before the next block starts.
 
+3.6 Stopping and restarting
+---------------------------
+
+A burst that a capture half holds while ``CONTROL.run`` is 0 is stale. The
+sequencer releases a stale burst without processing it, and a block of a
+stale burst whose transforms had started runs to its end but is not counted
+in any window and adds nothing to the decision power. Its spectra updates
+still write the banks, and the first block of the new window clears them
+(section 3.3). A window therefore holds only blocks of bursts taken while
+run was 1 without a break, and the window after run is set again starts from
+the first burst taken after the set.
+
+Setting run again unframes the partition (interface, section 3.2), and both
+halves may still hold stale bursts. From the idle cycle on which framing is
+found, the partition lowers ``tap_ready`` whenever no half is free between
+bursts. A burst that started at the west edge before that low arrives is
+carried whole, because the top's west-edge register holds ``tap_ready`` high
+until a burst in motion has moved its beat 95, and finds no half, so it is
+discarded. Every later burst waits for a free half and is taken.
+
 4. Partition architecture
 =========================
 
@@ -933,14 +953,25 @@ only survivor. The release runs of the partition of both steppings (S11 and
 SB3, and S13 and SB4 of one ``make signoff``) gave the same counts.
 
 The survivors are listed below by the check's numbers, with lines of the
-stepping-A RTL. Mutant 12 of the top comes from the draw over all modules and
-the others from the draw in control logic.
+RTL. The partition's come from the sign-off runs of steppings A, B and C on
+the RTL of section 3.6 (S15, SB7 and SC8), which drew the same mutants and
+caught 29 of 30 over all modules and 19 of 20 in control logic. Mutant 109
+of the earlier draw is 108 there. Stepping D's run SD5 caught 28 of 30 and
+19 of 20, with the same two survivors numbered 29 and 108, and mutant 7,
+which holds the window flag of section 14 at 0 and which only the unit
+testbench and the long run of section 14 reach. The top's come from the
+sign-off runs before the mend of section 3.6. Mutant 12 of the top comes from the draw over all modules
+and the others from the draw in control logic.
 
 =========  ======  ====================  ================================  ==========================================
 Level      Mutant  Module and line       Change                            Why no port test sees it
 =========  ======  ====================  ================================  ==========================================
-Partition  109     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equivalent. The power update adds
-                   160                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
+Partition  28      ``cne_sequencer``     Bit 4 of ``header_number`` stuck  Window numbers reach 16 only after 16
+                   349                   at 0.                             windows without a restart, more than
+                                                                           600,000 cycles at w = 4, which no run
+                                                                           within the sign-off's time reaches.
+Partition  108     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equivalent. The power update adds
+                   169                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
                                          which then loads at the start of  stage starts, when the Y transform has
                                          the Y, cross and noise            started and loaded it again. That load
                                          transforms instead of X.          sees the same block and the same capture
@@ -986,6 +1017,20 @@ Mutant 90 changes only the cycle in which a partition ends its window, and
 with it the cycles of its records. The other five change no port, but the
 check's proof did not finish within its time limit, because each argument needs
 an invariant that spans many cycles.
+
+The partition's framing run and the top's config run end with rounds that
+clear and set ``CONTROL.run`` again soon after bursts were taken (section
+3.6). In the partition, nine rounds set run again 120 to 3,200 cycles after
+the last burst, five of them with both capture halves full and three with a
+burst that starts at the west edge in the cycles right after the set, in the
+bench's copy of the top's tap registers. The new window's records must hold
+exactly the eight bursts that follow, and ``tap_ready`` must be low at the
+west edge 40 cycles after the set while both halves are full. In the top,
+sixteen slots on four subcarriers do the same through configuration packets
+and the top's own west-edge registers, and every kind of start occurs:
+before run lands, in the round trip after framing is found, and after ready
+has fallen. Both fail on the RTL without the mend, and the top's also with a
+west-edge register that does not hold ready through a burst.
 
 12.1 Stepping B
 ---------------
@@ -1385,8 +1430,7 @@ top keeps stepping A's eight partitions in two rows facing the spine.
 Stepping D is a metal-only revision of stepping C that reports the noise
 saturation of each window. Its sign-off configurations are
 ``cne_subcarrier_d`` and ``zorilla_cne_d``, and the modules keep their names.
-Steppings A, B and C stay as released. Status bit 13 is listed below for each
-stepping.
+Status bit 13 is listed below for each stepping.
 
 =========  =====================  ====================================================
 Stepping   Bit 13                 Meaning
@@ -1405,13 +1449,13 @@ because ``CONTROL.run`` was cleared has no end and does not change it
 either.
 
 A saturation counts in the window that is open when its update is written,
-and a rising ``CONTROL.run`` opens a new window. An update of a block that
-is still being processed when ``CONTROL.run`` is set again therefore counts
-in the new window, although that block's data does not reach the new
-window's accumulators. Firmware that must keep the two windows apart leaves
-``CONTROL.run`` low until the blocks already taken are done, which is at
-most four blocks of section 8.3 (9,452 cycles) with both capture halves
-full.
+and a rising ``CONTROL.run`` opens a new window. Blocks of bursts taken
+before run is set again never reach the new window: those not yet started
+are discarded, and the updates of a block still being processed are cleared
+by the new window's first block (section 3.6). A saturation in such an
+update still counts in bit 13 of the new window and sets bit 12. Firmware
+that must keep the two windows apart leaves ``CONTROL.run`` low until that
+block is done, at most one block of section 8.3 (2,363 cycles).
 
 Bit 12 keeps its meaning of section 10.1. It is sticky, is set by the same
 saturated updates and is cleared by ``CONTROL.clear_status``.
@@ -1484,6 +1528,15 @@ check matches by its function, since the spare keeps its name.
 
 14.4 Spare cells used
 ---------------------
+
+This section and sections 14.5 to 14.9 give the change and its results on
+stepping C's layout before the mend of section 3.6 (runs ED1, SD1, SD2 and
+TD1). On the mended layout the same script takes 11 gates of groups 10 and
+5 and the spare flip-flop of group 5 (``spare_5_23_SDFHx1``), and routes 30
+nets again. There the table below has not been drawn again, and the
+partition's abstract differs from stepping C's in 51 obstruction
+rectangles on M2 to M4 within 1.3 um of the south edge, beside
+``reserved_q[5]`` at 108.3 um, so stepping D's top has not been made.
 
 The logic takes 12 of the partition's 288 spare cells, 11 gates and one
 flip-flop, from group 5 beside the noise update paths and group 9 in the

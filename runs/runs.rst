@@ -124,6 +124,23 @@ SD2    535790c     cne_subcarrier_d  release run      +26.8    0        +7.6   n
 LD1    2af638c     steppings C, D    6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
 WL1    worktree    cne_subcarrier_d  testbench, long  n/a      n/a      n/a    n/a       n/a    n/a      d1_stepping_d.rst
 TD1    535790c     zorilla_cne_d     sign-off, whole  +45.8    0        +10.2  n/a       0      136,522  d1_stepping_d.rst
+RV1    worktree    cne_subcarrier    testbench        n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+TV1    worktree    zorilla_cne       testbench        n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+LM1    e2368f7     all steppings     views, stopped   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+LM2    e2368f7     zorilla_cne_c     5_route, stop    n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+LM3    worktree    all steppings     6_final, GDS     +14.3    0        +7.2   0         0      n/r      e1_run_restart.rst
+LM4    worktree    cne_subcarrier_c  6_final, GDS     +21.1    0        +5.9   0         0      n/r      e1_run_restart.rst
+LM5    8397514     zorilla_cne_c     6_final, GDS     +15.5    0        +10.8  0         0      n/r      e1_run_restart.rst
+S15    7de198a     cne_subcarrier    sign-off, whole  +19.0    0        +6.4   n/a       0      9,857    e1_run_restart.rst
+SB6    worktree    cne_subcarrier_b  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+SB7    7de198a     cne_subcarrier_b  sign-off, whole  +14.6    0        +5.8   n/a       0      9,872    e1_run_restart.rst
+SC7    worktree    cne_subcarrier_c  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+EC1    worktree    cne_subcarrier_c  sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+SC8    7de198a     cne_subcarrier_c  sign-off, whole  +25.5    0        +5.8   n/a       0      n/r      e1_run_restart.rst
+SD3    worktree    cne_subcarrier_d  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+SD4    7de198a     cne_subcarrier_d  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+SD5    7de198a     cne_subcarrier_d  sign-off, whole  +25.5    0        +5.8   n/a       0      n/r      e1_run_restart.rst
+SK1    7de198a     tops A and C      shift skew       n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -237,3 +254,14 @@ stepping C's top DEF as its start. LD1 rebuilt steppings C and D from RTL to
 GDS in a clean clone, and WL1 is the partition testbench's long run of a
 saturated window.
 
+RV1 and TV1 ran the partition and top testbenches with the run-restart
+rounds in Verilator, on the RTL before and after its mend. LM1 to LM5 made
+every stepping's layouts again from the mended RTL: LM1 stopped at stepping
+D's views, LM2 at stepping C's top, whose port places stepping A's grown
+outline had moved, and LM3 gave every layout with stepping A's outline
+fixed. LM4 and LM5 made stepping C's partition and top again with a slew
+repair on the routed partition after SC7. S15, SB7, SC8 and SD5 are the
+partitions' sign-off with ``--record`` on those layouts, SB6, SD3 and SD4
+were stopped after a frozen name or a layout had changed, and EC1 checked
+stepping C's electrical items alone on LM4. SK1 is ``make shift-skew`` on
+LM3 and LM5 (record ``e1_run_restart.rst``).

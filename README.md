@@ -18,15 +18,51 @@ metal-only revision of stepping C that reports each window's saturation in
 status bit 13 (`window_overflow`), built from 12 of stepping C's spare cells
 in V0 and the metal and via layers above it.
 
+Every stepping carries the mend of the run restart (specification, section
+3.6): a burst that a capture half holds while `CONTROL.run` is 0 never
+reaches the window that setting run again opens, and once framed with no
+capture half free a partition lowers `tap_ready`, which the top's
+west-edge register holds high through a burst in motion. The RTL of every
+stepping took it, and every stepping's layout was made again from it: A and
+C from synthesis in their released outlines, B by the ECO on A's new
+partition, and D by the change on C's new partition.
+
 ![Routed zorilla_cne top](doc/images/zorilla_cne_routed.png)
 
-The routed top (run T7, picture by `make doc-picture`): eight partitions in
+The routed top of stepping A with the run-restart mend (run LM3, picture by `make doc-picture`): eight partitions in
 two rows facing the spine, which carries the tap pipeline from the west edge
 and the configuration, gather and monitor logic toward the east edge. The
 specification's floorplan section has pictures of the routed partition and
 of its routing congestion (`make doc-pictures-partition`).
 
 ## Targets and measured results
+
+The layouts of commit 7de198a carry the mend of the run restart (runs LM3
+to LM5, record `runs/e1_run_restart.rst`). Their figures are below, each
+from its sign-off run with `--record` on those layouts. The partitions of
+all four steppings passed. Stepping A's top (S16) and stepping C's top
+(TC9) were running when these figures were written, and stepping B's and
+D's tops have not run.
+
+| Target | Requirement | Stepping A | Stepping B | Stepping C | Stepping D |
+|---|---|---|---|---|---|
+| Partition size | about 26,000 cells, 11 SRAMs | 25,464 cells (S15) | 25,561 cells from the patched RTL; the ECO adds 161 cells (SB7) | 26,136 cells (SC8) | stepping C's layout, 12 spare cells rewired, 33 nets routed again (SD5) |
+| Partition outline | 3:2 at 53%, at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | the same |
+| Partition setup (SS) and hold (FF) | met at sign-off | +19.0 ps, +6.4 ps | +14.6 ps, +5.8 ps | +25.5 ps, +5.8 ps | +25.5 ps, +5.8 ps |
+| Static IR drop, partition | at most 2.0% | 0.535% | 0.535% | 0.586% | 0.586% |
+| Power at the workload, partition | (reported) | 62.48 mW | 62.48 mW | 68.55 mW | 68.55 mW |
+| Clock slew at TT, partition | at most 60 ps | 37.3 ps | 37.3 ps | 43.6 ps | 43.6 ps |
+| Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | 2,286 cycles |
+| Mutants caught, partition | 26 of 30, 14 of 20 control | 29 and 19 | 29 and 19 | 29 and 19 | 28 and 19 |
+| Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
+| Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S15) | PASS, 29 passed (SB7) | PASS, 28 passed (SC8) | PASS, 29 passed (SD5) |
+| Sign-off, top | SIGNOFF PASS | running (S16) | not run | running (TC9) | not made: stepping D's views wait on an open item |
+| Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team) | 82.8 ps | stepping A's top | 76.5 ps | stepping C's top |
+
+The table below gives the figures of the layouts before that mend: those
+of releases 1.0 and 1.1 and of stepping D's runs of commit 535790c. The
+specification's results sections of steppings B, C and D, and the clock
+insertion figures of the integration notes, are of those layouts too.
 
 Each figure names its run. `runs/runs.rst` gives each run's commit, and a
 record in `runs/` describes it. Release 1.0 is commit d6021e9: its sign-off
@@ -68,6 +104,23 @@ figures stand.
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release`, in one `make signoff` (release 1.0) | SIGNOFF PASS at both levels, with `--release`, in the same `make signoff` (release 1.0) | SIGNOFF PASS at both levels with `--record` (SC4, TC7) and with `--release` in one `make signoff` (release 1.1: SC6, 29 passed; TC8, 30 passed) | SIGNOFF PASS for the partition with `--record` (SD1, 29 passed) and `--release` (SD2, 30 passed); for the top with `--record` (TD1, 30 passed) | S13, S14, SB4, TB6 (M1), SC4, TC7, SC6, TC8 (M2), SD1, SD2, TD1 |
 
 ## Status
+
+The run restart is mended in every stepping (commits e2368f7 to 7de198a).
+The partition testbench's framing run and the top testbench's config run end
+with rounds that set `CONTROL.run` again soon after bursts were taken
+(`eco/restart/tb.patch`, applied to copies of every stepping's benches).
+They fail on the RTL before the mend and pass after it, and the top's rounds
+also fail with a west-edge register that does not hold ready through a
+burst. The layouts of all four steppings were made again (LM3 to LM5), and
+the four partitions passed sign-off with `--record` (S15, SB7, SC8, SD5).
+No top of the mended layouts has passed sign-off yet, and no release holds
+them. The hand-off constraints are resolved on each stepping's final
+layout, and the shift-mode skew that the layouts tolerate is stated in the
+interface (section 7) and the integration notes (section 6, run SK1).
+
+The rest of this section is about the releases, whose layouts the mend
+replaces. Releases 1.0 and 1.1 stay at their commits, and `make
+check-released` holds a build folder of those commits to their checksums.
 
 Release 1.0 (commit d6021e9) holds steppings A and B, and both are signed
 off at both levels. One `make signoff SIGNOFF_FLAGS=--release` from a clean
@@ -170,9 +223,26 @@ Closed:
 
 Open:
 
-- Release 1.2: the one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a
-  b c d" SIGNED=d` from a clean checkout has not run, nor has stepping D's
-  top with `--release`. The top has passed with `--record` (TD1) only.
+- The tops of the mended layouts: stepping A's (S16) and stepping C's (TC9)
+  sign-off with `--record` were running when this was written, and stepping
+  B's and D's have not run. No configuration of the mended layouts has run
+  with `--release`, and no release holds them.
+- Stepping D on the mended stepping C: its partition's abstract differs from
+  stepping C's in 51 obstruction rectangles on M2 to M4 within 1.3 um of the
+  south edge, beside `u_regs.reserved_q[5]`, whose D input the change takes
+  from a spare gate. Stepping C's top was routed against stepping C's
+  abstract, so stepping D's views and top are not made until a project
+  check shows that no shape of stepping C's top comes near the new shapes.
+  The specification's spare map (section 14.4) and stepping D's results
+  are of the layout before the mend.
+- The project's checks (`make check-own`, `-b`, `-c`, `-d`) have not run on
+  the mended layouts, so the clock insertion figures, SLVT shares and flat
+  timing of the table of released layouts are not measured on them.
+- Partition mutant 28 (29 in stepping D), bit 4 of the window number stuck
+  at 0, survives: window numbers reach 16 only after 16 windows without a
+  restart, more than 600,000 cycles, which no sign-off run reaches.
+- Release 1.2 (stepping D on the layouts before the mend) was not made;
+  stepping D's top passed with `--record` (TD1) only.
 - No sign-off testbench run shows bit 13 set in a header. A noise
   accumulator saturates only in windows of 2^14 blocks or more, which no run
   within the sign-off's time can reach. The partition testbench's long run
@@ -241,9 +311,10 @@ Verilator and KLayout (ImageMagick for the pictures).
 | `make path-groups-b`, `make path-groups-c` | Stepping B's and C's final layouts timed at 909 ps by path group |
 | `make feed-points-c` | Stepping C's top IR-drop sources, from its final DEF |
 | `make signoff` | The steppings named in `STEPPINGS` (default `a b c`) from a clean checkout to GDS, then their partitions' sign-off side by side, the project's checks, and the tops' sign-off two at a time; the peak memory of each job and of the whole run goes to `build/signoff_memory.txt`; `SIGNOFF_FLAGS` takes `--record` or `--release` |
-| `make check-released` | Stepping A's, B's and C's final DEF and GDS files against the checksums of releases 1.0 and 1.1 |
+| `make check-released` | Stepping A's, B's and C's final DEF and GDS files against the checksums of releases 1.0 and 1.1, for a build folder of those commits |
 | `make handoff` | `build/handoff/a`, `b`, `c` and `d`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, and for stepping C both levels' spare-cell lists, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
 | `make feed-points` | The top's IR-drop sources, from its final DEF |
+| `make shift-skew` | How late `clk_dsp` and `clk_mon` may reach their pins against each other in shift mode before a scan hop between them fails, from the final tops of steppings A and C (`SHIFT_SKEW_STEPPINGS` takes others), into `build/shift_skew` |
 
 `build/` holds every generated file and can be a link to a folder outside
 the checkout. A stage reruns when the content of its inputs changes, and
@@ -255,7 +326,7 @@ both levels rebuild to the same DEF and GDS checksums.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | Stepping A's RTL: `common/` wrappers and package, `partition/`, `top/` |
-| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_c` stepping C's patch after them, and in `eco/stepping_d` stepping D's |
+| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_c` stepping C's patch after them, in `eco/stepping_d` stepping D's, and in `eco/restart` the testbench rounds of the run restart that every stepping's benches take |
 | `model/` | Bit-exact reference model |
 | `tb/` | Testbenches and simulation models of the RAMs and the clock gate |
 | `constraints/` | SDC per level and mode |
