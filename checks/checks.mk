@@ -101,7 +101,7 @@ ifeq ($(STEPPING),c)
 OWN_CHECKS += check-outline-a
 endif
 ifeq ($(STEPPING),d)
-OWN_CHECKS += check-base-layers check-top-base-layers
+OWN_CHECKS += check-base-layers check-top-base-layers check-top-band
 endif
 
 .PHONY: check-own check-own-faults $(OWN_CHECKS)
@@ -405,6 +405,35 @@ check-top-base-layers: $(TOP_BASE_REFERENCE) $(TOP_BASE_REVISION)
 	@$(call verdict,$(GDSCHECK)/top_base_layers.log,$(call top_base_layers,$(TOP_BASE_REFERENCE),$(TOP_BASE_REVISION)),^PASS: top base layers)
 
 # ============================================================================
+# Top wiring against stepping D's partition
+# ============================================================================
+
+# Stepping D's abstract differs from stepping C's in the band along the
+# partition's edges, where the abstract keeps exact shapes and stepping C's
+# top was routed. The check maps the shapes that stepping D's partition adds
+# into every partition instance of stepping C's top, and fails where a
+# shape of the top itself overlaps one or lies closer than the layer's
+# minimum spacing in the technology LEF. Stepping D's top is merged only
+# after the check has passed (top_band.passed).
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# $(call top_band,PARTITION,REVISION,TOP GDS,TOP DEF)
+top_band = $(PYTHON_EXE) checks/top_band.py $(1) $(2) $(3) --def $(4) --lef $(TECH_LEF)
+
+top_band_d = $(call top_band,$(C_DIR)/6_final.gds,$(D_DIR)/6_final.gds,$(TOP_C_DIR)/6_final.gds,$(TOP_C_DIR)/6_final.def)
+
+.PHONY: check-top-band check-top-band-fault
+check-top-band: $(C_DIR)/6_final.gds $(D_DIR)/6_final.gds $(TOP_C_DIR)/6_final.gds
+	@mkdir -p $(GDSCHECK)
+	@$(call verdict,$(GDSCHECK)/top_band.log,$(top_band_d),^PASS: top band)
+
+$(TOP_D_DIR)/top_band.passed: $(C_DIR)/6_final.gds $(D_DIR)/6_final.gds $(TOP_C_DIR)/6_final.gds checks/top_band.py $(TECH_LEF)
+	@rm -f $@
+	@mkdir -p $(TOP_D_DIR)/logs
+	@$(call verdict,$(TOP_D_DIR)/logs/top_band.log,$(top_band_d),^PASS: top band)
+	touch $@
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -423,7 +452,7 @@ define expect_fault
 endef
 
 FAULT_TARGETS := $(addsuffix -fault,$(OWN_CHECKS)) check-top-frozen-fault check-outline-a-fault \
-                 check-base-layers-fault check-top-base-layers-fault
+                 check-base-layers-fault check-top-base-layers-fault check-top-band-fault
 .PHONY: $(FAULT_TARGETS)
 check-own-faults: $(FAULT_TARGETS)
 
@@ -515,3 +544,29 @@ check-top-base-layers-fault: $(TOP_BASE_FAULT)
 	$(PYTHON_EXE) tests/cases/top_frozen_bad.py $(TOP_BASE_FAULT) $(FAULTS)/top_base_layers_outside.gds
 	$(call expect_fault,top-base-layers-inside,FAIL: top base layers: 0 differences outside [^ ]+ [1-9][0-9]* on the base layers inside,$(call top_base_layers,$(TOP_BASE_FAULT),$(FAULTS)/top_base_layers_inside.gds))
 	$(call expect_fault,top-base-layers-outside,FAIL: top base layers: [1-9][0-9]* differences outside [^ ]+ 0 on the base layers inside,$(call top_base_layers,$(TOP_BASE_FAULT),$(FAULTS)/top_base_layers_outside.gds))
+
+# Copies of stepping A's partition against stepping A's top: an M7 box
+# under a top strap, an M5 box half the minimum spacing beside a top wire
+# that reaches a pin, a box on a layer the kit does not have, and an M5 box
+# at exactly the minimum spacing, which must pass. Then an instance moved by
+# one site in the DEF, and a missing partition.
+TOP_BAND_FAULT_PART := $(BUILD)/$(PART)/6_final.gds
+TOP_BAND_FAULT_TOP  := $(BUILD)/$(TOP)/6_final.gds
+TOP_BAND_FAULT_DEF  := $(BUILD)/$(TOP)/6_final.def
+
+# $(call top_band_bad,CHANGE,LAYER)
+top_band_bad = $(PYTHON_EXE) tests/cases/top_band_bad.py $(1) $(TOP_BAND_FAULT_PART) $(TOP_BAND_FAULT_TOP) \
+    $(FAULTS)/top_band_$(1).gds --lef $(TECH_LEF) $(if $(2),--layer $(2))
+
+check-top-band-fault: $(TOP_BAND_FAULT_PART) $(TOP_BAND_FAULT_TOP)
+	@mkdir -p $(FAULTS)
+	$(call top_band_bad,overlap,M7)
+	$(call top_band_bad,near,M5)
+	$(call top_band_bad,unknown,)
+	$(call top_band_bad,clear,M5)
+	$(call expect_fault,top-band-overlap,M7 in u_sc[0-9]: top shape .* overlaps added shape,$(call top_band,$(TOP_BAND_FAULT_PART),$(FAULTS)/top_band_overlap.gds,$(TOP_BAND_FAULT_TOP),$(TOP_BAND_FAULT_DEF)))
+	$(call expect_fault,top-band-near,M5 in u_sc[0-9]: top shape .* is 0\.[0-9]+ um from added shape,$(call top_band,$(TOP_BAND_FAULT_PART),$(FAULTS)/top_band_near.gds,$(TOP_BAND_FAULT_TOP),$(TOP_BAND_FAULT_DEF)))
+	$(call expect_fault,top-band-layer,FAIL: top band: unknown layer 33/0 in B,$(call top_band,$(TOP_BAND_FAULT_PART),$(FAULTS)/top_band_unknown.gds,$(TOP_BAND_FAULT_TOP),$(TOP_BAND_FAULT_DEF)))
+	$(call expect_fault,top-band-instance,FAIL: top band: instance u_sc5 .* not found,$(call top_band,$(TOP_BAND_FAULT_PART),$(TOP_BAND_FAULT_PART),$(TOP_BAND_FAULT_TOP),tests/cases/top_band_bad.def))
+	$(call expect_fault,top-band-file,FAIL: top band: .* does not exist,$(call top_band,$(TOP_BAND_FAULT_PART),$(FAULTS)/top_band_missing.gds,$(TOP_BAND_FAULT_TOP),$(TOP_BAND_FAULT_DEF)))
+	@$(call verdict,$(FAULTS)/top-band-clear.log,$(call top_band,$(TOP_BAND_FAULT_PART),$(FAULTS)/top_band_clear.gds,$(TOP_BAND_FAULT_TOP),$(TOP_BAND_FAULT_DEF)),^PASS: top band)

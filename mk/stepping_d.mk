@@ -86,7 +86,10 @@ $(PART_D)-gds: $(D_DIR)/6_final.gds ;
 
 # Abstract and timing views of stepping D, one corner a session. The top
 # is stepping C's layout, routed against stepping C's abstract, so stepping
-# D's abstract must equal it, obstructions included.
+# D's abstract must have stepping C's pins and outline. Its obstructions
+# may differ in the band along the edges where the abstract keeps exact
+# shapes. Those lines go to abstract_changes.txt, and the top is merged
+# only once check-top-band has held stepping C's top wiring against them.
 VIEWS_D := $(D_DIR)/views/$(PART).lef $(D_DIR)/views/$(PART)_slow.lib $(D_DIR)/views/$(PART)_fast.lib
 
 $(D_DIR)/views.sig: $(D_DIR)/6_final.odb FORCE
@@ -97,10 +100,10 @@ $(VIEWS_D) &: $(D_DIR)/views.sig $(VIEWS_C)
 	VIEWS_STAGE=6_final VIEW_CORNER=fast LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/views.tcl,views_fast)
 	cmp <($(call lef_pins,$(D_DIR)/views/$(PART).lef)) <($(call lef_pins,$(C_DIR)/views/$(PART).lef)) || \
 	    { echo "stepping D's abstract has other pins or another outline than stepping C's" ; exit 1 ; }
-	cmp -s $(D_DIR)/views/$(PART).lef $(C_DIR)/views/$(PART).lef || \
-	    { diff $(D_DIR)/views/$(PART).lef $(C_DIR)/views/$(PART).lef | grep -c RECT | \
-	      xargs printf "stepping D's abstract: %s obstruction lines differ from stepping C's\n" ; exit 1 ; }
-	@echo "stepping D's abstract equals stepping C's"
+	diff $(C_DIR)/views/$(PART).lef $(D_DIR)/views/$(PART).lef | grep '^[<>]' > $(D_DIR)/views/abstract_changes.txt ; \
+	    [ $${PIPESTATUS[0]} -le 1 ]
+	@echo "stepping D's abstract: $$(wc -l < $(D_DIR)/views/abstract_changes.txt) obstruction lines differ from" \
+	    "stepping C's (< C, > D), listed in $(D_DIR)/views/abstract_changes.txt"
 
 $(D_DIR)/views/$(PART)_typical.lib: $(D_DIR)/views.sig flow/common/view_typical.tcl
 	VIEWS_STAGE=6_final LEVEL=$(PART_C) $(call pnr_script,$(PART),$(D_DIR),flow/common/view_typical.tcl,views_typical)
@@ -114,7 +117,9 @@ $(PART_D)-views: $(VIEWS_D) $(D_DIR)/views/$(PART)_typical.lib ;
 
 # Stepping C's top layout with stepping D's partition merged in. The top's
 # netlist, abstract, constraints and scan description stay stepping C's.
-$(TOP_D_DIR)/6_final.gds: $(TOP_C_DIR)/6_final.odb $(D_DIR)/6_final.gds $(VIEWS_D) flow/common/def2gds.py
+# The merge waits for check-top-band on the same files (top_band.passed,
+# checks.mk).
+$(TOP_D_DIR)/6_final.gds: $(TOP_C_DIR)/6_final.odb $(D_DIR)/6_final.gds $(VIEWS_D) $(TOP_D_DIR)/top_band.passed flow/common/def2gds.py
 	mkdir -p $(TOP_D_DIR)/logs
 	cp $(TOP_C_DIR)/6_final.def $(TOP_D_DIR)/6_final.def
 	DESIGN=$(TOP) BUILD_DIR=$(TOP_D_DIR) $(PYTHON_EXE) flow/common/def2gds.py $(D_DIR)/views/$(PART).lef $(D_DIR)/6_final.gds \
