@@ -589,9 +589,14 @@ findings are listed in the following table.
        and ``reserved_q[5]`` lies in the band along the south edge that the
        abstract draws in detail.
      - Moderate
-     - Stepping D's views stop unless its abstract equals stepping C's, on
-       which stepping C's top is routed.
-     - make of stepping D's views (run ED1)
+     - Stepping D's views stop unless its pins and outline equal stepping
+       C's, on which stepping C's top is routed, and list any obstruction
+       that differs. The top is merged only after ``make check-top-band``
+       holds stepping C's top wiring against every shape that stepping D's
+       partition adds.
+     - make of stepping D's views (run ED1, equal abstract), and
+       ``make check-top-band`` on the mended layouts (run BC1, 51
+       obstruction lines differ, no top shape within spacing)
    * - DR-D9
      - The status output path was said to stay as stepping C's, but the
        multiplexer's feedback branch loads the QN of ``reserved_q[5]``.

@@ -1533,10 +1533,15 @@ This section and sections 14.5 to 14.9 give the change and its results on
 stepping C's layout before the mend of section 3.6 (runs ED1, SD1, SD2 and
 TD1). On the mended layout the same script takes 11 gates of groups 10 and
 5 and the spare flip-flop of group 5 (``spare_5_23_SDFHx1``), and routes 30
-nets again. There the table below has not been drawn again, and the
-partition's abstract differs from stepping C's in 51 obstruction
-rectangles on M2 to M4 within 1.3 um of the south edge, beside
-``reserved_q[5]`` at 108.3 um, so stepping D's top has not been made.
+nets again. There the table below has not been drawn again. The
+partition's abstract then differs from stepping C's in 51 obstruction
+lines within 1.3 um of the south edge, beside ``reserved_q[5]`` at 108.3
+um, where the net to its D pin runs, and the changed shapes reach V1 to M6.
+The build lists them in ``abstract_changes.txt``, and ``make
+check-top-band`` holds every shape of stepping C's top against every shape
+that stepping D's partition adds, in all eight instances, at the minimum
+spacing of the technology LEF (the closest is 0.073 um on M6). The top is
+merged only after that check passes.
 
 The logic takes 12 of the partition's 288 spare cells, 11 gates and one
 flip-flop, from group 5 beside the noise update paths and group 9 in the
@@ -1616,9 +1621,10 @@ and detailed routing, with no violation in detailed routing. The clock leaf
 and the scan enable net keep their wires, and the router only adds the
 flag's pins to them.
 
-The partition's abstract of stepping D is byte-identical to stepping C's,
-with the same outline, pins and obstructions, so the top keeps stepping C's
-layout (section 14.8). The build of the views stops on any difference. A
+On the layout before the mend, the partition's abstract of stepping D is
+byte-identical to stepping C's, with the same outline, pins and
+obstructions, so the top keeps stepping C's layout (section 14.8). The
+build of the views stops on any difference of pins or outline. A
 trial that took the multiplexer from the group by the registers (group 10),
 to shorten the feedback branch of section 14.3, changed 38 obstruction lines
 in the band along the south edge and was not kept. The change gives the same

@@ -3,9 +3,9 @@
    e1_run_restart.rst : the run restart mended in every stepping
    ===========================================================================
 
-=====================================================================
-RV1, TV1, LM1 to LM5, S15, SB6, SB7, SC7, EC1, SC8, SD3 to SD5, SK1
-=====================================================================
+=========================================================================
+RV1, TV1, LM1 to LM5, S15, SB6, SB7, SC7, EC1, SC8, SD3 to SD5, SK1, BC1
+=========================================================================
 
 Two defects met firmware that clears ``CONTROL.run``, rewrites the
 configuration and sets run again at once. Blocks of bursts taken before the
@@ -77,8 +77,23 @@ On stepping C's new layout the change of stepping D takes groups 10 and 5
 and the spare flip-flop of group 5. The flag's output register
 ``u_regs.reserved_q[5]`` stands at 108.324, 0.810 um, in the band that the
 abstract draws exactly, and the net from the spare multiplexer to its D pin
-changes 51 obstruction lines on M2 to M4. Stepping D's views and top are not
-made, and the item is open.
+changes 51 obstruction lines of the abstract. Stepping C's top was routed
+against stepping C's abstract, so the views now list such lines and the top
+is merged only after ``make check-top-band`` holds stepping C's top wiring
+against every shape that stepping D's partition adds (BC1). The added shapes
+reach V1 to M6, and no top shape overlaps one or comes within the technology
+LEF's spacing.
+
+::
+
+   stepping D's abstract: 51 obstruction lines differ from stepping C's
+   M4     0.024       SPACING                         50       17  0.5040  u_sc0: top (114.181,231.024;114.221,231.048) no net in VIA_VIA34, added (104.2
+   M5     0.024       SPACING                         33       12  0.4035  u_sc0: top (113.664,231.024;113.688,231.144) net _07293_ in zorilla_cne, added
+   M6     0.032       SPACING                         15        7  0.0730  u_sc0: top (124.149,258.489;124.203,258.777) no net in VIA_via6_7_32_288_3_1_3
+   PASS: top band: no top shape of build/zorilla_cne_c/6_final.gds overlaps or comes within the minimum spacing of a shape that build/cne_subcarrier_d/6_
+
+The M6 gap is 1 nm over the 0.072 um that the LEF's spacing table asks of
+wide wires. The check does not judge end-of-line or corner rules.
 
 3. Sign-off of the partitions
 =============================

@@ -141,6 +141,7 @@ SD3    worktree    cne_subcarrier_d  sign-off, stop   n/a      n/a      n/a    n
 SD4    7de198a     cne_subcarrier_d  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
 SD5    7de198a     cne_subcarrier_d  sign-off, whole  +25.5    0        +5.8   n/a       0      n/r      e1_run_restart.rst
 SK1    7de198a     tops A and C      shift skew       n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+BC1    8e4af07     zorilla_cne_d     6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -264,4 +265,5 @@ repair on the routed partition after SC7. S15, SB7, SC8 and SD5 are the
 partitions' sign-off with ``--record`` on those layouts, SB6, SD3 and SD4
 were stopped after a frozen name or a layout had changed, and EC1 checked
 stepping C's electrical items alone on LM4. SK1 is ``make shift-skew`` on
-LM3 and LM5 (record ``e1_run_restart.rst``).
+LM3 and LM5, and BC1 made stepping D's views and top after ``make
+check-top-band`` passed (record ``e1_run_restart.rst``).

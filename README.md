@@ -56,7 +56,7 @@ D's tops have not run.
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 29 and 19 | 29 and 19 | 29 and 19 | 28 and 19 |
 | Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
 | Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S15) | PASS, 29 passed (SB7) | PASS, 28 passed (SC8) | PASS, 29 passed (SD5) |
-| Sign-off, top | SIGNOFF PASS | running (S16) | not run | running (TC9) | not made: stepping D's views wait on an open item |
+| Sign-off, top | SIGNOFF PASS | running (S16) | not run | running (TC9) | not run; the top is made after `make check-top-band` passed |
 | Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team) | 82.8 ps | stepping A's top | 76.5 ps | stepping C's top |
 
 The table below gives the figures of the layouts before that mend: those
@@ -150,7 +150,7 @@ rewires 12 spare cells, adds, removes, resizes and moves no cell, and routes
 30 nets again. A clean clone of commit 2af638c rebuilt steppings C and D from RTL to GDS in 5 min 22 s, with stepping C at release 1.1's checksums and stepping D at those of ED1 (run LD1). Its partition GDS equals stepping C's on every
 layer other than V0 and the metal and via layers above it, and its top GDS
 equals stepping C's outside the partitions and on their base layers (CK5).
-Its partition abstract equals stepping C's. The partition passed sign-off
+Its partition abstract equals stepping C's on those layouts. The partition passed sign-off
 with `--record` (SD1, 29 passed, commit 535790c) and with `--release` (SD2,
 30 passed, its record check within 2% of SD1's figures). The top passed sign-off with `--record` (TD1, 30 passed, commit 535790c), with levels read from SD1's report. Release 1.2 has not
 been made: its one `make signoff SIGNOFF_FLAGS=--release STEPPINGS="a b c
@@ -228,13 +228,16 @@ Open:
   B's and D's have not run. No configuration of the mended layouts has run
   with `--release`, and no release holds them.
 - Stepping D on the mended stepping C: its partition's abstract differs from
-  stepping C's in 51 obstruction rectangles on M2 to M4 within 1.3 um of the
-  south edge, beside `u_regs.reserved_q[5]`, whose D input the change takes
-  from a spare gate. Stepping C's top was routed against stepping C's
-  abstract, so stepping D's views and top are not made until a project
-  check shows that no shape of stepping C's top comes near the new shapes.
-  The specification's spare map (section 14.4) and stepping D's results
-  are of the layout before the mend.
+  stepping C's in 51 obstruction lines within 1.3 um of the south edge,
+  beside `u_regs.reserved_q[5]`, whose D input the change takes from a
+  spare gate. Stepping C's top was routed against stepping C's abstract.
+  `make check-top-band` passes: no shape of stepping C's top overlaps or
+  comes within the technology LEF's spacing of a shape that stepping D's
+  partition adds (closest 0.073 um on M6, against 0.032 um, and 1 nm over
+  the 0.072 um of the LEF's wide-wire table). The check does not judge
+  end-of-line or corner rules. Stepping D's top is made but has not run
+  sign-off. The specification's spare map (section 14.4) and stepping D's
+  results are of the layout before the mend.
 - The project's checks (`make check-own`, `-b`, `-c`, `-d`) have not run on
   the mended layouts, so the clock insertion figures, SLVT shares and flat
   timing of the table of released layouts are not measured on them.
