@@ -167,7 +167,11 @@ $(VIEWS_OUT_$(TOP)) &: $(BUILD)/$(TOP)/views.sig
 # shift constraints, and adds the lists of its spare cells. Stepping D
 # shares stepping C's top netlist, views, parasitics and constraints, and
 # the hand-off stops if they differ; its partition lists only the spares
-# still free, with the used ones and the change list apart.
+# still free, with the used ones and the change list apart. The
+# constraints of each level, mode and corner are the working ones resolved on the
+# stepping's final layout (handoff_sdc.mk), so that they read without the
+# sign-off helper, and the hand-off stops unless every one times the ports
+# and registers as the working file does.
 HANDOFF := $(BUILD)/handoff
 
 # Sources of each folder. Stepping B's and C's variables are set further
@@ -212,9 +216,8 @@ define handoff_folder
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(HANDOFF_GDS_$(1)) $(HANDOFF)/$(1)/$(TOP).gds
-	cp $(HANDOFF_VIEWS_$(1)) constraints/$(TOP).shift.sdc constraints/$(PART).shift.sdc $(HANDOFF)/$(1)/
-	cp $(HANDOFF_TOP_SDC_$(1)) $(HANDOFF)/$(1)/$(TOP).func.sdc
-	cp $(HANDOFF_PART_SDC_$(1)) $(HANDOFF)/$(1)/$(PART).func.sdc
+	cp $(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/
+	cp $(patsubst %,$(HANDOFF_SDC_DIR)/%.sdc,$(filter $(1)/%,$(HANDOFF_SDC_NAMES))) $(HANDOFF)/$(1)/
 	for file in $(HANDOFF_LEVEL_$(1)) ; do \
 	    cp $(HANDOFF_TOP_$(1))/$${file%%:*} $(HANDOFF)/$(1)/$(TOP).$${file#*:} ; \
 	    cp $(HANDOFF_PART_$(1))/$${file%%:*} $(HANDOFF)/$(1)/$(PART).$${file#*:} ; \
@@ -222,8 +225,11 @@ define handoff_folder
 	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
 endef
 
+# The constraints are resolved and checked once the layouts stand, since
+# their rules read the layouts without remaking them.
 .PHONY: handoff
 handoff: $$(HANDOFF_INPUTS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-sdc-check
 	$(call handoff_folder,a)
 	$(call handoff_folder,b)
 	$(call handoff_folder,c)
@@ -231,11 +237,11 @@ handoff: $$(HANDOFF_INPUTS)
 	cp $(D_DIR)/spares_used.txt $(HANDOFF)/d/$(PART).spares_used.txt
 	cp $(D_DIR)/change_list.txt $(HANDOFF)/d/$(PART).change_list.txt
 	cd $(HANDOFF)/d && sha256sum * > SHA256SUMS
-	for file in $(TOP).v $(TOP).lef $(TOP).func.sdc $(TOP).shift.sdc ; do \
+	for file in $(TOP).v $(TOP).lef $(notdir $(filter a/$(TOP).%,$(HANDOFF_SDC_NAMES:=.sdc))) ; do \
 	    cmp $(HANDOFF)/a/$$file $(HANDOFF)/b/$$file || { echo "handoff: stepping B's $$file differs from stepping A's" ; exit 1 ; } ; \
 	done
 	cmp -s $(HANDOFF)/a/$(TOP).gds $(HANDOFF)/b/$(TOP).gds && { echo "handoff: stepping B's GDS is stepping A's" ; exit 1 ; } || true
-	for file in $(TOP).v $(TOP).lef $(TOP).spef $(TOP).scan_chains.txt $(TOP).func.sdc $(TOP).shift.sdc ; do \
+	for file in $(TOP).v $(TOP).lef $(TOP).spef $(TOP).scan_chains.txt $(notdir $(filter c/$(TOP).%,$(HANDOFF_SDC_NAMES:=.sdc))) ; do \
 	    cmp $(HANDOFF)/c/$$file $(HANDOFF)/d/$$file || { echo "handoff: stepping D's $$file differs from stepping C's" ; exit 1 ; } ; \
 	done
 	cmp -s $(HANDOFF)/c/$(TOP).gds $(HANDOFF)/d/$(TOP).gds && { echo "handoff: stepping D's GDS is stepping C's" ; exit 1 ; } || true
@@ -329,6 +335,7 @@ include mk/stepping_d.mk
 include mk/stepping_d_test.mk
 include mk/spares.mk
 include mk/path_groups.mk
+include mk/handoff_sdc.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk

@@ -48,7 +48,7 @@ SPEF                Both levels           Extracted parasitics, one per level: t
                                           has one set of extraction rules, and
                                           sign-off reads the same capacitance at SS,
                                           TT and FF
-SDC                 Both levels           One per mode, func and shift
+SDC                 Both levels           One per mode and corner
 Scan description    Both levels           Chain order, lengths and inversion counts
 Spare cells         Both levels           Steppings C and D: each spare cell's instance,
                                           cell, location and orientation. Stepping D's
@@ -58,6 +58,15 @@ Used spares         ``cne_subcarrier``    Stepping D only: each used spare cell 
 Change list         ``cne_subcarrier``    Stepping D only: the nets and the layers that
                                           changed from stepping C
 ==================  ====================  ===============================================
+
+Each stepping's hand-off holds one SDC file per level, mode and corner (for
+example ``zorilla_cne.func.slow.sdc``). Each file is resolved on the
+stepping's final netlist and parasitics with that corner's libraries alone.
+The port budgets count from a named reference register, the one whose
+clock arrives nearest the mean arrival at that corner, chosen as sign-off
+chooses it. Sign-off extracts its own parasitics, and on them its register
+arrives within 2.1 ps of the hand-off's. Every file reads in OpenSTA
+without any other script.
 
 The top is not touched in stepping B, and the partition's outline, pins and
 supply straps are frozen. Stepping B's top netlist, LEF and SDC are therefore

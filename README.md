@@ -315,7 +315,7 @@ Verilator and KLayout (ImageMagick for the pictures).
 | `make feed-points-c` | Stepping C's top IR-drop sources, from its final DEF |
 | `make signoff` | The steppings named in `STEPPINGS` (default `a b c`) from a clean checkout to GDS, then their partitions' sign-off side by side, the project's checks, and the tops' sign-off two at a time; the peak memory of each job and of the whole run goes to `build/signoff_memory.txt`; `SIGNOFF_FLAGS` takes `--record` or `--release` |
 | `make check-released` | Stepping A's, B's and C's final DEF and GDS files against the checksums of releases 1.0 and 1.1, for a build folder of those commits |
-| `make handoff` | `build/handoff/a`, `b`, `c` and `d`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, SDC of each mode and scan descriptions, and for stepping C both levels' spare-cell lists, with checksums; it stops if stepping B's top netlist, LEF or SDC differ from stepping A's |
+| `make handoff` | `build/handoff/a`, `b`, `c` and `d`: the top's GDS, LEF, slow and fast Liberty, both levels' netlists and SPEF files, an SDC file for each level, mode and corner (`zorilla_cne.func.slow.sdc`, `cne_subcarrier.shift.fast.sdc` and so on) and scan descriptions, and for stepping C both levels' spare-cell lists, with checksums; it stops if stepping B's top netlist, LEF or SDC files differ from stepping A's, or stepping D's top netlist, LEF, SPEF, scan description or SDC files from stepping C's. Each SDC file is the working constraints resolved by OpenROAD on the stepping's final netlist and parasitics in a session that loads only its corner, as sign-off times each corner (`make handoff-sdc`, into `build/handoff_sdc`), with every port budget, reference pin and exception written out, so that it reads in OpenSTA without the sign-off helper. The hand-off also stops unless `make handoff-sdc-check` passes, which reads each file alone in OpenSTA with its corner's libraries, requires the reference pin that the helper picks at that corner, and compares every port and register input, and each clock's worst setup and hold, with the working constraints within 0.05 ps (`make handoff-sdc-check-fault` shows it failing on a copy without one port's input delays). The top's files are resolved with the partition views of the same stepping at the same corner, and both the check and the hand-off stop and name any of these views that is missing |
 | `make feed-points` | The top's IR-drop sources, from its final DEF |
 | `make shift-skew` | How late `clk_dsp` and `clk_mon` may reach their pins against each other in shift mode before a scan hop between them fails, from the final tops of steppings A and C (`SHIFT_SKEW_STEPPINGS` takes others), into `build/shift_skew` |
 
