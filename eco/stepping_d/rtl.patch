@@ -85,7 +85,7 @@ as a patch on stepping C's RTL. The build applies it to a copy.
  
    // ==========================================================================
    // Stages 0 to 6
-@@ -290,7 +291,6 @@
+@@ -291,7 +292,6 @@
    // not counted. Its updates still reach the banks, and the first block of
    // the new window clears them.
    logic        run_seen;

@@ -143,7 +143,8 @@ module cne_capture (
 
   // A burst claims the write half at beat 0 if that half is free, and is
   // dropped otherwise. Halves are claimed and released in turn. A burst held
-  // while run is low is stale, and the sequencer discards it unprocessed.
+  // while run is low is stale, and once run is set again the sequencer
+  // discards it unprocessed.
 
   logic [1:0] owned;
   logic [1:0] complete;

@@ -120,7 +120,7 @@ module cne_sequencer (
 
   always_comb begin
     case (transform)
-      TRANSFORM_X     : first_ready = burst_ready && !burst_stale && !window_closing;
+      TRANSFORM_X     : first_ready = burst_ready && !(burst_stale && run) && !window_closing;
       TRANSFORM_Y     : first_ready = 1'b1;
       TRANSFORM_CROSS : first_ready = 1'b1;
       default         : first_ready = !last_busy && !last_pending;
@@ -132,9 +132,10 @@ module cne_sequencer (
     end
   end
 
-  // A stale burst is released unprocessed, once its release from an earlier
-  // cycle has landed
-  assign discard = (main_state == MAIN_IDLE) && (transform == TRANSFORM_X) && burst_ready && burst_stale
+  // Once run is set again, a stale burst is released unprocessed, as soon as
+  // a release from an earlier cycle has landed. While run is low, stale
+  // bursts are still processed.
+  assign discard = (main_state == MAIN_IDLE) && (transform == TRANSFORM_X) && burst_ready && burst_stale && run
                    && !burst_release;
 
   assign next_stage = stage_number + 3'd1;
