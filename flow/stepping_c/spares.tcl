@@ -135,22 +135,36 @@ foreach {pattern groups} $spare_regions {
         set median_y [median [lmap point $members { lindex $point 1 }]]
         set best {}
         set best_distance 1e18
+        set widest {}
+        set widest_gap -1
         foreach point $members {
             if {![open_point {*}$point]} continue
             lassign $point x y
-            set crowded 0
+            set gap 1e18
             foreach centre $centres {
                 lassign [lrange $centre 1 2] other_x other_y
-                if {abs($x - $other_x) + abs($y - $other_y) < $spacing} { set crowded 1 }
+                set gap [expr {min($gap, abs($x - $other_x) + abs($y - $other_y))}]
             }
-            if {$crowded} continue
+            if {$gap > $widest_gap} {
+                set widest $point
+                set widest_gap $gap
+            }
+            if {$gap < $spacing} continue
             set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
             if {$distance < $best_distance} {
                 set best $point
                 set best_distance $distance
             }
         }
-        if {$best eq ""} { error "spares: slice $slice of $pattern has no open cell clear of the other groups" }
+
+        # A small region can lie wholly within the spacing of groups placed
+        # before it. Its group then takes the open cell farthest from them.
+        if {$best eq ""} {
+            if {$widest eq ""} { error "spares: slice $slice of $pattern has no open cell" }
+            puts [format "spares: slice %d of %s lies within %.1f um of other groups, closest %.1f um" \
+                $slice $pattern $spare_spacing [expr {$widest_gap / double($dbu)}]]
+            set best $widest
+        }
         lappend centres [list $pattern {*}$best]
     }
 }
