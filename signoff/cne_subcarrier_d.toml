@@ -40,8 +40,8 @@ model = ["build/stepping_d/tb/models/fakeram_256x128.sv"]
 [frozen]
 start  = "build/cne_subcarrier_c/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_5_23_SDFHx1"]
-reason = "the spare flip-flop of group 5 holds the window flag and joins an ungated clock leaf of the sequencer"
+except = ["spare_9_23_SDFHx1"]
+reason = "the spare flip-flop of group 9 holds the window flag and joins an ungated clock leaf of the sequencer"
 
 # ============================================================================
 # Goals of the change
