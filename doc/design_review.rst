@@ -595,7 +595,7 @@ findings are listed in the following table.
        holds stepping C's top wiring against every shape that stepping D's
        partition adds.
      - make of stepping D's views (run ED1, equal abstract), and
-       ``make check-top-band`` on the mended layouts (run BC1, 51
+       ``make check-top-band`` on the mended layouts (run BC2, 37
        obstruction lines differ, no top shape within spacing)
    * - DR-D9
      - The status output path was said to stay as stepping C's, but the

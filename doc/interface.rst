@@ -204,13 +204,14 @@ Address  Register      Reset   Fields
 =======  ============  ======  =============================================================
 
 ``CONTROL.run`` starts and stops the partition. Setting it means a write that
-changes it from 0 to 1. When it is cleared, no new burst is taken, a block
-whose processing has started is finished, the other captured blocks are
-discarded, and a window in progress is abandoned without results. A window whose ``STATUS.window_end`` has risen
+changes it from 0 to 1. When it is cleared, no new burst is taken, captured
+blocks are still processed, and a window in progress is abandoned without
+results. A window whose ``STATUS.window_end`` has risen
 is no longer in progress, and its four records are sent. When it is set again
 the partition frames bursts anew (see 3.2) and starts a new window with
 cleared accumulators. No block of a burst taken before run is set again
-reaches the new window.
+reaches the new window: a block still being processed is not counted, and
+the blocks still waiting in the capture halves are discarded.
 
 ``WINDOW.exponent`` accepts 4 to 15, and bits 31:4 of the written word are
 ignored. A write of any other value leaves the
@@ -296,8 +297,9 @@ A saturation counts in bit 13 of the window that is open when its update is
 written, and setting ``CONTROL.run`` opens a new window. A block still being
 processed when run is set again reaches no window's accumulators, but a
 saturation in its update counts in bit 13 of the new window and sets bit 12.
-To keep the windows apart, the monitor leaves run low for at least 2,363
-``clk_dsp`` cycles, the time of one block.
+To keep the windows apart, the monitor leaves run low for at least 9,452
+``clk_dsp`` cycles, the time of the four blocks that full capture halves can
+hold, which are still processed while run is low.
 
 5. Result link
 ==============

@@ -186,14 +186,16 @@ for the window-end schedule before the next block starts.
 3.6 Stopping and restarting
 ---------------------------
 
-A burst that a capture half holds while ``CONTROL.run`` is 0 is stale. The
-sequencer releases a stale burst without processing it, and a block of a
-stale burst whose transforms had started runs to its end but is not counted
-in any window and adds nothing to the decision power. Its spectra updates
-still write the banks, and the first block of the new window clears them
-(section 3.3). A window therefore holds only blocks of bursts taken while
-run was 1 without a break, and the window after run is set again starts from
-the first burst taken after the set.
+A burst that a capture half holds while ``CONTROL.run`` is 0 is stale.
+While run stays 0, stale bursts are processed as before, into the abandoned
+window, so that their saturations still reach the sticky status bits. Once
+run is set again, the sequencer releases a stale burst without processing
+it, and a block of a stale burst whose transforms had started runs to its
+end but is not counted in any window and adds nothing to the decision power.
+Its spectra updates still write the banks, and the first block of the new
+window clears them (section 3.3). A window therefore holds only blocks of
+bursts taken while run was 1 without a break, and the window after run is
+set again starts from the first burst taken after the set.
 
 Setting run again unframes the partition (interface, section 3.2), and both
 halves may still hold stale bursts. From the idle cycle on which framing is
@@ -1450,12 +1452,13 @@ either.
 
 A saturation counts in the window that is open when its update is written,
 and a rising ``CONTROL.run`` opens a new window. Blocks of bursts taken
-before run is set again never reach the new window: those not yet started
-are discarded, and the updates of a block still being processed are cleared
-by the new window's first block (section 3.6). A saturation in such an
+before run is set again never reach the new window: those not yet started at
+the set are discarded, and the updates of a block still being processed are
+cleared by the new window's first block (section 3.6). A saturation in such an
 update still counts in bit 13 of the new window and sets bit 12. Firmware
-that must keep the two windows apart leaves ``CONTROL.run`` low until that
-block is done, at most one block of section 8.3 (2,363 cycles).
+that must keep the two windows apart leaves ``CONTROL.run`` low until the
+blocks already taken are done, which is at most four blocks of section 8.3
+(9,452 cycles) with both capture halves full.
 
 Bit 12 keeps its meaning of section 10.1. It is sticky, is set by the same
 saturated updates and is cleared by ``CONTROL.clear_status``.
@@ -1532,15 +1535,15 @@ check matches by its function, since the spare keeps its name.
 This section and sections 14.5 to 14.9 give the change and its results on
 stepping C's layout before the mend of section 3.6 (runs ED1, SD1, SD2 and
 TD1). On the mended layout the same script takes 11 gates of groups 10 and
-5 and the spare flip-flop of group 5 (``spare_5_23_SDFHx1``), and routes 30
+9 and the spare flip-flop of group 9 (``spare_9_23_SDFHx1``), and routes 31
 nets again. There the table below has not been drawn again. The
-partition's abstract then differs from stepping C's in 51 obstruction
+partition's abstract then differs from stepping C's in 37 obstruction
 lines within 1.3 um of the south edge, beside ``reserved_q[5]`` at 108.3
 um, where the net to its D pin runs, and the changed shapes reach V1 to M6.
 The build lists them in ``abstract_changes.txt``, and ``make
 check-top-band`` holds every shape of stepping C's top against every shape
 that stepping D's partition adds, in all eight instances, at the minimum
-spacing of the technology LEF (the closest is 0.073 um on M6). The top is
+spacing of the technology LEF (the closest is 0.623 um on M6). The top is
 merged only after that check passes.
 
 The logic takes 12 of the partition's 288 spare cells, 11 gates and one

@@ -19,8 +19,9 @@ status bit 13 (`window_overflow`), built from 12 of stepping C's spare cells
 in V0 and the metal and via layers above it.
 
 Every stepping carries the mend of the run restart (specification, section
-3.6): a burst that a capture half holds while `CONTROL.run` is 0 never
-reaches the window that setting run again opens, and once framed with no
+3.6): a burst that a capture half holds while `CONTROL.run` is 0 is still
+processed while run stays 0 but never reaches the window that setting run
+again opens, and once framed with no
 capture half free a partition lowers `tap_ready`, which the top's
 west-edge register holds high through a burst in motion. The RTL of every
 stepping took it, and every stepping's layout was made again from it: A and
@@ -228,15 +229,14 @@ Open:
   B's and D's have not run. No configuration of the mended layouts has run
   with `--release`, and no release holds them.
 - Stepping D on the mended stepping C: its partition's abstract differs from
-  stepping C's in 51 obstruction lines within 1.3 um of the south edge,
+  stepping C's in 37 obstruction lines within 1.3 um of the south edge,
   beside `u_regs.reserved_q[5]`, whose D input the change takes from a
   spare gate. Stepping C's top was routed against stepping C's abstract.
   `make check-top-band` passes: no shape of stepping C's top overlaps or
   comes within the technology LEF's spacing of a shape that stepping D's
-  partition adds (closest 0.073 um on M6, against 0.032 um, and 1 nm over
-  the 0.072 um of the LEF's wide-wire table). The check does not judge
-  end-of-line or corner rules. Stepping D's top is made but has not run
-  sign-off. The specification's spare map (section 14.4) and stepping D's
+  partition adds (closest 0.623 um on M6, against 0.032 um). The check
+  does not judge end-of-line or corner rules. Stepping D's top is made but
+  has not run sign-off. The specification's spare map (section 14.4) and stepping D's
   results are of the layout before the mend.
 - The project's checks (`make check-own`, `-b`, `-c`, `-d`) have not run on
   the mended layouts, so the clock insertion figures, SLVT shares and flat
@@ -246,6 +246,14 @@ Open:
   restart, more than 600,000 cycles, which no sign-off run reaches.
 - Release 1.2 (stepping D on the layouts before the mend) was not made;
   stepping D's top passed with `--record` (TD1) only.
+- `make handoff` has not run on the mended layouts. Its constraints were
+  resolved and checked alone (`make handoff-sdc-check`, 32 files). On its
+  own extracted parasitics, sign-off picks a reference register that
+  arrives up to 2.1 ps away from the hand-off file's (stepping A's top,
+  `clk_dsp` at FF).
+- The top testbench's runs take 48 s together in the sign-off, over the
+  40 s that it asks for, since the config run now ends with the restart
+  rounds.
 - No sign-off testbench run shows bit 13 set in a header. A noise
   accumulator saturates only in windows of 2^14 blocks or more, which no run
   within the sign-off's time can reach. The partition testbench's long run
