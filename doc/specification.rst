@@ -956,9 +956,9 @@ SB3, and S13 and SB4 of one ``make signoff``) gave the same counts.
 
 The survivors are listed below by the check's numbers, with lines of the
 RTL. The partition's come from the sign-off runs of steppings A, B and C on
-the RTL of section 3.6 (S15, SB7 and SC8), which drew the same mutants and
+the RTL of section 3.6 (S17, SB9 and SC9), which drew the same mutants and
 caught 29 of 30 over all modules and 19 of 20 in control logic. Mutant 109
-of the earlier draw is 108 there. Stepping D's run SD5 caught 28 of 30 and
+of the earlier draw is 108 there. Stepping D's run SD7 caught 28 of 30 and
 19 of 20, with the same two survivors numbered 29 and 108, and mutant 7,
 which holds the window flag of section 14 at 0 and which only the unit
 testbench and the long run of section 14 reach. The top's come from the
@@ -969,11 +969,11 @@ and the others from the draw in control logic.
 Level      Mutant  Module and line       Change                            Why no port test sees it
 =========  ======  ====================  ================================  ==========================================
 Partition  28      ``cne_sequencer``     Bit 4 of ``header_number`` stuck  Window numbers reach 16 only after 16
-                   349                   at 0.                             windows without a restart, more than
+                   350                   at 0.                             windows without a restart, more than
                                                                            600,000 cycles at w = 4, which no run
                                                                            within the sign-off's time reaches.
 Partition  108     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equivalent. The power update adds
-                   169                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
+                   170                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
                                          which then loads at the start of  stage starts, when the Y transform has
                                          the Y, cross and noise            started and loaded it again. That load
                                          transforms instead of X.          sees the same block and the same capture

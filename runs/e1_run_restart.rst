@@ -3,9 +3,12 @@
    e1_run_restart.rst : the run restart mended in every stepping
    ===========================================================================
 
-=========================================================================
-RV1, TV1, LM1 to LM5, S15, SB6, SB7, SC7, EC1, SC8, SD3 to SD5, SK1, BC1
-=========================================================================
+=====================================================================
+The run restart mended in every stepping
+=====================================================================
+
+The runs are RV1, TV1, LM1 to LM7, S15 to S17, SB6 to SB9, SC7 to SC9,
+SD3 to SD7, TC9, EC1, SK1, SK2, BC1, BC2 and CI1 to CI3.
 
 Two defects met firmware that clears ``CONTROL.run``, rewrites the
 configuration and sets run again at once. Blocks of bursts taken before the
@@ -153,10 +156,73 @@ is the only scan path between the clocks.
    c: clk_mon late, sign-off corners (hold fast, setup slow): 9496.1 ps
    fast, clk_dsp late: limit 76.5 ps (hold clk_mon to clk_dsp), worst slack 0.0 ps at +76.5 ps and -1.0 ps at +77.5 ps
 
-5. Not run
+5. Stale bursts while run is low (CI2, LM6, LM7)
+================================================
+
+The first mend discarded a stale burst as soon as run was low. CI2 ran
+stepping D's top bench on it, and ``window_flag``, which clears run once its
+overflow bursts are captured so that the window's last blocks saturate with
+run low, failed: the discarded blocks never saturated, and bit 12 stayed
+clear in the next header.
+
+::
+
+   fail run/test=window_flag,seed=10,...: BENCH FAIL, after: dsp cycle 90372, mon cycle 41078:
+   subcarrier 1 impulse X window 0 beat 0: expected 0202104100000000 with status 1041, got 0202004900000000
+
+The interface gives that captured blocks are still processed when run is
+cleared, so the RTL of commit ae3540b processes stale bursts while run stays
+low and discards them only once run is set again. All twelve runs of
+stepping D's top bench then passed in Verilator, and the tops S16 and TC9,
+which ran on the first mend, were stopped.
+
+LM6 stopped in stepping C's clock-tree stage: the spare group of the
+registers' region found no open cell 15 um clear of the groups before it.
+Such a group now takes the open cell farthest from them, 8.2 um on this
+layout. LM7 made every layout in 7 min 51 s. Stepping B's ECO added 292
+cells (131 fill) and removed 85 (83 fill). Stepping D's change took groups
+10 and 9 and routed 31 nets, its abstract differs from stepping C's in 37
+obstruction lines, and ``make check-top-band`` passed with the closest top
+shape 0.623 um away on M6 (BC2), so stepping D's top was merged.
+
+The four partitions passed sign-off with ``--record`` on LM7. SB8 and SD6
+stopped at frozen names of the new layout (stepping A's tie cell is
+``..._1801``, and stepping D's change takes the flip-flop of group 9 again),
+and SB9 and SD7 ran with them.
+
+::
+
+   SIGNOFF PASS cne_subcarrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cne_subcarrier_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cne_subcarrier_c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cne_subcarrier_d: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========  ==========  =======  =======  ==========  ======  =========  =======
+Stepping   Run         Setup    Hold     Power (mW)  IR (%)  Slew (ps)  Mutants
+=========  ==========  =======  =======  ==========  ======  =========  =======
+A          S17         +21.7    +6.4     62.45       0.535   34.7       29, 19
+B          SB9         +17.4    +6.4     62.46       0.535   34.7       29, 19
+C          SC9         +19.1    +3.4     68.59       0.586   38.5       29, 19
+D          SD7         +19.1    +3.0     68.59       0.586   38.5       28, 19
+=========  ==========  =======  =======  ==========  ======  =========  =======
+
+Setup is at SS and hold at FF, in ps. Stepping B's ECO added 161 cells
+(eco_cells), and stepping D's change added, removed, resized and moved none
+and routed 31 nets again. The figures are in ``runs/signoff.csv``. The
+earlier partition runs S15, SB7, SC8 and SD5 ran on the first form of the
+mend and no longer describe the layouts.
+
+CI1 was stopped for a newer commit, and a process of it that outlived the
+stop wrote into CI2's folder of the top bench, which then failed to start.
+CI2's other failure is the ``window_flag`` run above. CI3 ran on commit
+05c19e7.
+
+6. Not run
 ==========
 
-The tops' sign-off (S16 for stepping A, TC9 for stepping C) was running
-when this record was written. Stepping B's and D's tops, the project's
-checks (``make check-own`` and the others) and the release runs have not
-run on these layouts.
+No top of the layouts of 05c19e7 has run sign-off. S16 (stepping A's top)
+and TC9 (stepping C's top) ran on the first form of the mend and were
+stopped when it changed, after every check but routing, IR drop and DRC had
+passed in S16. Stepping B's and D's tops, the project's checks (``make
+check-own`` and the others) and the release runs have not run on these
+layouts.

@@ -142,6 +142,18 @@ SD4    7de198a     cne_subcarrier_d  sign-off, stop   n/a      n/a      n/a    n
 SD5    7de198a     cne_subcarrier_d  sign-off, whole  +25.5    0        +5.8   n/a       0      n/r      e1_run_restart.rst
 SK1    7de198a     tops A and C      shift skew       n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
 BC1    8e4af07     zorilla_cne_d     6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+S16    7de198a     zorilla_cne       sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+TC9    7de198a     zorilla_cne_c     sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+LM6    ae3540b     cne_subcarrier_c  4_cts, stopped   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+LM7    a7288b0     all steppings     6_final, GDS     n/r      n/r      n/r    0         0      n/r      e1_run_restart.rst
+BC2    a7288b0     zorilla_cne_d     6_final, GDS     n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+S17    05c19e7     cne_subcarrier    sign-off, whole  +21.7    0        +6.4   n/a       0      9,852    e1_run_restart.rst
+SB8    a7288b0     cne_subcarrier_b  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+SB9    05c19e7     cne_subcarrier_b  sign-off, whole  +17.4    0        +6.4   n/a       0      9,867    e1_run_restart.rst
+SC9    05c19e7     cne_subcarrier_c  sign-off, whole  +19.1    0        +3.4   n/a       0      9,949    e1_run_restart.rst
+SD6    a7288b0     cne_subcarrier_d  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+SD7    05c19e7     cne_subcarrier_d  sign-off, whole  +19.1    0        +3.0   n/a       0      9,949    e1_run_restart.rst
+SK2    05c19e7     tops A and C      shift skew       n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -266,4 +278,11 @@ partitions' sign-off with ``--record`` on those layouts, SB6, SD3 and SD4
 were stopped after a frozen name or a layout had changed, and EC1 checked
 stepping C's electrical items alone on LM4. SK1 is ``make shift-skew`` on
 LM3 and LM5, and BC1 made stepping D's views and top after ``make
-check-top-band`` passed (record ``e1_run_restart.rst``).
+check-top-band`` passed. S16 and TC9, the tops' sign-off on those layouts,
+were stopped when stepping D's top bench showed that the first form of the
+mend discarded captured blocks while run was low. LM6 and LM7 made the
+layouts again from the RTL that processes them until run is set again, BC2
+made stepping D's top on them, S17, SB9, SC9 and SD7 are the partitions'
+sign-off with ``--record`` on LM7, SB8 and SD6 stopped at frozen names of
+the new layout, and SK2 is ``make shift-skew`` on LM7 (record
+``e1_run_restart.rst``).

@@ -38,27 +38,25 @@ of its routing congestion (`make doc-pictures-partition`).
 
 ## Targets and measured results
 
-The layouts of commit 7de198a carry the mend of the run restart (runs LM3
-to LM5, record `runs/e1_run_restart.rst`). Their figures are below, each
-from its sign-off run with `--record` on those layouts. The partitions of
-all four steppings passed. Stepping A's top (S16) and stepping C's top
-(TC9) were running when these figures were written, and stepping B's and
-D's tops have not run.
+The layouts of commit 05c19e7 carry the mend of the run restart (run LM7,
+record `runs/e1_run_restart.rst`). Their figures are below, each from its
+sign-off run with `--record` on those layouts. The partitions of all four
+steppings passed. No top of these layouts has run sign-off.
 
 | Target | Requirement | Stepping A | Stepping B | Stepping C | Stepping D |
 |---|---|---|---|---|---|
-| Partition size | about 26,000 cells, 11 SRAMs | 25,464 cells (S15) | 25,561 cells from the patched RTL; the ECO adds 161 cells (SB7) | 26,136 cells (SC8) | stepping C's layout, 12 spare cells rewired, 33 nets routed again (SD5) |
+| Partition size | about 26,000 cells, 11 SRAMs | 25,416 cells (S17) | 25,613 cells from the patched RTL; the ECO adds 161 cells (SB9) | 26,220 cells (SC9) | stepping C's layout, 12 spare cells rewired, 31 nets routed again (SD7) |
 | Partition outline | 3:2 at 53%, at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | the same |
-| Partition setup (SS) and hold (FF) | met at sign-off | +19.0 ps, +6.4 ps | +14.6 ps, +5.8 ps | +25.5 ps, +5.8 ps | +25.5 ps, +5.8 ps |
+| Partition setup (SS) and hold (FF) | met at sign-off | +21.7 ps, +6.4 ps | +17.4 ps, +6.4 ps | +19.1 ps, +3.4 ps | +19.1 ps, +3.0 ps |
 | Static IR drop, partition | at most 2.0% | 0.535% | 0.535% | 0.586% | 0.586% |
-| Power at the workload, partition | (reported) | 62.48 mW | 62.48 mW | 68.55 mW | 68.55 mW |
-| Clock slew at TT, partition | at most 60 ps | 37.3 ps | 37.3 ps | 43.6 ps | 43.6 ps |
+| Power at the workload, partition | (reported) | 62.45 mW | 62.46 mW | 68.59 mW | 68.59 mW |
+| Clock slew at TT, partition | at most 60 ps | 34.7 ps | 34.7 ps | 38.5 ps | 38.5 ps |
 | Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | 2,286 cycles |
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 29 and 19 | 29 and 19 | 29 and 19 | 28 and 19 |
 | Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S15) | PASS, 29 passed (SB7) | PASS, 28 passed (SC8) | PASS, 29 passed (SD5) |
-| Sign-off, top | SIGNOFF PASS | running (S16) | not run | running (TC9) | not run; the top is made after `make check-top-band` passed |
-| Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team) | 82.8 ps | stepping A's top | 76.5 ps | stepping C's top |
+| Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S17) | PASS, 29 passed (SB9) | PASS, 28 passed (SC9) | PASS, 29 passed (SD7) |
+| Sign-off, top | SIGNOFF PASS | not run | not run | not run | not run; the top is made after `make check-top-band` passed (BC2) |
+| Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team) | 82.8 ps (SK1, commit 7de198a) | stepping A's top | 76.5 ps (SK1) | stepping C's top |
 
 The table below gives the figures of the layouts before that mend: those
 of releases 1.0 and 1.1 and of stepping D's runs of commit 535790c. The
@@ -106,14 +104,14 @@ figures stand.
 
 ## Status
 
-The run restart is mended in every stepping (commits e2368f7 to 7de198a).
+The run restart is mended in every stepping (commits e2368f7 to 05c19e7).
 The partition testbench's framing run and the top testbench's config run end
 with rounds that set `CONTROL.run` again soon after bursts were taken
 (`eco/restart/tb.patch`, applied to copies of every stepping's benches).
 They fail on the RTL before the mend and pass after it, and the top's rounds
 also fail with a west-edge register that does not hold ready through a
-burst. The layouts of all four steppings were made again (LM3 to LM5), and
-the four partitions passed sign-off with `--record` (S15, SB7, SC8, SD5).
+burst. The layouts of all four steppings were made again (LM7), and the
+four partitions passed sign-off with `--record` (S17, SB9, SC9, SD7).
 No top of the mended layouts has passed sign-off yet, and no release holds
 them. The hand-off constraints are resolved on each stepping's final
 layout, and the shift-mode skew that the layouts tolerate is stated in the
@@ -224,10 +222,14 @@ Closed:
 
 Open:
 
-- The tops of the mended layouts: stepping A's (S16) and stepping C's (TC9)
-  sign-off with `--record` were running when this was written, and stepping
-  B's and D's have not run. No configuration of the mended layouts has run
-  with `--release`, and no release holds them.
+- The tops of the mended layouts have not passed sign-off. Stepping A's
+  (S16) and stepping C's (TC9) ran on the first form of the mend and were
+  stopped when it changed, and none has run on the layouts of 05c19e7
+  (about 3.8 hours each, two at a time). No configuration of the mended
+  layouts has run with `--release`, and no release holds them.
+- The shift-mode skew (SK1) was measured on the layouts of commit 7de198a,
+  whose tops differ from those of 05c19e7 only by the partitions' new
+  abstracts. It has not run on the latest layouts.
 - Stepping D on the mended stepping C: its partition's abstract differs from
   stepping C's in 37 obstruction lines within 1.3 um of the south edge,
   beside `u_regs.reserved_q[5]`, whose D input the change takes from a
