@@ -255,16 +255,16 @@ In shift mode chain 0 passes from the top's ``clk_mon`` flip-flops straight
 to ``clk_dsp`` flip-flops, with no lock-up latch, so the chip's tester clock
 must reach the two pins close together. The table below gives how late each
 clock may arrive at its pin against the other before that hop fails, in ps,
-from the final layouts by ``make shift-skew`` (run SK1). The hop's hold at
+from the final layouts by ``make shift-skew`` (run SK2). The hop's hold at
 FF sets the limit for ``clk_dsp`` and its setup at the 10 ns shift period
 the one for ``clk_mon``. Steppings B and D share the top layouts of A and
-C. The chip's tree must keep ``clk_dsp`` within 75 ps after ``clk_mon``.
+C. The chip's tree must keep ``clk_dsp`` within 70 ps after ``clk_mon``.
 
 ==========  ==================  ==================
 Steppings   ``clk_dsp`` late    ``clk_mon`` late
 ==========  ==================  ==================
-A, B        82.8                9,495.4
-C, D        76.5                9,496.1
+A, B        144.1               9,322.9
+C, D        74.2                9,529.7
 ==========  ==================  ==================
 
 Each clock port starts a tree of the block's own. ``clk_dsp`` enters at the

@@ -421,7 +421,7 @@ in them are lost.
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz, driven in
 phase from one tester clock. Chain 0 passes from the top's ``clk_mon``
 flip-flops straight to its ``clk_dsp`` flip-flops, without a lock-up latch.
-``clk_dsp`` may reach its pin at most 75 ps after ``clk_mon``, and
+``clk_dsp`` may reach its pin at most 70 ps after ``clk_mon``, and
 ``clk_mon`` at most 9 ns after ``clk_dsp``, which the final layout of every
 stepping meets with margin. The top has
 eight chains. Chain i enters at ``scan_in[i]``, passes through the top's own

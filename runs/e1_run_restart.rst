@@ -217,6 +217,18 @@ stop wrote into CI2's folder of the top bench, which then failed to start.
 CI2's other failure is the ``window_flag`` run above. CI3 ran on commit
 05c19e7.
 
+SK2 ran ``make shift-skew`` on LM7.
+
+::
+
+   a: clk_dsp late, sign-off corners (hold fast, setup slow): 144.1 ps (fast hold, clk_mon to clk_dsp, ...)
+   a: clk_mon late, sign-off corners (hold fast, setup slow): 9322.9 ps (slow setup, clk_mon to clk_dsp, ...)
+   c: clk_dsp late, sign-off corners (hold fast, setup slow): 74.2 ps (fast hold, clk_mon to clk_dsp, ...)
+   c: clk_mon late, sign-off corners (hold fast, setup slow): 9529.7 ps (slow setup, clk_mon to clk_dsp, ...)
+
+The interface states 70 ps. CI3, ``.ci/run`` on a clean clone of 05c19e7,
+passed 17 steps in 59 min 43 s, beside the partitions' sign-off.
+
 6. Not run
 ==========
 

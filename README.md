@@ -56,7 +56,7 @@ steppings passed. No top of these layouts has run sign-off.
 | Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
 | Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S17) | PASS, 29 passed (SB9) | PASS, 28 passed (SC9) | PASS, 29 passed (SD7) |
 | Sign-off, top | SIGNOFF PASS | not run | not run | not run | not run; the top is made after `make check-top-band` passed (BC2) |
-| Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team) | 82.8 ps (SK1, commit 7de198a) | stepping A's top | 76.5 ps (SK1) | stepping C's top |
+| Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team: at most 70 ps) | 144.1 ps (SK2) | stepping A's top | 74.2 ps (SK2) | stepping C's top |
 
 The table below gives the figures of the layouts before that mend: those
 of releases 1.0 and 1.1 and of stepping D's runs of commit 535790c. The
@@ -115,7 +115,7 @@ four partitions passed sign-off with `--record` (S17, SB9, SC9, SD7).
 No top of the mended layouts has passed sign-off yet, and no release holds
 them. The hand-off constraints are resolved on each stepping's final
 layout, and the shift-mode skew that the layouts tolerate is stated in the
-interface (section 7) and the integration notes (section 6, run SK1).
+interface (section 7) and the integration notes (section 6, run SK2).
 
 The rest of this section is about the releases, whose layouts the mend
 replaces. Releases 1.0 and 1.1 stay at their commits, and `make
@@ -227,9 +227,9 @@ Open:
   stopped when it changed, and none has run on the layouts of 05c19e7
   (about 3.8 hours each, two at a time). No configuration of the mended
   layouts has run with `--release`, and no release holds them.
-- The shift-mode skew (SK1) was measured on the layouts of commit 7de198a,
-  whose tops differ from those of 05c19e7 only by the partitions' new
-  abstracts. It has not run on the latest layouts.
+- The shift-mode tolerance of stepping C's and D's top is 74.2 ps (SK2),
+  4.2 ps above the 70 ps that the interface states. A later layout can
+  move it, so `make shift-skew` must run on every new layout.
 - Stepping D on the mended stepping C: its partition's abstract differs from
   stepping C's in 37 obstruction lines within 1.3 um of the south edge,
   beside `u_regs.reserved_q[5]`, whose D input the change takes from a
