@@ -336,6 +336,7 @@ include mk/stepping_d_test.mk
 include mk/spares.mk
 include mk/path_groups.mk
 include mk/handoff_sdc.mk
+include mk/window_count.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk

@@ -50,6 +50,7 @@ test-d-unit-fault: stepping-d-source
 # header. That header is then removed so that the other objects rebuild it
 # at -O1, and make -o keeps the object as it is.
 LONG_D_DIR     = $(BUILD)/stepping_d_long
+LONG_NAME      = window_long
 LONG_D_ARGS    = +test=window_long +seed=13 +ram_load=u_bank_xn,u_bank_yn +ram_load_word=ffffffffffffffff +period_ns=0.909
 LONG_D_BUILD_S = 900
 LONG_D_RUN_S   = 1500
@@ -72,7 +73,7 @@ define long_bench
 	    >> $(2)/build.log 2>&1 || { tail -20 $(2)/build.log ; echo "FAIL: the bench did not build, see $(2)/build.log" ; exit 1 ; } ; \
 	start=$$(date +%s) ; status=0 ; \
 	timeout $(LONG_D_RUN_S) $(2)/obj/bench +verilator+seed+1 $(LONG_D_ARGS) > $(2)/run.log 2>&1 || status=$$? ; \
-	echo "window_long: exit $$status after $$(( $$(date +%s) - start )) s"
+	echo "$(LONG_NAME): exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: test-d-window-long test-d-window-long-fault

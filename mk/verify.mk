@@ -17,7 +17,7 @@ LEVELS   := $(PART) $(TOP)
 
 # The sign-off command runs both testbenches in Verilator, with mutants and
 # coverage, exactly as the sign-off run does.
-test: ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-bench-$(PART_D) ci-bench-$(TOP_D) test-b-unit test-d-unit
+test: ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) ci-bench-$(PART_D) ci-bench-$(TOP_D) test-b-unit test-d-unit test-window-count
 
 bench_checks := lock,design,bench,mutants,coverage
 
@@ -67,7 +67,7 @@ ci-early-$(PART_C): $(C_DIR)/3_place.odb
 # ============================================================================
 
 CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit test-b-unit-fault \
-            ci-bench-$(PART_D) ci-bench-$(TOP_D) test-d-unit test-d-unit-fault \
+            ci-bench-$(PART_D) ci-bench-$(TOP_D) test-d-unit test-d-unit-fault test-window-count test-window-count-fault \
             ci-flow floorplan-check-test check-own-faults check-released-fault ci-early-$(PART) ci-early-$(TOP) ci-early-$(PART_C)
 
 ci:
