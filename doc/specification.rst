@@ -972,6 +972,8 @@ Partition  28      ``cne_sequencer``     Bit 4 of ``header_number`` stuck  Windo
                    350                   at 0.                             windows without a restart, more than
                                                                            600,000 cycles at w = 4, which no run
                                                                            within the sign-off's time reaches.
+                                                                           The run ``window_count`` below fails
+                                                                           on it.
 Partition  108     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equivalent. The power update adds
                    170                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
                                          which then loads at the start of  stage starts, when the Y transform has
@@ -1019,6 +1021,14 @@ Mutant 90 changes only the cycle in which a partition ends its window, and
 with it the cycles of its records. The other five change no port, but the
 check's proof did not finish within its time limit, because each argument needs
 an invariant that spans many cycles.
+
+The partition testbench's run ``window_count`` (``make test-window-count``,
+part of ``make ci``) ends 18 windows at w = 4 in about 660,000 cycles and
+checks every record against the model, so the headers of windows 16 and 17
+carry bit 4 of the window number. It is a patch on a copy of stepping A's
+testbench and stays out of the sign-off, whose runs must stay short. With bit
+4 of ``header_number`` stuck at 0 it fails at the first header of window 16
+(``make test-window-count-fault``).
 
 The partition's framing run and the top's config run end with rounds that
 clear and set ``CONTROL.run`` again soon after bursts were taken (section
@@ -1518,94 +1528,94 @@ update path, X or Y, the event that sets bit 12. A saturation in the cycle of
 updates have all reached ``window_saturated`` by then.
 
 Bit 13 is held in stepping C's reserved flip-flop of that bit,
-``u_regs.reserved_q[5]``, on the ungated leaf ``clknet_leaf_55_clk_dsp``.
+``u_regs.reserved_q[5]``, on the ungated leaf ``clknet_leaf_44_clk_dsp``.
 Its D input leaves its tie, and its QN also feeds the multiplexer of section
 14.4. The register, its clock arrival, the inverter to the ``status[13]`` pin
 and the partition's abstract therefore stay as in stepping C, and the
 equivalence check finds a partner for the register in the synthesized
-netlist. The feedback branch (47.3 um) loads the QN, so the clock-to-output
-arc of ``status[13]`` in the partition's slow view grows from 326 ps to
-377 ps (177 ps to 200 ps in the fast view), which the top's sign-off times.
+netlist. The feedback branch (45.3 um) loads the QN, so the clock-to-output
+arc of ``status[13]`` in the partition's slow view grows from 323 ps to
+382 ps (179 ps to 203 ps in the fast view), at the smallest slew and load of
+its tables, which the top's sign-off times.
 Only the window flag takes a spare flip-flop, whose register the equivalence
 check matches by its function, since the spare keeps its name.
 
 14.4 Spare cells used
 ---------------------
 
-This section and sections 14.5 to 14.9 give the change and its results on
-stepping C's layout before the mend of section 3.6 (runs ED1, SD1, SD2 and
-TD1). On the mended layout the same script takes 11 gates of groups 10 and
-9 and the spare flip-flop of group 9 (``spare_9_23_SDFHx1``), and routes 31
-nets again. There the table below has not been drawn again. The
-partition's abstract then differs from stepping C's in 37 obstruction
-lines within 1.3 um of the south edge, beside ``reserved_q[5]`` at 108.3
-um, where the net to its D pin runs, and the changed shapes reach V1 to M6.
-The build lists them in ``abstract_changes.txt``, and ``make
-check-top-band`` holds every shape of stepping C's top against every shape
-that stepping D's partition adds, in all eight instances, at the minimum
-spacing of the technology LEF (the closest is 0.623 um on M6). The top is
-merged only after that check passes.
+The change is made on stepping C's layout of commit 05c19e7 (run LM7). It
+takes 11 gates of groups 10 and 9 and the spare flip-flop of group 9, and
+routes 31 nets again. The partition's abstract then differs from stepping
+C's in 37 obstruction lines within 1.3 um of the south edge, beside
+``reserved_q[5]`` at 108.3 um, where the net to its D pin runs, and the
+changed shapes reach V1 to M6. The build lists them in
+``abstract_changes.txt``, and ``make check-top-band`` holds every shape of
+stepping C's top against every shape that stepping D's partition adds, in
+all eight instances, at the minimum spacing of the technology LEF (the
+closest is 0.623 um on M6). The top is merged only after that check passes.
 
 The logic takes 12 of the partition's 288 spare cells, 11 gates and one
-flip-flop, from group 5 beside the noise update paths and group 9 in the
-sequencer. They are listed below. The location is the cell's lower-left
-corner, and each length, in um, is the routed length of the whole net. A QN
-net carries the complement of its register.
+flip-flop, from group 10 beside the noise update paths and group 9 in the
+sequencer. They are listed below from ``make spare-report-d``. The location
+is the cell's lower-left corner, and each length, in um, is the routed
+length of the whole net. A QN net carries the complement of its register.
 
 ======================  ====================  =====  ================  ==================================================  ==============================
 Instance                Cell                  Group  Location (um)     Nets                                                Function
 ======================  ====================  =====  ================  ==================================================  ==============================
-``spare_5_8_NOR2x1``    NOR2x1_ASAP7_75t_L    5      103.518, 22.950   A takes the QN of                                   ``update_write`` and
-                                                                       ``u_spectra.u_noise_x.update_write`` (26.6) and B   ``sum_saturated`` of X
+``spare_10_8_NOR2x1``   NOR2x1_ASAP7_75t_L    10     112.860, 25.110   A takes the QN of                                   ``update_write`` and
+                                                                       ``u_spectra.u_noise_x.update_write`` (34.4) and B   ``sum_saturated`` of X
                                                                        that of ``u_spectra.u_noise_x.sum_saturated``
-                                                                       (19.1). Y drives ``window_saturated_x`` (1.7).
-``spare_5_9_NOR2x1``    NOR2x1_ASAP7_75t_L    5      104.490, 22.680   A takes the QN of                                   ``update_write`` and
-                                                                       ``u_spectra.u_noise_y.update_write`` (55.7) and B   ``sum_saturated`` of Y
+                                                                       (7.9). Y drives ``window_saturated_x`` (1.2).
+``spare_10_9_NOR2x1``   NOR2x1_ASAP7_75t_L    10     113.832, 24.840   A takes the QN of                                   ``update_write`` and
+                                                                       ``u_spectra.u_noise_y.update_write`` (41.8) and B   ``sum_saturated`` of Y
                                                                        that of ``u_spectra.u_noise_y.sum_saturated``
-                                                                       (24.2). Y drives ``window_saturated_y`` (0.8).
-``spare_5_13_OR2x2``    OR2x2_ASAP7_75t_SL    5      104.868, 23.490   A takes ``window_saturated_x`` (1.7) and B          ``noise_saturated``
-                                                                       ``window_saturated_y`` (0.8). Y drives
-                                                                       ``window_noise_saturated`` (35.9).
-``spare_9_23_SDFHx1``   SDFHx1_ASAP7_75t_L    9      75.060, 18.090    CLK takes ``clknet_leaf_36_clk_dsp`` (30.9), D      ``window_saturated`` register
-                                                                       ``window_saturated_next`` (5.5), SE the scan
-                                                                       enable net of ``u_sequencer.run_seen`` (58.6) and
-                                                                       SI the QN of ``u_sequencer.run_seen`` (7.9). QN
-                                                                       drives ``window_saturated_n`` (7.4).
-``spare_9_0_INVx2``     INVx2_ASAP7_75t_L     9      75.708, 14.580    A takes the QN of ``u_sequencer.window_start``      ``window_start``
-                                                                       (36.4). Y drives ``window_start`` (3.7).
-``spare_9_6_NAND2x1``   NAND2x1_ASAP7_75t_L   9      77.814, 15.390    A takes ``run``, the output of the inverter on the  Not ``run_rise``
-                                                                       QN of ``u_regs.run`` (73.5), and B the QN of
-                                                                       ``run_seen`` (7.9). Y drives
-                                                                       ``window_run_rise_n`` (0.9).
-``spare_9_7_NAND2x1``   NAND2x1_ASAP7_75t_L   9      78.786, 15.390    A takes the QN of ``window_start`` (36.4) and B     ``window_start`` or
-                                                                       ``window_run_rise_n`` (0.9). Y drives               ``run_rise``
-                                                                       ``window_restart`` (3.7).
-``spare_9_8_NOR2x1``    NOR2x1_ASAP7_75t_L    9      75.492, 15.660    A takes ``window_saturated_n`` (7.4) and B          ``window_saturated`` and not
-                                                                       ``window_restart`` (3.7). Y drives                  the restart
-                                                                       ``window_keep`` (1.7).
-``spare_9_13_OR2x2``    OR2x2_ASAP7_75t_SL    9      76.734, 16.470    A takes ``window_noise_saturated`` (35.9) and B     ``noise_saturated`` or
-                                                                       ``window_keep`` (1.7). Y drives                     ``window_keep``
-                                                                       ``window_collect`` (2.2).
-``spare_9_10_AND2x2``   AND2x2_ASAP7_75t_SL   9      78.138, 15.390    A takes ``window_collect`` (2.2) and B the true     Next value of
-                                                                       value of ``rst_boundary_n``, net559 at the          ``window_saturated``
-                                                                       inverter on its QN (52.8). Y drives
-                                                                       ``window_saturated_next`` (5.5).
-``spare_9_21_AOI22x1``  AOI22x1_ASAP7_75t_L   9      76.842, 17.010    A1 takes ``window_start`` (3.7), A2                 ``window_start`` ?
-                                                                       ``window_saturated_n`` (7.4), B1 the QN of          ``window_saturated`` :
-                                                                       ``window_start`` (36.4) and B2 the QN of            ``reserved_q[5]``
-                                                                       ``u_regs.reserved_q[5]`` (47.3). Y drives
-                                                                       ``window_overflow_select`` (2.8).
-``spare_9_11_AND2x2``   AND2x2_ASAP7_75t_SL   9      78.732, 15.660    A takes ``window_overflow_select`` (2.8) and B      Next value of
-                                                                       net559 (52.8). Y drives ``window_overflow_next``    ``reserved_q[5]``
-                                                                       (42.2) to ``u_regs.reserved_q[5]``/D.
+                                                                       (13.4). Y drives ``window_saturated_y`` (0.6).
+``spare_10_13_OR2x2``   OR2x2_ASAP7_75t_SL    10     113.940, 25.380   A takes ``window_saturated_x`` (1.2) and B          ``noise_saturated``
+                                                                       ``window_saturated_y`` (0.6). Y drives
+                                                                       ``window_noise_saturated`` (51.5).
+``spare_9_23_SDFHx1``   SDFHx1_ASAP7_75t_L    9      73.710, 13.230    CLK takes ``clknet_leaf_40_clk_dsp`` (74.6), D      ``window_saturated`` register
+                                                                       ``window_saturated_next`` (6.7), SE the scan
+                                                                       enable net of ``u_sequencer.run_seen`` (12.1) and
+                                                                       SI the QN of ``u_sequencer.run_seen`` (9.4). QN
+                                                                       drives ``window_saturated_n`` (5.6).
+``spare_9_0_INVx2``     INVx2_ASAP7_75t_L     9      76.788, 10.260    A takes the QN of ``u_sequencer.window_start``      ``window_start``
+                                                                       (47.3). Y drives ``window_start`` (3.6).
+``spare_9_6_NAND2x1``   NAND2x1_ASAP7_75t_L   9      78.786, 10.800    A takes ``run``, the output of the inverter on the  Not ``run_rise``
+                                                                       QN of ``u_regs.run`` (62.8), and B the QN of
+                                                                       ``run_seen`` (9.4). Y drives
+                                                                       ``window_run_rise_n`` (0.5).
+``spare_9_7_NAND2x1``   NAND2x1_ASAP7_75t_L   9      79.380, 10.800    A takes the QN of ``window_start`` (47.3) and B     ``window_start`` or
+                                                                       ``window_run_rise_n`` (0.5). Y drives               ``run_rise``
+                                                                       ``window_restart`` (3.4).
+``spare_9_8_NOR2x1``    NOR2x1_ASAP7_75t_L    9      76.788, 11.610    A takes ``window_saturated_n`` (5.6) and B          ``window_saturated`` and not
+                                                                       ``window_restart`` (3.4). Y drives                  the restart
+                                                                       ``window_keep`` (0.8).
+``spare_9_13_OR2x2``    OR2x2_ASAP7_75t_SL    9      77.760, 11.880    A takes ``window_noise_saturated`` (51.5) and B     ``noise_saturated`` or
+                                                                       ``window_keep`` (0.8). Y drives                     ``window_keep``
+                                                                       ``window_collect`` (1.3).
+``spare_9_10_AND2x2``   AND2x2_ASAP7_75t_SL   9      78.786, 11.340    A takes ``window_collect`` (1.3) and B the true     Next value of
+                                                                       value of ``rst_boundary_n``, the inverter on its    ``window_saturated``
+                                                                       QN (30.8). Y drives ``window_saturated_next``
+                                                                       (6.7).
+``spare_9_21_AOI22x1``  AOI22x1_ASAP7_75t_L   9      77.490, 12.960    A1 takes ``window_start`` (3.6), A2                 ``window_start`` ?
+                                                                       ``window_saturated_n`` (5.6), B1 the QN of          ``window_saturated`` :
+                                                                       ``window_start`` (47.3) and B2 the QN of            ``reserved_q[5]``
+                                                                       ``u_regs.reserved_q[5]`` (45.3). Y drives
+                                                                       ``window_overflow_select`` (3.5).
+``spare_9_11_AND2x2``   AND2x2_ASAP7_75t_SL   9      79.812, 11.340    A takes ``window_overflow_select`` (3.5) and B      Next value of
+                                                                       the true value of ``rst_boundary_n`` (30.8). Y      ``reserved_q[5]``
+                                                                       drives ``window_overflow_next`` (38.8) to
+                                                                       ``u_regs.reserved_q[5]``/D.
 ======================  ====================  =====  ================  ==================================================  ==============================
 
 The kit has no 2:1 multiplexer, and the AOI22 of the two complements gives
 the multiplexer of bit 13 directly, without the inverter that section 13.6
 pairs with an AO22. The flag flip-flop takes the ungated leaf of
 ``run_seen``, so that no window end is lost behind a closed clock gate.
-``u_regs.reserved_q[5]`` stands by the south edge at 107.244, 1.890 um,
-which makes ``window_overflow_next`` the longest new net.
+``u_regs.reserved_q[5]`` stands by the south edge at 109.134, 1.890 um.
+The longest new net is ``window_noise_saturated`` (51.5 um), from group 10
+to group 9.
 
 14.5 The change
 ---------------
@@ -1619,67 +1629,62 @@ output left without a load. The flag joins the scan chain of ``run_seen``
 (section 14.7). No cell is added, removed, resized or moved, and the fill
 stays.
 
-The change touches 30 nets, which are routed again by incremental global
+The change touches 31 nets, which are routed again by incremental global
 and detailed routing, with no violation in detailed routing. The clock leaf
 and the scan enable net keep their wires, and the router only adds the
 flag's pins to them.
 
-On the layout before the mend, the partition's abstract of stepping D is
-byte-identical to stepping C's, with the same outline, pins and
-obstructions, so the top keeps stepping C's layout (section 14.8). The
-build of the views stops on any difference of pins or outline. A
-trial that took the multiplexer from the group by the registers (group 10),
-to shorten the feedback branch of section 14.3, changed 38 obstruction lines
-in the band along the south edge and was not kept. The change gives the same
-DEF with 4 and with 8 threads and in a clean clone (run LD1).
+The partition's outline and pins are stepping C's, so the top keeps stepping
+C's layout (section 14.8). The build of the views stops on any difference of
+pins or outline and lists the obstructions that differ (section 14.4). That
+the change gives the same DEF with 4 and with 8 threads and in a clean clone
+was shown on the layout before the mend (run LD1), and has not been repeated
+on this one.
 
 .. figure:: images/cne_subcarrier_d_change.png
 
    The nets that stepping D routed again, selected over stepping C's routed
    partition, with the clock leaf left out (``make doc-picture-d``, layout of
-   run ED1). The flag's logic stands in group 9 at the bottom centre and the
-   saturation gates in group 5 to its right, and ``reserved_q[5]`` lies at
-   the south edge.
+   run LM7). The flag's logic stands in group 9 at the bottom centre and the
+   saturation gates in group 10 to its upper right, and ``reserved_q[5]``
+   lies at the south edge.
 
 14.6 Timing at 909 ps
 ---------------------
 
 The window logic is timed with stepping C's constraints on stepping D's final
-layout and its extracted parasitics, in the flow's report of run
-ED1.
-Its worst paths are listed below, in ps.
+layout and its extracted parasitics, in the flow's report of run LM7
+(``6_final_window_paths.txt``). Its worst paths are listed below, in ps.
 
-==========  =============================  ===========================  =======  =======
-Check       Endpoint                       Worst path from              SS       FF
-==========  =============================  ===========================  =======  =======
-Setup       Flag flip-flop, D              ``u_noise_y.update_write``,  +552.2   +714.9
+==========  =============================  ============================  =======  =======
+Check       Endpoint                       Worst path from               SS       FF
+==========  =============================  ============================  =======  =======
+Setup       Flag flip-flop, D              ``u_noise_y.update_write``,   +553.2   +712.3
                                            through
                                            ``window_noise_saturated``
-Setup       ``u_regs.reserved_q[5]``, D    ``rst_boundary_n``           +574.8   +730.3
-Hold        Flag flip-flop, D                                           +112.9   +53.9
-Hold        ``u_regs.reserved_q[5]``, D                                 +88.0    +43.3
-==========  =============================  ===========================  =======  =======
+Setup       ``u_regs.reserved_q[5]``, D    ``u_sequencer.window_start``  +580.7   +733.0
+Hold        Flag flip-flop, D              The flag itself               +111.3   +53.1
+Hold        ``u_regs.reserved_q[5]``, D    The flag                      +78.4    +35.7
+==========  =============================  ============================  =======  =======
 
 Both hold rows start at the flag flip-flop, through ``window_keep`` back into
-its own D input and through the multiplexer into ``reserved_q[5]``. At FF the
-worst setup path into ``reserved_q[5]`` starts at ``u_sequencer.window_start``
-instead of ``rst_boundary_n``. The scan links on both
-sides of the flag are timed in the same report. The link into the flag, from
-``run_seen``, has +81.0 ps of hold at SS and +31.2 ps at FF, and the link
-after it, to ``u_spectra.u_terms.error_im[2]``/SI, +31.7 ps and +14.5 ps. The
-partition's worst slacks in the flow's final report are stepping C's,
-+19.88 ps of setup and +8.05 ps of hold. The sign-off figures are listed in
-section 14.9.
+its own D input and through the multiplexer into ``reserved_q[5]``. The scan
+links on both sides of the flag are timed in the same report. The link into
+the flag, from ``run_seen``, has +85.1 ps of hold at SS and +33.4 ps at FF,
+and the link after it, to ``u_spectra.u_terms.decision_im[0]``/SI, +19.4 ps
+and +7.4 ps. The partition's worst slacks in the flow's final report are
+stepping C's, +11.79 ps of setup and +3.36 ps of hold. The sign-off figures
+are listed in section 14.9.
 
 14.7 Scan
 ---------
 
 The flag flip-flop joins scan chain 4 right after ``run_seen``, which shares
 its clock leaf. Its scan input takes the QN of ``run_seen``, and its QN drives
-the scan input of ``u_spectra.u_terms.error_im[2]``, which followed
+the scan input of ``u_spectra.u_terms.decision_im[0]``, which followed
 ``run_seen`` in stepping C. Chain 4 grows from 677 to 678 flip-flops. Chains
-3, 4 and 7 then hold 678 and the others 677, so the lengths still differ by
-one at most. The top's chain 4 becomes eight flip-flops longer, one in each
+1, 3, 4, 5 and 7 then hold 678 and the others 677, so the lengths still
+differ by one at most. The top's chain 4 becomes eight flip-flops longer, one in each
 partition.
 
 Only the partition's scan description changes. The top's description stays

@@ -159,3 +159,15 @@ doc-picture-d: $(D_DIR)/6_final.odb
 	openroad -gui -threads $(NUM_THREADS) -no_splash flow/stepping_d/picture.tcl \
 	    > $(D_DIR)/logs/picture_change.log 2>&1 || { tail -20 $(D_DIR)/logs/picture_change.log ; exit 1 ; }
 	convert $(D_DIR)/reports/6_final_change.png -resize 720x -colors 64 PNG8:doc/images/$(PART_D)_change.png
+
+# ============================================================================
+# Spare report
+# ============================================================================
+
+# Locations and routed net lengths of the spares that stepping D takes, for
+# the specification's table
+.PHONY: spare-report-d
+spare-report-d: $(D_DIR)/6_final.odb
+	SPARE_REPORT=$(D_DIR)/reports/spares_used.txt \
+	$(call pnr_script,$(PART_D),$(D_DIR),flow/stepping_d/spare_report.tcl,spare_report)
+	cat $(D_DIR)/reports/spares_used.txt

@@ -244,8 +244,10 @@ Open:
   the mended layouts, so the clock insertion figures, SLVT shares and flat
   timing of the table of released layouts are not measured on them.
 - Partition mutant 28 (29 in stepping D), bit 4 of the window number stuck
-  at 0, survives: window numbers reach 16 only after 16 windows without a
-  restart, more than 600,000 cycles, which no sign-off run reaches.
+  at 0, survives the sign-off: window numbers reach 16 only after 16 windows
+  without a restart, more than 600,000 cycles, which no sign-off run
+  reaches. The partition run `window_count` (`make test-window-count`, in
+  `make ci`) ends 18 windows and fails on it, outside the sign-off.
 - Release 1.2 (stepping D on the layouts before the mend) was not made;
   stepping D's top passed with `--record` (TD1) only.
 - `make handoff` has not run on the mended layouts. Its constraints were
@@ -311,7 +313,7 @@ Verilator and KLayout (ImageMagick for the pictures).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the testbenches of steppings A and B with mutants and coverage (the stepping-B top without mutants), stepping D's testbenches without them, the unit testbenches of the noise update path and of stepping D's status bits with their failing cases, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: the testbenches of steppings A and B with mutants and coverage (the stepping-B top without mutants), stepping D's testbenches without them, the unit testbenches of the noise update path and of stepping D's status bits with their failing cases, the partition run past window number 15 with its failing case, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
 | `make cne_subcarrier-gds`, `make zorilla_cne-gds` | Stepping A's partition and top from RTL to the streamed layout |
 | `make cne_subcarrier_b-eco` | Stepping B: the patches of `eco/` applied to a copy, and the ECO on stepping A's final partition database |
 | `make cne_subcarrier_b-gds`, `make zorilla_cne_b-gds` | Stepping B's partition layout, and the top's layout with it merged |
@@ -321,6 +323,8 @@ Verilator and KLayout (ImageMagick for the pictures).
 | `make cne_subcarrier_d-eco`, `make cne_subcarrier_d-gds`, `make zorilla_cne_d-gds` | Stepping D: the patches of `eco/stepping_d` applied to a copy, the change on stepping C's final partition database, and the top's layout with it merged |
 | `make check-own-d`, `make test-d-unit` | The project's checks of stepping D with both GDS comparisons, and the unit testbench of its status bits |
 | `make test-d-window-long`, `make test-d-window-long-fault` | Stepping D's partition testbench through a saturated window of 2^14 blocks in Verilator, about 2.5 minutes and outside `make ci`, and the same run failing on a window flag that never sets |
+| `make test-window-count`, `make test-window-count-fault` | The partition testbench of stepping A through 18 windows at w = 4 in Verilator (about 660,000 cycles), so that the headers' window numbers pass 15, and the same run failing with bit 4 of the window number stuck at 0 (partition mutant 28); both in `make ci` |
+| `make spare-report-d` | The spares that stepping D's change takes, with their places and the routed length of each net, for the specification's table |
 | `make path-groups-b`, `make path-groups-c` | Stepping B's and C's final layouts timed at 909 ps by path group |
 | `make feed-points-c` | Stepping C's top IR-drop sources, from its final DEF |
 | `make signoff` | The steppings named in `STEPPINGS` (default `a b c`) from a clean checkout to GDS, then their partitions' sign-off side by side, the project's checks, and the tops' sign-off two at a time; the peak memory of each job and of the whole run goes to `build/signoff_memory.txt`; `SIGNOFF_FLAGS` takes `--record` or `--release` |
@@ -339,7 +343,7 @@ both levels rebuild to the same DEF and GDS checksums.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | Stepping A's RTL: `common/` wrappers and package, `partition/`, `top/` |
-| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_c` stepping C's patch after them, in `eco/stepping_d` stepping D's, and in `eco/restart` the testbench rounds of the run restart that every stepping's benches take |
+| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_c` stepping C's patch after them, in `eco/stepping_d` stepping D's, and in `eco/restart` the testbench rounds of the run restart that every stepping's benches take, and in `eco/window_count` the partition run past window number 15 |
 | `model/` | Bit-exact reference model |
 | `tb/` | Testbenches and simulation models of the RAMs and the clock gate |
 | `constraints/` | SDC per level and mode |
