@@ -486,10 +486,10 @@ findings are listed in the following table.
        and B stand.
      - Moderate
      - Section 13.5 gives the six-register depth, the 64-cycle resets of
-       every testbench run that arm the assertions, the assertion and the
-       seeds, and why the release runs of A and B stand. A check that the
-       assertions armed in each run is not added, since the testbench is
-       stepping B's.
+       every testbench run that arm the assertions and the failing
+       assertion. The arming is part of the RTL of every stepping. A check
+       that the assertions armed in each run is not added, since the
+       testbenches are shared by every stepping.
      - Stepping C's top sign-off, check ``gatesim`` from three random
        starts (run TC7)
 

@@ -1311,34 +1311,29 @@ the runs therefore take ``+mon_skew=101``, and the run that takes 9 in
 stepping B takes 107, so that ``clk_mon`` runs at 2.0016 ns and 2.0125 ns,
 just below 500 MHz as in stepping B's runs (2.006 ns and 2.018 ns).
 
-Stepping C has one patch of its own after stepping B's, which changes only
-the RTL's assertions. In the transform engines, the cross and noise update
-paths and the partition's check that both engines run in step they armed at
-the first cycle with the module's reset low, because a random start state
-means nothing until the distributed reset has reached the module. The
+The RTL's assertions in the transform engines, the cross and noise update
+paths and the partition's check that both engines run in step arm once the
+module's reset has been low for 16 cycles in a row, because a random start
+state means nothing until the distributed reset has reached the module. The
 sign-off's gate-level runs of the top start from random states, with the
 partitions as RTL. From the top's ``rst_dsp_n`` a module's reset passes six
 registers (the synchronizer's two stages, ``dsp_core_n``, ``part_reset_n``,
 ``rst_boundary_n`` and ``rst_engine_n`` or ``rst_spectra_n``), so for the
-first six cycles it carries random values, and a low among them armed the
-assertions while the module's state was still random. The engines'
-``one_access`` assertion then failed three cycles in. Stepping C's first top
-run failed so from its third random start (TC6). Its top netlist failed from
-3 of 12 random starts tried (seeds 3 to 14, failing at 3, 10 and 12), and
-stepping A's released top netlist from 4 of 16 (seeds 3 to 18, failing at
-10, 12, 13 and 17), which its release runs did not draw. The failure is the
-assertions', not the design's. Steppings A and B stay frozen with this
-arming, and their release runs drew random starts that passed.
+first six cycles it carries random values. Assertions that armed at the first
+low among them ran while the module's state was still random, and the
+engines' ``one_access`` assertion then failed three cycles in (stepping C's
+run TC6, and stepping A's top of the mended RTL in run S18). The failure is
+the assertions', not the design's.
 
-The patch arms the assertions once the module's reset has been low for 16
-cycles in a row. The random prefix gives at most six lows in a row. Every
-reset of the testbenches lasts 64 cycles at the port, as the interface
-(section 6.1) requires, and reaches each module as at least 63 lows, so
-every run arms the assertions at its first reset, and from then on they
-check the same cycles as before. A reset shorter than 16 cycles would leave
-them off. The arming registers drive nothing but the assertions, and
-synthesis removes them, so the synthesized netlists of both levels are the
-same with and without the patch.
+The random prefix gives at most six lows in a row. Every reset of the
+testbenches lasts 64 cycles at the port, as the interface (section 6.1)
+requires, and reaches each module as at least 63 lows, so every run arms the
+assertions at its first reset, and from then on they check the same cycles
+as before. A reset shorter than 16 cycles would leave them off. The arming
+registers drive nothing but the assertions, and synthesis removes them, so
+the synthesized netlist is the same with either arming (stepping A's
+partition netlist is byte-identical, run AS1). This arming is part of the
+RTL of every stepping.
 
 13.6 Spare cells
 ----------------

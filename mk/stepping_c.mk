@@ -33,9 +33,8 @@ endef
 # Sources
 # ============================================================================
 
-# Stepping B's patched RTL, copied and patched once more by the patches of
-# eco/stepping_c in name order. The testbenches and the model stay stepping
-# B's.
+# Stepping B's patched RTL, copied, with any patch of eco/stepping_c applied
+# after it in name order. The testbenches and the model stay stepping B's.
 STEP_C    := $(BUILD)/stepping_c
 C_PATCHES  = $(sort $(wildcard eco/stepping_c/*.patch))
 RTL_C     := $(patsubst rtl/%,$(STEP_C)/rtl/%,$(RTL_$(PART)))

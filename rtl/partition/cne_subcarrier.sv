@@ -516,12 +516,19 @@ module cne_subcarrier #(
   // Assertions
   // ==========================================================================
 
-  // Checks start at the first reset, because a random start state is
-  // meaningless until the distributed reset has reached this module.
-  logic assertions_armed = 1'b0;
+  // Checks start once the reset has been low for 16 cycles in a row. From a
+  // random start state the reset distribution can pulse rst_engine_n low
+  // before the port's reset arrives, while the state is still random.
+  logic [4:0] reset_cycles     = 5'd0;
+  logic       assertions_armed = 1'b0;
 
   always_ff @(posedge clk_dsp) begin
-    if (rst_engine_n == 1'b0) begin
+    if (rst_engine_n !== 1'b0) begin
+      reset_cycles <= 5'd0;
+    end else if (reset_cycles != 5'd16) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end
+    if (reset_cycles == 5'd16) begin
       assertions_armed <= 1'b1;
     end
   end
