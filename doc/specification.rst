@@ -962,8 +962,11 @@ of the earlier draw is 108 there. Stepping D's run SD7 caught 28 of 30 and
 19 of 20, with the same two survivors numbered 29 and 108, and mutant 7,
 which holds the window flag of section 14 at 0 and which only the unit
 testbench and the long run of section 14 reach. The top's come from the
-sign-off runs before the mend of section 3.6. Mutant 12 of the top comes from the draw over all modules
-and the others from the draw in control logic.
+sign-off runs of the same RTL, S20 of stepping A and TC10 and TD2 of
+steppings C and D. Mutants 5 and 12 of the top come from the draw over all
+modules and the others from the draw in control logic. Stepping A's run
+leaves 5, 12, 90, 98 and 102, and the runs of steppings C and D leave 5, 12
+and 90 of their own draws.
 
 =========  ======  ====================  ================================  ==========================================
 Level      Mutant  Module and line       Change                            Why no port test sees it
@@ -981,6 +984,13 @@ Partition  108     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equiv
                                          transforms instead of X.          sees the same block and the same capture
                                                                            sums, which change only when the burst is
                                                                            released after block B.
+Top        5       ``cne_sequencer``     ``release_armed`` inverted when   Equivalent. A stale burst is discarded
+                   164, ``u_sc2``        a stale burst is discarded.       only while the sequencer is idle before
+                                                                           an X transform, when the Y read of the
+                                                                           block before has ended and released its
+                                                                           half. The next Y transform writes
+                                                                           ``release_armed`` again before any read
+                                                                           can use it.
 Top        12      ``cne_ir_scale`` 76   ``!sample_valid_a`` stuck at 1    Equivalent. A record has 64 samples, and
                                          in ``pipe_empty``. A header       while its last sample is in that stage
                                          could be taken while a record's   sample 62 is in the second stage or held,
@@ -992,12 +1002,12 @@ Top        90      ``cne_spectra`` 403,  ``path_busy != 0`` inverted in    ``u_s
                                          the bin pipeline.                 The gather can then take its record ahead
                                                                            of the others. Interface 5.2 leaves the
                                                                            order between subcarriers free.
-Top        97      ``cne_spectra`` 220,  ``!feed_cross`` stuck at 1. XN    Equivalent. The noise feed registers are
+Top        98      ``cne_spectra`` 220,  ``!feed_cross`` stuck at 1. XN    Equivalent. The noise feed registers are
                    ``u_sc1``             and YN are also read during the   loaded again before the noise readout
                                          cross readout at window end.      marks its first sample valid, and no
                                                                            update runs during the window-end
                                                                            schedule.
-Top        101     ``cne_last_stage``    ``count == 127`` stuck at 0. In   Equivalent. The engine's bin strobe and
+Top        102     ``cne_last_stage``    ``count == 127`` stuck at 0. In   Equivalent. The engine's bin strobe and
                    58, decision engine   forward mode the last stage       index are left open, its done flag feeds
                    of ``u_sc4``          keeps reading its bank every      only the assertion that both engines run
                                          other cycle until its next        in step, which the check leaves out. Stage
@@ -1008,13 +1018,6 @@ Top        101     ``cne_last_stage``    ``count == 127`` stuck at 0. In   Equiv
                                                                            no forward last stage runs during a
                                                                            readout, because the next transform's
                                                                            stage 1 waits for the held bank.
-Top        105     ``cne_sequencer``     ``beat == 0`` stuck at 1. A       Equivalent. An extra read at an odd beat
-                   380, ``u_sc1``        result word is read on every      repeats the address of the beat before,
-                                         beat of a record instead of       and those at beats 64 and 65 load word 0,
-                                         beats 0, 2 and on to 62.          which the engine's next record reads again
-                                                                           before using it. Only the held result bank
-                                                                           is accessed during a readout, so no other
-                                                                           access is displaced.
 =========  ======  ====================  ================================  ==========================================
 
 Mutant 90 changes only the cycle in which a partition ends its window, and

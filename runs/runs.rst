@@ -154,6 +154,18 @@ SC9    05c19e7     cne_subcarrier_c  sign-off, whole  +19.1    0        +3.4   n
 SD6    a7288b0     cne_subcarrier_d  sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
 SD7    05c19e7     cne_subcarrier_d  sign-off, whole  +19.1    0        +3.0   n/a       0      9,949    e1_run_restart.rst
 SK2    05c19e7     tops A and C      shift skew       n/a      n/a      n/a    n/a       n/a    n/a      e1_run_restart.rst
+S18    1e8debb     zorilla_cne       sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+TB8    1e8debb     zorilla_cne_b     sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+TC10   1e8debb     zorilla_cne_c     sign-off, whole  +44.1    0        +10.9  n/a       0      n/r      e2_top_signoff.rst
+TD2    1e8debb     zorilla_cne_d     sign-off, run    n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+WC1    9a31825     cne_subcarrier    testbench run    n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+SR1    1041d64     cne_subcarrier_d  spare report     n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+AS1    30dba06     cne_subcarrier    synthesis        n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+S19    30dba06     cne_subcarrier    sign-off, whole  +21.7    0        +6.4   n/a       0      9,852    e2_top_signoff.rst
+SB10   30dba06     cne_subcarrier_b  sign-off, whole  +17.4    0        +6.4   n/a       0      9,867    e2_top_signoff.rst
+S20    30dba06     zorilla_cne       sign-off, run    n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+FZ5    a46777e     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+FZ6    a46777e     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -286,3 +298,14 @@ made stepping D's top on them, S17, SB9, SC9 and SD7 are the partitions'
 sign-off with ``--record`` on LM7, SB8 and SD6 stopped at frozen names of
 the new layout, and SK2 is ``make shift-skew`` on LM7 (record
 ``e1_run_restart.rst``).
+
+S18 and TC10 ran the tops of LM7 side by side, TB8 was stopped when a third
+top filled the machine's memory (MS7), and TD2 ran in its place. S18 failed
+the gate-level runs from a random start at an RTL assertion that armed too
+early, and the arming of stepping C's patch moved into every stepping's RTL.
+AS1 found stepping A's partition netlist byte-identical with it, S19 and
+SB10 are the partitions of steppings A and B on that RTL, and S20 stepping
+A's top. WC1 is the partition run past window number 15, SR1 the spare
+report of stepping D's change on LM7, FZ5 and FZ6 tried the frozen check
+of stepping D's and B's tops with a start DEF again, and CI4 is ``.ci/run``
+on a clean clone (record ``e2_top_signoff.rst``).

@@ -82,19 +82,19 @@ zorilla_cne_b,setup_slack_ns,0.046818
 zorilla_cne_b,synth_cells,12898
 zorilla_cne_b,timed_endpoints,24270
 zorilla_cne_b,wire_length_um,608856
-zorilla_cne_c,cell_area_um2,4011.38
+zorilla_cne_c,cell_area_um2,4163.92
 zorilla_cne_c,core_area_um2,84130.1
 zorilla_cne_c,die_area_um2,229346
 zorilla_cne_c,excepted_endpoints,1352
 zorilla_cne_c,exceptions,17
-zorilla_cne_c,hold_slack_ns,0.0102
+zorilla_cne_c,hold_slack_ns,0.010944
 zorilla_cne_c,max_delays_ns,0.909
 zorilla_cne_c,period_ns,0.909
-zorilla_cne_c,power_mw,553.746
-zorilla_cne_c,setup_slack_ns,0.045789
-zorilla_cne_c,synth_cells,13053
-zorilla_cne_c,timed_endpoints,24270
-zorilla_cne_c,wire_length_um,612485
+zorilla_cne_c,power_mw,554.075
+zorilla_cne_c,setup_slack_ns,0.04409
+zorilla_cne_c,synth_cells,13362
+zorilla_cne_c,timed_endpoints,24494
+zorilla_cne_c,wire_length_um,623988
 zorilla_cne_d,cell_area_um2,4011.38
 zorilla_cne_d,core_area_um2,84130.1
 zorilla_cne_d,die_area_um2,229346

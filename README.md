@@ -41,7 +41,10 @@ of its routing congestion (`make doc-pictures-partition`).
 The layouts of commit 05c19e7 carry the mend of the run restart (run LM7,
 record `runs/e1_run_restart.rst`). Their figures are below, each from its
 sign-off run with `--record` on those layouts. The partitions of all four
-steppings passed. No top of these layouts has run sign-off.
+steppings passed, steppings A and B again (S19, SB10) on the RTL of commit
+30dba06, whose assertions arm after 16 reset cycles in every stepping and
+whose netlists are byte-identical. The tops' runs are in
+`runs/e2_top_signoff.rst`.
 
 | Target | Requirement | Stepping A | Stepping B | Stepping C | Stepping D |
 |---|---|---|---|---|---|
@@ -54,8 +57,8 @@ steppings passed. No top of these layouts has run sign-off.
 | Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | 2,286 cycles |
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 29 and 19 | 29 and 19 | 29 and 19 | 28 and 19 |
 | Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S17) | PASS, 29 passed (SB9) | PASS, 28 passed (SC9) | PASS, 29 passed (SD7) |
-| Sign-off, top | SIGNOFF PASS | not run | not run | not run | not run; the top is made after `make check-top-band` passed (BC2) |
+| Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S17, S19) | PASS, 29 passed (SB9, SB10) | PASS, 28 passed (SC9) | PASS, 29 passed (SD7) |
+| Sign-off, top | SIGNOFF PASS | not ended at this commit: S18 failed the gate-level runs at an RTL assertion armed too early; S20, on the RTL of 30dba06, passed every check but IR drop so far | not run (TB8 stopped for memory) | PASS, 29 passed (TC10): setup +44.1 ps, hold +10.9 ps, 554.07 mW, IR drop 0.311% (VDD) and 0.305% (VSS), clock slew 26.5 ps at TT, mutants 28 and 16 | not ended at this commit: TD2 passed every check but IR drop so far; the top is made after `make check-top-band` passed (BC2) |
 | Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team: at most 70 ps) | 144.1 ps (SK2) | stepping A's top | 74.2 ps (SK2) | stepping C's top |
 
 The table below gives the figures of the layouts before that mend: those
@@ -111,9 +114,9 @@ with rounds that set `CONTROL.run` again soon after bursts were taken
 They fail on the RTL before the mend and pass after it, and the top's rounds
 also fail with a west-edge register that does not hold ready through a
 burst. The layouts of all four steppings were made again (LM7), and the
-four partitions passed sign-off with `--record` (S17, SB9, SC9, SD7).
-No top of the mended layouts has passed sign-off yet, and no release holds
-them. The hand-off constraints are resolved on each stepping's final
+four partitions passed sign-off with `--record` (S17, SB9, SC9, SD7, and
+S19 and SB10 on the RTL of 30dba06). Stepping C's top passed sign-off with `--record` (TC10). Stepping D's (TD2) and stepping A's (S20) had passed every check but the IR drop when this commit was made, and stepping B's top has not run (TB8 was stopped, since a third top filled the machine's memory). No release holds the
+mended layouts. The hand-off constraints are resolved on each stepping's final
 layout, and the shift-mode skew that the layouts tolerate is stated in the
 interface (section 7) and the integration notes (section 6, run SK2).
 
@@ -171,9 +174,7 @@ Closed:
   cells, moves none and removes the reserved flip-flop and its tie cell,
   proved equal to the patched RTL. The top's layout is stepping A's, with
   stepping B's partition merged into its GDS.
-- Stepping C: stepping B's patched RTL, with one patch of its own that only
-  delays the arming of the RTL assertions (`eco/stepping_c`), synthesized
-  and laid out again at 909 ps in stepping A's outlines, with the top's
+- Stepping C: stepping B's patched RTL, synthesized and laid out again at 909 ps in stepping A's outlines, with the top's
   ports copied from stepping A's floorplan, the gather lanes placed in
   front of their partitions, each top scan chain ending beside its scan
   output, and 288 spare cells per partition and 55 at the top. The
@@ -222,10 +223,10 @@ Closed:
 
 Open:
 
-- The tops of the mended layouts have not passed sign-off. Stepping A's
-  (S16) and stepping C's (TC9) ran on the first form of the mend and were
-  stopped when it changed, and none has run on the layouts of 05c19e7
-  (about 3.8 hours each, two at a time). No configuration of the mended
+- Stepping A's, B's and D's tops of the mended layouts have not given a
+  verdict. S20 (A) and TD2 (D) had passed every check but the IR drop, which
+  alone takes some three hours of a top's run here, when this commit was
+  made. Stepping B's top has not run. No configuration of the mended
   layouts has run with `--release`, and no release holds them.
 - The shift-mode tolerance of stepping C's and D's top is 74.2 ps (SK2),
   4.2 ps above the 70 ps that the interface states. A later layout can
@@ -237,9 +238,10 @@ Open:
   `make check-top-band` passes: no shape of stepping C's top overlaps or
   comes within the technology LEF's spacing of a shape that stepping D's
   partition adds (closest 0.623 um on M6, against 0.032 um). The check
-  does not judge end-of-line or corner rules. Stepping D's top is made but
-  has not run sign-off. The specification's spare map (section 14.4) and stepping D's
-  results are of the layout before the mend.
+  does not judge end-of-line or corner rules. The specification's sections
+  14.3 to 14.7 give the spares, window paths and scan chains of the mended
+  layout (run SR1), but its mask comparison, scan shift runs and results
+  (sections 14.7 to 14.9) are of the layout before the mend.
 - The project's checks (`make check-own`, `-b`, `-c`, `-d`) have not run on
   the mended layouts, so the clock insertion figures, SLVT shares and flat
   timing of the table of released layouts are not measured on them.
@@ -255,9 +257,9 @@ Open:
   own extracted parasitics, sign-off picks a reference register that
   arrives up to 2.1 ps away from the hand-off file's (stepping A's top,
   `clk_dsp` at FF).
-- The top testbench's runs take 48 s together in the sign-off, over the
-  40 s that it asks for, since the config run now ends with the restart
-  rounds.
+- The top testbench's runs take 46 s (stepping A, S20), 48 s (C, TC10)
+  and 92 s (D, TD2) together in the sign-off, over the 40 s that it asks
+  for, since the config run now ends with the restart rounds.
 - No sign-off testbench run shows bit 13 set in a header. A noise
   accumulator saturates only in windows of 2^14 blocks or more, which no run
   within the sign-off's time can reach. The partition testbench's long run
@@ -272,7 +274,7 @@ Open:
   states how long firmware keeps run low to avoid it, and no run tests it.
 - Stepping D's top: the frozen check refuses a start DEF that equals the
   final one, so placement, pins, pin order, outline and base layers stand in
-  `signoff/pending` as tool items (run FZ4), and check-top-base-layers
+  `signoff/pending` as tool items (runs FZ4 and FZ5), and check-top-base-layers
   stands in for them.
 - No `make signoff` of all six configurations of the three steppings has
   run whole (about 8 hours). Its phases have run: the layouts and checks of
@@ -281,19 +283,22 @@ Open:
 - Stepping B's top: the sign-off command's frozen check refuses a start DEF
   that equals the final one, and stepping B's top DEF is stepping A's.
   Placement, pins, pin order and outline stand in `signoff/pending` as tool
-  items, and check-top-frozen stands in for them (runs FZ2 and FZ3 tried
-  again).
+  items, and check-top-frozen stands in for them (runs FZ2, FZ3 and FZ6
+  tried again).
 - Review finding DR-25 in steppings A, B and C: a record header can show a
   saturation of the next window, or miss one that a clear took away
   (interface, section 4.3). Stepping D's bit 13 answers it, and its top run
   `status_clear` clears status between a window's end and its headers.
-- The RTL assertions of steppings A and B arm at the first low reset cycle,
-  and their top's gate-level runs fail from some random start states
-  (stepping A's released top netlist from 4 of 16 tried). Their release
-  runs drew starts that passed, and both stay frozen. Stepping C's patch
-  mends it for stepping C.
-- Mutant survivors: 109 of the partition and 12, 90, 97, 101 and 105 of the
-  top, each with its reason in the specification's verification section.
+- The RTL assertions of releases 1.0 and 1.1's steppings A and B arm at
+  the first low reset cycle, and their top's gate-level runs fail from some
+  random start states (stepping A's released top netlist from 4 of 16
+  tried, and the mended one from the third, run S18). Their release runs
+  drew starts that passed. From commit 30dba06 every stepping's RTL arms
+  them after 16 reset cycles in a row, as stepping C's patch
+  (`eco/stepping_c/assertions.patch`, last at commit 1041d64) did.
+- Mutant survivors of the mended RTL: 28 and 108 of the partition, and 5,
+  12, 90, 98 and 102 of stepping A's top (5, 12 and 90 in steppings C and
+  D), each with its reason in the specification's verification section.
 - The top's IR-drop analysis takes one M7 strap in 16 of each net as a feed
   point, so the figure is pessimistic. The SRAM macros have typical views
   only: RAM paths, power and drop are estimates.
@@ -343,7 +348,7 @@ both levels rebuild to the same DEF and GDS checksums.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | Stepping A's RTL: `common/` wrappers and package, `partition/`, `top/` |
-| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_c` stepping C's patch after them, in `eco/stepping_d` stepping D's, and in `eco/restart` the testbench rounds of the run restart that every stepping's benches take, and in `eco/window_count` the partition run past window number 15 |
+| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_d` stepping D's, and in `eco/restart` the testbench rounds of the run restart that every stepping's benches take, and in `eco/window_count` the partition run past window number 15 |
 | `model/` | Bit-exact reference model |
 | `tb/` | Testbenches and simulation models of the RAMs and the clock gate |
 | `constraints/` | SDC per level and mode |
