@@ -103,9 +103,32 @@ Coverage, lines and branches        99.7%, 99.6%     99.7%, 99.6%
 
 TC10's mutant check proved two further mutants of the draw over all modules
 equivalent and set one of the control draw aside by its rule for RAM pins.
-TD2 (stepping D's top, levels from SD7's report) and S20 had passed every
-check but the IR drop when the record was written, TD2 with its frozen
-check as in TD1. Their IR drop is the last check of both runs.
+
+TD2 gave SIGNOFF PASS on stepping D's top, with the levels of SD7's report,
+its frozen check as in TD1 and the figures of TC10 but for the power. Its
+IR check ended at 19,991 s.
+
+::
+
+   PASS  frozen       4 of 4 items passed, 90 s
+   PASS  ir           2 of 2 items passed, 19991 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS zorilla_cne_d: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==================================  ===============  ===============
+Figure                              TD1              TD2
+==================================  ===============  ===============
+Setup slack, SS                     +45.8 ps         +44.1 ps
+Hold slack, FF                      +10.2 ps         +10.9 ps
+Power at the workload               554.55 mW        554.87 mW
+Static drop, VDD and VSS            0.292%, 0.296%   0.311%, 0.305%
+Clock slew at TT                    32.5 ps          26.5 ps
+Mutants, all and control            29 and 16        28 and 16
+eco_cells                           0                0
+==================================  ===============  ===============
+
+S20 had passed every check but the IR drop when the record was written.
+Its IR drop is the last check of the run.
 
 The tops' mutant checks draw afresh on the mended RTL. Stepping A's leaves
 5, 12, 90, 98 and 102, and steppings C and D leave 5, 12 and 90 of their
@@ -144,8 +167,8 @@ failed, in 46 min 28 s, beside three top sign-offs.
 5. Not run
 ==========
 
-TD2 and S20 had not ended when this record was written, and stepping B's
-top has not run on LM7. No configuration of the mended layouts has run with
+S20 had not ended when this record was written, and stepping B's top has
+not run on LM7. No configuration of the mended layouts has run with
 ``--release``. The project's checks (``make check-own`` and the others) and
 ``make handoff`` have not run on LM7, so the clock insertion figures, SLVT
 shares and flat timing of the README's table of released layouts, and

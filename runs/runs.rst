@@ -157,7 +157,7 @@ SK2    05c19e7     tops A and C      shift skew       n/a      n/a      n/a    n
 S18    1e8debb     zorilla_cne       sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 TB8    1e8debb     zorilla_cne_b     sign-off, stop   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 TC10   1e8debb     zorilla_cne_c     sign-off, whole  +44.1    0        +10.9  n/a       0      n/r      e2_top_signoff.rst
-TD2    1e8debb     zorilla_cne_d     sign-off, run    n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+TD2    1e8debb     zorilla_cne_d     sign-off, whole  +44.1    0        +10.9  n/a       0      n/r      e2_top_signoff.rst
 WC1    9a31825     cne_subcarrier    testbench run    n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 SR1    1041d64     cne_subcarrier_d  spare report     n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 AS1    30dba06     cne_subcarrier    synthesis        n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst

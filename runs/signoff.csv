@@ -95,17 +95,17 @@ zorilla_cne_c,setup_slack_ns,0.04409
 zorilla_cne_c,synth_cells,13362
 zorilla_cne_c,timed_endpoints,24494
 zorilla_cne_c,wire_length_um,623988
-zorilla_cne_d,cell_area_um2,4011.38
+zorilla_cne_d,cell_area_um2,4163.92
 zorilla_cne_d,core_area_um2,84130.1
 zorilla_cne_d,die_area_um2,229346
 zorilla_cne_d,eco_cells,0
 zorilla_cne_d,excepted_endpoints,1352
 zorilla_cne_d,exceptions,17
-zorilla_cne_d,hold_slack_ns,0.0102
+zorilla_cne_d,hold_slack_ns,0.010944
 zorilla_cne_d,max_delays_ns,0.909
 zorilla_cne_d,period_ns,0.909
-zorilla_cne_d,power_mw,554.546
-zorilla_cne_d,setup_slack_ns,0.045788
-zorilla_cne_d,synth_cells,13053
-zorilla_cne_d,timed_endpoints,24270
-zorilla_cne_d,wire_length_um,612485
+zorilla_cne_d,power_mw,554.875
+zorilla_cne_d,setup_slack_ns,0.04409
+zorilla_cne_d,synth_cells,13362
+zorilla_cne_d,timed_endpoints,24494
+zorilla_cne_d,wire_length_um,623988
