@@ -127,8 +127,26 @@ Mutants, all and control            29 and 16        28 and 16
 eco_cells                           0                0
 ==================================  ===============  ===============
 
-S20 had passed every check but the IR drop when the record was written.
-Its IR drop is the last check of the run.
+S20 gave SIGNOFF PASS on stepping A's top, on the RTL of 30dba06 with the
+levels of S19's report, from 23:13 to 04:45 UTC. Its gate-level check
+passed 14 of 14, and its IR check ended at 19,467 s.
+
+::
+
+   PASS  gatesim      14 of 14 items passed, 2432 s
+   PASS  ir           2 of 2 items passed, 19467 s
+   SIGNOFF PASS zorilla_cne: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  ===============  ===============
+Figure                              S14 (release)    S20
+==================================  ===============  ===============
+Setup slack, SS                     +46.8 ps         +58.0 ps
+Hold slack, FF                      +11.0 ps         +6.5 ps
+Power at the workload               504.6 mW         504.81 mW
+Static drop, VDD and VSS            0.365%, 0.350%   0.350%, 0.351%
+Clock slew at TT                    31.6 ps          23.6 ps
+Mutants, all and control            29 and 16        28 and 16
+==================================  ===============  ===============
 
 The tops' mutant checks draw afresh on the mended RTL. Stepping A's leaves
 5, 12, 90, 98 and 102, and steppings C and D leave 5, 12 and 90 of their
@@ -167,8 +185,7 @@ failed, in 46 min 28 s, beside three top sign-offs.
 5. Not run
 ==========
 
-S20 had not ended when this record was written, and stepping B's top has
-not run on LM7. No configuration of the mended layouts has run with
+Stepping B's top has not run on LM7. No configuration of the mended layouts has run with
 ``--release``. The project's checks (``make check-own`` and the others) and
 ``make handoff`` have not run on LM7, so the clock insertion figures, SLVT
 shares and flat timing of the README's table of released layouts, and

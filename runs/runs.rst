@@ -163,7 +163,7 @@ SR1    1041d64     cne_subcarrier_d  spare report     n/a      n/a      n/a    n
 AS1    30dba06     cne_subcarrier    synthesis        n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 S19    30dba06     cne_subcarrier    sign-off, whole  +21.7    0        +6.4   n/a       0      9,852    e2_top_signoff.rst
 SB10   30dba06     cne_subcarrier_b  sign-off, whole  +17.4    0        +6.4   n/a       0      9,867    e2_top_signoff.rst
-S20    30dba06     zorilla_cne       sign-off, run    n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+S20    30dba06     zorilla_cne       sign-off, whole  +58.0    0        +6.5   n/a       0      n/r      e2_top_signoff.rst
 FZ5    a46777e     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 FZ6    a46777e     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================

@@ -55,19 +55,19 @@ cne_subcarrier_d,setup_slack_ns,0.019108
 cne_subcarrier_d,synth_cells,26082
 cne_subcarrier_d,timed_endpoints,23580
 cne_subcarrier_d,wire_length_um,193881
-zorilla_cne,cell_area_um2,3734.77
+zorilla_cne,cell_area_um2,4064.22
 zorilla_cne,core_area_um2,84130.1
 zorilla_cne,die_area_um2,229346
 zorilla_cne,excepted_endpoints,384
 zorilla_cne,exceptions,15
-zorilla_cne,hold_slack_ns,0.010956
+zorilla_cne,hold_slack_ns,0.006544
 zorilla_cne,max_delays_ns,1
 zorilla_cne,period_ns,1
-zorilla_cne,power_mw,504.592
-zorilla_cne,setup_slack_ns,0.046818
-zorilla_cne,synth_cells,12898
-zorilla_cne,timed_endpoints,24270
-zorilla_cne,wire_length_um,608856
+zorilla_cne,power_mw,504.809
+zorilla_cne,setup_slack_ns,0.058028
+zorilla_cne,synth_cells,13238
+zorilla_cne,timed_endpoints,24494
+zorilla_cne,wire_length_um,609637
 zorilla_cne_b,cell_area_um2,3734.77
 zorilla_cne_b,core_area_um2,84130.1
 zorilla_cne_b,die_area_um2,229346

@@ -58,7 +58,7 @@ whose netlists are byte-identical. The tops' runs are in
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 29 and 19 | 29 and 19 | 29 and 19 | 28 and 19 |
 | Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
 | Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S17, S19) | PASS, 29 passed (SB9, SB10) | PASS, 28 passed (SC9) | PASS, 29 passed (SD7) |
-| Sign-off, top | SIGNOFF PASS | not ended at this commit: S18 failed the gate-level runs at an RTL assertion armed too early; S20, on the RTL of 30dba06, passed every check but IR drop so far | not run (TB8 stopped for memory) | PASS, 29 passed (TC10): setup +44.1 ps, hold +10.9 ps, 554.07 mW, IR drop 0.311% (VDD) and 0.305% (VSS), clock slew 26.5 ps at TT, mutants 28 and 16 | PASS, 30 passed (TD2): +44.1 ps, +10.9 ps, 554.87 mW, IR drop 0.311% and 0.305%, clock slew 26.5 ps, mutants 28 and 16, eco_cells 0; the top is made after `make check-top-band` passed (BC2) |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 passed (S20, on the RTL of 30dba06): setup +58.0 ps, hold +6.5 ps, 504.81 mW, IR drop 0.350% (VDD) and 0.351% (VSS), clock slew 23.6 ps at TT, mutants 28 and 16; S18 before it failed the gate-level runs at an RTL assertion armed too early | not run (TB8 stopped for memory) | PASS, 29 passed (TC10): setup +44.1 ps, hold +10.9 ps, 554.07 mW, IR drop 0.311% (VDD) and 0.305% (VSS), clock slew 26.5 ps at TT, mutants 28 and 16 | PASS, 30 passed (TD2): +44.1 ps, +10.9 ps, 554.87 mW, IR drop 0.311% and 0.305%, clock slew 26.5 ps, mutants 28 and 16, eco_cells 0; the top is made after `make check-top-band` passed (BC2) |
 | Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team: at most 70 ps) | 144.1 ps (SK2) | stepping A's top | 74.2 ps (SK2) | stepping C's top |
 
 The table below gives the figures of the layouts before that mend: those
@@ -115,7 +115,7 @@ They fail on the RTL before the mend and pass after it, and the top's rounds
 also fail with a west-edge register that does not hold ready through a
 burst. The layouts of all four steppings were made again (LM7), and the
 four partitions passed sign-off with `--record` (S17, SB9, SC9, SD7, and
-S19 and SB10 on the RTL of 30dba06). Stepping C's and stepping D's tops passed sign-off with `--record` (TC10, TD2). Stepping A's (S20) had passed every check but the IR drop when this commit was made, and stepping B's top has not run (TB8 was stopped, since a third top filled the machine's memory). No release holds the
+S19 and SB10 on the RTL of 30dba06). The tops of steppings A, C and D passed sign-off with `--record` (S20, TC10, TD2), and stepping B's top has not run (TB8 was stopped, since a third top filled the machine's memory). No release holds the
 mended layouts. The hand-off constraints are resolved on each stepping's final
 layout, and the shift-mode skew that the layouts tolerate is stated in the
 interface (section 7) and the integration notes (section 6, run SK2).
@@ -223,10 +223,9 @@ Closed:
 
 Open:
 
-- Stepping A's and B's tops of the mended layouts have not given a
-  verdict. S20 (A) had passed every check but the IR drop, which alone
-  takes some three hours of a top's run here, when this commit was made.
-  Stepping B's top has not run. No configuration of the mended
+- Stepping B's top of the mended layouts has not run sign-off (TB8 was
+  stopped for memory). It is stepping A's top layout, which passed (S20),
+  with stepping B's partition, which passed (SB10). No configuration of the mended
   layouts has run with `--release`, and no release holds them.
 - The shift-mode tolerance of stepping C's and D's top is 74.2 ps (SK2),
   4.2 ps above the 70 ps that the interface states. A later layout can
