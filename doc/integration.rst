@@ -289,17 +289,18 @@ Clock        Corner  Minimum  Mean   Maximum  Skew
 
 Steppings C and D run ``clk_dsp`` at 1.1 GHz (909 ps). Stepping C's block has
 a clock tree of its own, and its insertion delays are listed below in the
-same way, in ps (run CK3, on the layouts of stepping C's sign-off run TC7).
+same way, in ps (run CK6, ``make check-own-c`` on the layouts of stepping C's
+sign-off run TC10).
 Stepping B's tree is stepping A's. Stepping D's tree is stepping C's, apart
 from the window flag of each partition, which joins an ungated leaf.
 
 ===========  ======  =======  =====  =======  =====
 Clock        Corner  Minimum  Mean   Maximum  Skew
 ===========  ======  =======  =====  =======  =====
-``clk_dsp``  SS      515.1    541.1  627.3    112.2
-``clk_dsp``  FF      302.4    324.5  379.0    76.6
-``clk_mon``  SS      188.6    195.1  197.9    9.3
-``clk_mon``  FF      114.3    116.5  120.7    6.4
+``clk_dsp``  SS      518.3    546.4  624.7    106.4
+``clk_dsp``  FF      303.0    324.6  371.0    68.0
+``clk_mon``  SS      252.8    256.6  260.2    7.4
+``clk_mon``  FF      148.2    150.3  153.5    5.3
 ===========  ======  =======  =====  =======  =====
 
 ``rst_dsp_n`` and ``rst_mon_n`` are active low and asynchronous, and each is

@@ -179,6 +179,16 @@ again with the base stepping's top DEF as start, in scratch configurations
 with ``--only frozen``. Sign-off 1.6d still refuses both ("frozen.start is
 the final layout itself"), so the pending rows stay.
 
+CK6 is ``make check-own-c`` on LM7, after the tops' runs: all ten checks
+passed. Flat timing of stepping C's top with its eight partitions gave a
+setup WNS of +13.1 ps (SS) and a hold WNS of +8.9 ps (FF) between
+registers, the SLVT share is 9.8% in the partition and 6.1% at the top,
+and the scan shift runs compared 256 bits on each of the top's chains of
+6,098 to 6,107 flip-flops with no mismatch. Its clock insertion figures
+are in the integration notes. ``clk_mon`` now reaches its flip-flops 252.8
+to 260.2 ps after the port at SS, against 188.6 to 197.9 ps on stepping C's
+layouts before the mend (CK3).
+
 CI4 ran ``.ci/run`` on a clean clone of commit a46777e: 19 passed, 0
 failed, in 46 min 28 s, beside three top sign-offs.
 
@@ -186,8 +196,7 @@ failed, in 46 min 28 s, beside three top sign-offs.
 ==========
 
 Stepping B's top has not run on LM7. No configuration of the mended layouts has run with
-``--release``. The project's checks (``make check-own`` and the others) and
-``make handoff`` have not run on LM7, so the clock insertion figures, SLVT
-shares and flat timing of the README's table of released layouts, and
-sections 14.7 to 14.9 of the specification, are of the layouts before the
-mend.
+``--release``. The project's checks of steppings A, B and D and ``make handoff`` have not
+run on LM7, so stepping A's clock insertion figures in the integration
+notes and sections 14.7 to 14.9 of the specification are of the layouts
+before the mend.

@@ -166,6 +166,7 @@ SB10   30dba06     cne_subcarrier_b  sign-off, whole  +17.4    0        +6.4   n
 S20    30dba06     zorilla_cne       sign-off, whole  +58.0    0        +6.5   n/a       0      n/r      e2_top_signoff.rst
 FZ5    a46777e     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 FZ6    a46777e     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
+CK6    04f52d7     zorilla_cne_c     own checks       +13.1    0        +8.9   n/a       n/a    n/a      e2_top_signoff.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to

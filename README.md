@@ -59,6 +59,8 @@ whose netlists are byte-identical. The tops' runs are in
 | Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
 | Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S17, S19) | PASS, 29 passed (SB9, SB10) | PASS, 28 passed (SC9) | PASS, 29 passed (SD7) |
 | Sign-off, top | SIGNOFF PASS | PASS, 29 passed (S20, on the RTL of 30dba06): setup +58.0 ps, hold +6.5 ps, 504.81 mW, IR drop 0.350% (VDD) and 0.351% (VSS), clock slew 23.6 ps at TT, mutants 28 and 16; S18 before it failed the gate-level runs at an RTL assertion armed too early | not run (TB8 stopped for memory) | PASS, 29 passed (TC10): setup +44.1 ps, hold +10.9 ps, 554.07 mW, IR drop 0.311% (VDD) and 0.305% (VSS), clock slew 26.5 ps at TT, mutants 28 and 16 | PASS, 30 passed (TD2): +44.1 ps, +10.9 ps, 554.87 mW, IR drop 0.311% and 0.305%, clock slew 26.5 ps, mutants 28 and 16, eco_cells 0; the top is made after `make check-top-band` passed (BC2) |
+| SLVT share | at most 35% of cells | not measured | not measured | 9.8% partition, 6.1% top (CK6) | stepping C's cells |
+| Clock insertion at the block's port, clk_dsp, SS | (reported) | not measured | stepping A's tree | 518.3 to 624.7 ps, mean 546.4, skew 106.4 (CK6) | stepping C's tree |
 | Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team: at most 70 ps) | 144.1 ps (SK2) | stepping A's top | 74.2 ps (SK2) | stepping C's top |
 
 The table below gives the figures of the layouts before that mend: those
@@ -241,9 +243,11 @@ Open:
   14.3 to 14.7 give the spares, window paths and scan chains of the mended
   layout (run SR1), but its mask comparison, scan shift runs and results
   (sections 14.7 to 14.9) are of the layout before the mend.
-- The project's checks (`make check-own`, `-b`, `-c`, `-d`) have not run on
-  the mended layouts, so the clock insertion figures, SLVT shares and flat
-  timing of the table of released layouts are not measured on them.
+- The project's checks of steppings A, B and D (`make check-own`, `-b`,
+  `-d`) have not run on the mended layouts. `make check-own-c` passed all
+  ten checks on them (CK6), and the integration notes give its clock
+  insertion figures. Stepping A's figures there (run C1) are of the
+  layouts before the mend.
 - Partition mutant 28 (29 in stepping D), bit 4 of the window number stuck
   at 0, survives the sign-off: window numbers reach 16 only after 16 windows
   without a restart, more than 600,000 cycles, which no sign-off run
