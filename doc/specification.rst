@@ -197,6 +197,12 @@ window clears them (section 3.3). A window therefore holds only blocks of
 bursts taken while run was 1 without a break, and the window after run is
 set again starts from the first burst taken after the set.
 
+A window whose last block has been counted is abandoned as well if run is 0
+in any cycle before its ``STATUS.window_end`` rises. The sequencer marks it,
+and when its last block ends it is dropped: it sends no record and takes no
+window number, even if run has been set again by then. The first window
+after the set is then window 0.
+
 Setting run again unframes the partition (interface, section 3.2), and both
 halves may still hold stale bursts. From the idle cycle on which framing is
 found, the partition lowers ``tap_ready`` whenever no half is free between

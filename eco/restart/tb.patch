@@ -63,7 +63,7 @@ patch on the testbenches of every stepping. The build applies it to copies.
    // ==========================================================================
 --- /dev/null
 +++ tb/cne_subcarrier_restart.svh
-@@ -0,0 +1,105 @@
+@@ -0,0 +1,128 @@
 +// ============================================================================
 +// cne_subcarrier_restart.svh : rounds that set CONTROL.run again early
 +// ============================================================================
@@ -78,7 +78,12 @@ patch on the testbenches of every stepping. The build applies it to copies.
 +  // west edge 40 cycles after the set, and each of the eight bursts that
 +  // follow is taken. In some rounds a burst starts in the cycles right after
 +  // the set, before the partition can lower ready. It must move without a
-+  // stall, and is discarded.
++  // stall, and is discarded. In the third plan seven bursts of a window are
++  // taken and processed, and the window's last burst follows with the
++  // partition idle. Run is cleared and set again before that window's
++  // STATUS.window_end is due, in most rounds after the window's last block
++  // has been counted. The abandoned window must send no record, and the
++  // eight bursts after the set must come out as window 0.
 +
 +  localparam int RESTART_SETTLE = 40;
 +
@@ -92,7 +97,7 @@ patch on the testbenches of every stepping. The build applies it to copies.
 +
 +  // Clear and set in cycles after the last burst, start of a burst in cycles
 +  // after the set's write (-1 for none), and bursts before the restart
-+  localparam int RESTART_ROUNDS = 9;
++  localparam int RESTART_ROUNDS = 13;
 +  localparam int RESTART_PLAN [RESTART_ROUNDS][4] = '{
 +    '{100,  120,  -1, 1},
 +    '{900,  920,  -1, 1},
@@ -102,8 +107,16 @@ patch on the testbenches of every stepping. The build applies it to copies.
 +    '{50,   150,  -1, 2},
 +    '{50,   150,   0, 2},
 +    '{60,   200,   1, 2},
-+    '{200,  400,   2, 2}
++    '{200,  400,   2, 2},
++    '{2800, 3100, -1, BURSTS_PER_WINDOW},
++    '{3200, 3500, -1, BURSTS_PER_WINDOW},
++    '{3480, 3780, -1, BURSTS_PER_WINDOW},
++    '{4100, 4400, -1, BURSTS_PER_WINDOW}
 +  };
++
++  // Cycles after which every block of the bursts already taken has been
++  // processed, with both capture halves full: four blocks (9,452 cycles)
++  localparam int RESTART_DRAIN = 10_000;
 +
 +  // Cleared, WINDOW and the unimplemented addresses written, and set again,
 +  // a few cycles apart as the configuration pipe brings one packet
@@ -147,10 +160,20 @@ patch on the testbenches of every stepping. The build applies it to copies.
 +      early_offset = RESTART_PLAN[round][2];
 +      leading      = RESTART_PLAN[round][3];
 +
-+      // Bursts of the abandoned window, one idle cycle apart
++      // Bursts of the abandoned window, one idle cycle apart. A whole window
++      // waits with the partition idle before its last burst, which the
++      // model never sees, since the window is abandoned.
 +      for (int b = 0; b < leading; b++) begin
 +        new_burst(beats);
-+        send_burst(beats, 0, 0, 1'b1);
++        if (b == BURSTS_PER_WINDOW - 1) begin
++          idle(RESTART_DRAIN);
++          if (!west_ready) begin
++            fail($sformatf("round %0d: tap_ready low with every block processed", round));
++          end
++          send_burst(beats, 0, 0, 1'b1, 1'b0);
++        end else begin
++          send_burst(beats, 0, 0, 1'b1);
++        end
 +      end
 +      idle(clear_delay - 1);
 +      restart_packet(set_delay - 32, early_offset);

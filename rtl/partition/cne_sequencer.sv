@@ -301,6 +301,7 @@ module cne_sequencer (
   logic [3:0]  block_window;
   logic [15:0] window_mask;
   logic        window_drain;
+  logic        window_abandoned;
   logic        window_done;
 
   assign run_rise     = run && !run_seen;
@@ -319,6 +320,7 @@ module cne_sequencer (
       window_active  <= cne_pkg::WINDOW_RESET[3:0];
       window_closing <= 1'b0;
       window_drain   <= 1'b0;
+      window_abandoned <= 1'b0;
       window_start   <= 1'b0;
       window_end     <= 1'b0;
       power_update   <= 1'b0;
@@ -340,14 +342,21 @@ module cne_sequencer (
         end
       end
 
-      // A window whose last block ends while run is low is dropped
+      // A window that run was low for at any time before its end is
+      // abandoned: it is dropped when its last block ends, even if run has
+      // been set again by then
+      if (window_closing && !window_end && !run) begin
+        window_abandoned <= 1'b1;
+      end
+
       if (last_done && (last_transform == TRANSFORM_Y) && window_closing) begin
         window_drain <= 1'b1;
       end
 
       if (window_drain && !spectra_busy) begin
-        window_drain <= 1'b0;
-        if (run) begin
+        window_drain     <= 1'b0;
+        window_abandoned <= 1'b0;
+        if (run && !window_abandoned) begin
           window_start  <= 1'b1;
           window_end    <= 1'b1;
           header_number <= window_number;
