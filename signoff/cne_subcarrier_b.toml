@@ -53,7 +53,7 @@ model = ["build/stepping_b/tb/models/fakeram_256x128.sv"]
 start  = "build/cne_subcarrier/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_regs.noise_overflow$_DFF_P_", "u_spectra.u_noise_x.sum_saturated$_DFF_P_", "u_spectra.u_noise_y.sum_saturated$_DFF_P_",
-          "u_regs.reserved_q[4]$_DFF_P_", "u_regs.reserved_q[4]$_DFF_P__1801"]
+          "u_regs.reserved_q[4]$_DFF_P_", "u_regs.reserved_q[4]$_DFF_P__1989"]
 reason = "the flag and the two saturation flip-flops join existing clock leaves; the reserved bit-12 flip-flop and its tie cell have no load in stepping B"
 
 # ============================================================================

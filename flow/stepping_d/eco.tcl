@@ -213,18 +213,70 @@ set seen_n    [pin_net $run_seen QN]
 set run       [true_net "u_regs.run\$_DFFE_PP_" $seen_x $seen_y]
 set reset_n   [true_net "rst_boundary_n\$_DFF_P_" $seen_x $seen_y]
 
-# The flag takes the group's spare flip-flop, on the run_seen register's
-# clock leaf, which must be ungated, so that no window end is lost behind a
-# closed gate.
+# The flag takes the group's spare flip-flop. It joins a scan chain right
+# after a flip-flop whose clock leaf it shares, so that the shift paths on
+# both sides keep stepping C's clock relation, and that leaf must be
+# ungated, so that no window end is lost behind a closed gate. The anchor
+# is run_seen, unless run_seen's chain is already one of the longest of
+# stepping C's chains while shorter ones exist. It is then the flip-flop
+# nearest to the flag on an ungated leaf in one of the shortest chains, not
+# at its end, so that the lengths still differ by one at most.
 set flag [take_spare $sequencer_group SDFHx1]
-set leaf [pin_net $run_seen CLK]
-if {![ungated $leaf]} { error "eco: the clock leaf [$leaf getName] of run_seen is gated" }
+
+set chain_headers {}
+set chains {}
+set source [open $::env(ECO_SCAN) r]
+foreach line [split [string trimright [read $source] "\n"] "\n"] {
+    if {[regexp {^#} $line]} continue
+    if {[regexp {^\d} $line]} {
+        lappend chain_headers $line
+        lappend chains {}
+    } else {
+        lset chains end [list {*}[lindex $chains end] [string trim $line]]
+    }
+}
+close $source
+
+set lengths  [lmap members $chains { llength $members }]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+
+set seen_name    [$run_seen getName]
+set anchor_chain -1
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    if {[lsearch -exact [lindex $chains $chain] $seen_name] >= 0} { set anchor_chain $chain }
+}
+if {$anchor_chain < 0} { error "eco: $seen_name is in no chain" }
+set anchor_name $seen_name
+if {[lindex $lengths $anchor_chain] == $longest && $shortest < $longest} {
+    lassign [centre $flag] flag_x flag_y
+    set best_distance 1e18
+    set anchor_chain -1
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        set members [lindex $chains $chain]
+        if {[llength $members] != $shortest} continue
+        foreach name [lrange $members 0 end-1] {
+            set inst [find_inst $name]
+            lassign [centre $inst] x y
+            set distance [expr {abs($x - $flag_x) + abs($y - $flag_y)}]
+            if {$distance >= $best_distance || ![ungated [pin_net $inst CLK]]} continue
+            set best_distance $distance
+            set anchor_chain  $chain
+            set anchor_name   $name
+        }
+    }
+    if {$anchor_chain < 0} { error "eco: no shortest chain holds a flip-flop on an ungated leaf" }
+}
+set anchor [find_inst $anchor_name]
+
+set leaf [pin_net $anchor CLK]
+if {![ungated $leaf]} { error "eco: the clock leaf [$leaf getName] of $anchor_name is gated" }
 rewire [$flag findITerm CLK] $leaf
-rewire [$flag findITerm SE] [pin_net $run_seen SE]
+rewire [$flag findITerm SE] [pin_net $anchor SE]
 set flag_n [odb::dbNet_create $block window_saturated_n]
 [$flag findITerm QN] connect $flag_n
 touch $flag_n
-lappend spare_functions [list [$flag getName] [[$flag getMaster] getName] $sequencer_group window_saturated_n "window_saturated, scan chain after run_seen"]
+lappend spare_functions [list [$flag getName] [[$flag getMaster] getName] $sequencer_group window_saturated_n "window_saturated, scan chain after the flip-flop whose clock leaf it shares"]
 
 set start      [use_spare $sequencer_group INVx2 window_start "window_start" [list A $start_n]]
 set rise_n     [use_spare $sequencer_group NAND2x1 window_run_rise_n "!run_rise" [list A $run B $seen_n]]
@@ -256,38 +308,15 @@ rewire [$overflow findITerm D] $overflow_next
 # Scan chain
 # ============================================================================
 
-# Stepping C's chains in shift order. The flag follows run_seen, which
-# shares its leaf, so that the shift paths on both sides keep stepping C's
-# clock relation.
-set chain_headers {}
-set chains {}
-set source [open $::env(ECO_SCAN) r]
-foreach line [split [string trimright [read $source] "\n"] "\n"] {
-    if {[regexp {^#} $line]} continue
-    if {[regexp {^\d} $line]} {
-        lappend chain_headers $line
-        lappend chains {}
-    } else {
-        lset chains end [list {*}[lindex $chains end] [string trim $line]]
-    }
-}
-close $source
-
-set seen_name [$run_seen getName]
-set found 0
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set members [lindex $chains $chain]
-    set position [lsearch -exact $members $seen_name]
-    if {$position < 0} continue
-    if {$position == [llength $members] - 1} { error "eco: $seen_name ends its chain" }
-    set next [find_inst [lindex $members [expr {$position + 1}]]]
-    rewire [$flag findITerm SI] $seen_n
-    rewire [$next findITerm SI] $flag_n
-    lset chains $chain [linsert $members [expr {$position + 1}] [$flag getName]]
-    set found 1
-    break
-}
-if {!$found} { error "eco: $seen_name is in no chain" }
+# The flag follows its anchor in the anchor's chain.
+set members  [lindex $chains $anchor_chain]
+set position [lsearch -exact $members $anchor_name]
+if {$position == [llength $members] - 1} { error "eco: $anchor_name ends its chain" }
+set next [find_inst [lindex $members [expr {$position + 1}]]]
+rewire [$flag findITerm SI] [pin_net $anchor QN]
+rewire [$next findITerm SI] $flag_n
+lset chains $anchor_chain [linsert $members [expr {$position + 1}] [$flag getName]]
+puts "eco: the flag follows $anchor_name in chain $anchor_chain, before [$next getName]"
 
 set lengths [lsort -integer [lmap members $chains { llength $members }]]
 if {[lindex $lengths end] - [lindex $lengths 0] > 1} { error "eco: chain lengths now differ by more than one" }
@@ -307,7 +336,7 @@ foreach net [lsort -unique $held_nets] {
 # adds the flag's pins to them. Every other net whose pins changed is
 # routed again.
 dict unset touched_nets [$leaf getName]
-dict unset touched_nets [[pin_net $run_seen SE] getName]
+dict unset touched_nets [[pin_net $anchor SE] getName]
 dict for {name net} $touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -368,7 +397,7 @@ close $file
 
 # Rerouted nets
 set file [open $build/reports/6_eco.nets.txt w]
-foreach name [lsort [list {*}[dict keys $touched_nets] [$leaf getName] [[pin_net $run_seen SE] getName]]] {
+foreach name [lsort [list {*}[dict keys $touched_nets] [$leaf getName] [[pin_net $anchor SE] getName]]] {
     puts $file $name
 }
 close $file
