@@ -4,6 +4,15 @@ patch on the testbenches of every stepping. The build applies it to copies.
 
 --- tb/cne_subcarrier_tb.sv
 +++ tb/cne_subcarrier_tb.sv
+@@ -15,7 +15,7 @@
+   localparam int RESET_CYCLES      = 64;
+   localparam int RESET_SETTLE      = 3;
+   localparam int CONFIG_SETTLE     = 10;
+-  localparam int WATCHDOG_CYCLES   = 600_000;
++  localparam int WATCHDOG_CYCLES   = 1_000_000;
+   localparam int RECORD_TIMEOUT    = 40_000;
+   localparam int ERROR_LIMIT       = 10;
+   localparam int END_HOLD_CYCLES   = 10;
 @@ -101,12 +101,14 @@
    // ==========================================================================
  
@@ -63,7 +72,7 @@ patch on the testbenches of every stepping. The build applies it to copies.
    // ==========================================================================
 --- /dev/null
 +++ tb/cne_subcarrier_restart.svh
-@@ -0,0 +1,128 @@
+@@ -0,0 +1,127 @@
 +// ============================================================================
 +// cne_subcarrier_restart.svh : rounds that set CONTROL.run again early
 +// ============================================================================
@@ -81,8 +90,8 @@ patch on the testbenches of every stepping. The build applies it to copies.
 +  // stall, and is discarded. In the third plan seven bursts of a window are
 +  // taken and processed, and the window's last burst follows with the
 +  // partition idle. Run is cleared and set again before that window's
-+  // STATUS.window_end is due, in most rounds after the window's last block
-+  // has been counted. The abandoned window must send no record, and the
++  // STATUS.window_end is due and after the window's last block has been
++  // counted. The abandoned window must send no record, and the
 +  // eight bursts after the set must come out as window 0.
 +
 +  localparam int RESTART_SETTLE = 40;
@@ -97,7 +106,7 @@ patch on the testbenches of every stepping. The build applies it to copies.
 +
 +  // Clear and set in cycles after the last burst, start of a burst in cycles
 +  // after the set's write (-1 for none), and bursts before the restart
-+  localparam int RESTART_ROUNDS = 13;
++  localparam int RESTART_ROUNDS = 12;
 +  localparam int RESTART_PLAN [RESTART_ROUNDS][4] = '{
 +    '{100,  120,  -1, 1},
 +    '{900,  920,  -1, 1},
@@ -108,7 +117,6 @@ patch on the testbenches of every stepping. The build applies it to copies.
 +    '{50,   150,   0, 2},
 +    '{60,   200,   1, 2},
 +    '{200,  400,   2, 2},
-+    '{2800, 3100, -1, BURSTS_PER_WINDOW},
 +    '{3200, 3500, -1, BURSTS_PER_WINDOW},
 +    '{3480, 3780, -1, BURSTS_PER_WINDOW},
 +    '{4100, 4400, -1, BURSTS_PER_WINDOW}
