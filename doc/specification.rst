@@ -1532,94 +1532,104 @@ update path, X or Y, the event that sets bit 12. A saturation in the cycle of
 updates have all reached ``window_saturated`` by then.
 
 Bit 13 is held in stepping C's reserved flip-flop of that bit,
-``u_regs.reserved_q[5]``, on the ungated leaf ``clknet_leaf_44_clk_dsp``.
+``u_regs.reserved_q[5]``, on the ungated leaf ``clknet_leaf_67_clk_dsp``.
 Its D input leaves its tie, and its QN also feeds the multiplexer of section
 14.4. The register, its clock arrival, the inverter to the ``status[13]`` pin
-and the partition's abstract therefore stay as in stepping C, and the
-equivalence check finds a partner for the register in the synthesized
-netlist. The feedback branch (45.3 um) loads the QN, so the clock-to-output
-arc of ``status[13]`` in the partition's slow view grows from 323 ps to
-382 ps (179 ps to 203 ps in the fast view), at the smallest slew and load of
-its tables, which the top's sign-off times.
+and the pins of the partition's abstract therefore stay as in stepping C, and
+the equivalence check finds a partner for the register in the synthesized
+netlist. The feedback branch (37.5 um) loads the QN, so the clock-to-output
+arc of ``status[13]`` in the partition's slow view grows from 337 ps to
+385 ps (178 ps to 199 ps in the fast view), at the smallest slew and load of
+its tables, in the views of run LM9. The top's sign-off times this arc.
 Only the window flag takes a spare flip-flop, whose register the equivalence
 check matches by its function, since the spare keeps its name.
 
 14.4 Spare cells used
 ---------------------
 
-The change is made on stepping C's layout of commit 05c19e7 (run LM7). It
-takes 11 gates of groups 10 and 9 and the spare flip-flop of group 9, and
-routes 31 nets again. The partition's abstract then differs from stepping
-C's in 37 obstruction lines within 1.3 um of the south edge, beside
-``reserved_q[5]`` at 108.3 um, where the net to its D pin runs, and the
-changed shapes reach V1 to M6. The build lists them in
+The change is made on stepping C's layout of run LM9 (commits 12ebb73 and
+70cf541). It takes 11 gates of groups 10 and 9 and the spare flip-flop of
+group 9, and touches 31 nets. The partition's abstract then differs from
+stepping C's in 68 obstruction lines on M3, M4 and M5. Every change lies
+within 2.0 um of the south edge, between 78.2 um and 103.1 um from the west
+edge, where the net to the D pin of ``reserved_q[5]`` and the feedback branch
+from its QN run to group 9. The shapes that the change adds to the layout
+reach V1 to M6. The build lists the changed lines in
 ``abstract_changes.txt``, and ``make check-top-band`` holds every shape of
 stepping C's top against every shape that stepping D's partition adds, in
-all eight instances, at the minimum spacing of the technology LEF (the
-closest is 0.623 um on M6). The top is merged only after that check passes.
+all eight instances, at the minimum spacing of the technology LEF. In run
+LM9 it passed, and the closest top shape is 0.335 um from an added shape on
+M6. The top is merged only after that check passes.
 
 The logic takes 12 of the partition's 288 spare cells, 11 gates and one
 flip-flop, from group 10 beside the noise update paths and group 9 in the
-sequencer. They are listed below from ``make spare-report-d``. The location
-is the cell's lower-left corner, and each length, in um, is the routed
-length of the whole net. A QN net carries the complement of its register.
+sequencer. They are listed below from ``make spare-report-d`` (run SR2). The
+location is the cell's lower-left corner, and each length, in um, is the
+routed length of the whole net. A QN net carries the complement of its
+register.
 
 ======================  ====================  =====  ================  ==================================================  ==============================
 Instance                Cell                  Group  Location (um)     Nets                                                Function
 ======================  ====================  =====  ================  ==================================================  ==============================
-``spare_10_8_NOR2x1``   NOR2x1_ASAP7_75t_L    10     112.860, 25.110   A takes the QN of                                   ``update_write`` and
-                                                                       ``u_spectra.u_noise_x.update_write`` (34.4) and B   ``sum_saturated`` of X
+``spare_10_8_NOR2x1``   NOR2x1_ASAP7_75t_L    10     113.238, 23.220   A takes the QN of                                   ``update_write`` and
+                                                                       ``u_spectra.u_noise_x.update_write`` (23.8) and B   ``sum_saturated`` of X
                                                                        that of ``u_spectra.u_noise_x.sum_saturated``
-                                                                       (7.9). Y drives ``window_saturated_x`` (1.2).
-``spare_10_9_NOR2x1``   NOR2x1_ASAP7_75t_L    10     113.832, 24.840   A takes the QN of                                   ``update_write`` and
-                                                                       ``u_spectra.u_noise_y.update_write`` (41.8) and B   ``sum_saturated`` of Y
+                                                                       (4.0). Y drives ``window_saturated_x`` (1.5).
+``spare_10_9_NOR2x1``   NOR2x1_ASAP7_75t_L    10     114.480, 23.490   A takes the QN of                                   ``update_write`` and
+                                                                       ``u_spectra.u_noise_y.update_write`` (44.1) and B   ``sum_saturated`` of Y
                                                                        that of ``u_spectra.u_noise_y.sum_saturated``
-                                                                       (13.4). Y drives ``window_saturated_y`` (0.6).
-``spare_10_13_OR2x2``   OR2x2_ASAP7_75t_SL    10     113.940, 25.380   A takes ``window_saturated_x`` (1.2) and B          ``noise_saturated``
-                                                                       ``window_saturated_y`` (0.6). Y drives
-                                                                       ``window_noise_saturated`` (51.5).
-``spare_9_23_SDFHx1``   SDFHx1_ASAP7_75t_L    9      73.710, 13.230    CLK takes ``clknet_leaf_40_clk_dsp`` (74.6), D      ``window_saturated`` register
-                                                                       ``window_saturated_next`` (6.7), SE the scan
-                                                                       enable net of ``u_sequencer.run_seen`` (12.1) and
-                                                                       SI the QN of ``u_sequencer.run_seen`` (9.4). QN
-                                                                       drives ``window_saturated_n`` (5.6).
-``spare_9_0_INVx2``     INVx2_ASAP7_75t_L     9      76.788, 10.260    A takes the QN of ``u_sequencer.window_start``      ``window_start``
-                                                                       (47.3). Y drives ``window_start`` (3.6).
-``spare_9_6_NAND2x1``   NAND2x1_ASAP7_75t_L   9      78.786, 10.800    A takes ``run``, the output of the inverter on the  Not ``run_rise``
-                                                                       QN of ``u_regs.run`` (62.8), and B the QN of
-                                                                       ``run_seen`` (9.4). Y drives
-                                                                       ``window_run_rise_n`` (0.5).
-``spare_9_7_NAND2x1``   NAND2x1_ASAP7_75t_L   9      79.380, 10.800    A takes the QN of ``window_start`` (47.3) and B     ``window_start`` or
-                                                                       ``window_run_rise_n`` (0.5). Y drives               ``run_rise``
-                                                                       ``window_restart`` (3.4).
-``spare_9_8_NOR2x1``    NOR2x1_ASAP7_75t_L    9      76.788, 11.610    A takes ``window_saturated_n`` (5.6) and B          ``window_saturated`` and not
-                                                                       ``window_restart`` (3.4). Y drives                  the restart
-                                                                       ``window_keep`` (0.8).
-``spare_9_13_OR2x2``    OR2x2_ASAP7_75t_SL    9      77.760, 11.880    A takes ``window_noise_saturated`` (51.5) and B     ``noise_saturated`` or
-                                                                       ``window_keep`` (0.8). Y drives                     ``window_keep``
-                                                                       ``window_collect`` (1.3).
-``spare_9_10_AND2x2``   AND2x2_ASAP7_75t_SL   9      78.786, 11.340    A takes ``window_collect`` (1.3) and B the true     Next value of
+                                                                       (5.2). Y drives ``window_saturated_y`` (1.0).
+``spare_10_13_OR2x2``   OR2x2_ASAP7_75t_SL    10     114.210, 24.030   A takes ``window_saturated_x`` (1.5) and B          ``noise_saturated``
+                                                                       ``window_saturated_y`` (1.0). Y drives
+                                                                       ``window_noise_saturated`` (49.4).
+``spare_9_23_SDFHx1``   SDFHx1_ASAP7_75t_L    9      73.926, 13.770    CLK takes ``clknet_leaf_54_clk_dsp`` (46.2), D      ``window_saturated`` register
+                                                                       ``window_saturated_next`` (7.7), SE ``net26``
+                                                                       from ``rebuffer26``, the scan enable net of
+                                                                       ``u_sequencer.power_x[10]`` (43.7), and SI the QN
+                                                                       of ``u_sequencer.power_x[10]`` (23.6). QN drives
+                                                                       ``window_saturated_n`` (26.9).
+``spare_9_0_INVx2``     INVx2_ASAP7_75t_L     9      76.734, 9.450     A takes the QN of ``u_sequencer.window_start``      ``window_start``
+                                                                       (47.3). Y drives ``window_start`` (3.8).
+``spare_9_6_NAND2x1``   NAND2x1_ASAP7_75t_L   9      78.732, 9.990     A takes ``run``, the output of the inverter on the  Not ``run_rise``
+                                                                       QN of ``u_regs.run`` (59.3), and B the QN of
+                                                                       ``run_seen`` (13.8). Y drives
+                                                                       ``window_run_rise_n`` (1.1).
+``spare_9_7_NAND2x1``   NAND2x1_ASAP7_75t_L   9      79.920, 9.990     A takes the QN of ``window_start`` (47.3) and B     ``window_start`` or
+                                                                       ``window_run_rise_n`` (1.1). Y drives               ``run_rise``
+                                                                       ``window_restart`` (3.8).
+``spare_9_8_NOR2x1``    NOR2x1_ASAP7_75t_L    9      76.734, 10.530    A takes ``window_saturated_n`` (26.9) and B         ``window_saturated`` and not
+                                                                       ``window_restart`` (3.8). Y drives                  the restart
+                                                                       ``window_keep`` (1.3).
+``spare_9_13_OR2x2``    OR2x2_ASAP7_75t_SL    9      77.706, 11.340    A takes ``window_noise_saturated`` (49.4) and B     ``noise_saturated`` or
+                                                                       ``window_keep`` (1.3). Y drives                     ``window_keep``
+                                                                       ``window_collect`` (1.4).
+``spare_9_10_AND2x2``   AND2x2_ASAP7_75t_SL   9      78.894, 10.800    A takes ``window_collect`` (1.4) and B the true     Next value of
                                                                        value of ``rst_boundary_n``, the inverter on its    ``window_saturated``
-                                                                       QN (30.8). Y drives ``window_saturated_next``
-                                                                       (6.7).
-``spare_9_21_AOI22x1``  AOI22x1_ASAP7_75t_L   9      77.490, 12.960    A1 takes ``window_start`` (3.6), A2                 ``window_start`` ?
-                                                                       ``window_saturated_n`` (5.6), B1 the QN of          ``window_saturated`` :
+                                                                       QN (73.0). Y drives ``window_saturated_next``
+                                                                       (7.7).
+``spare_9_21_AOI22x1``  AOI22x1_ASAP7_75t_L   9      77.706, 12.150    A1 takes ``window_start`` (3.8), A2                 ``window_start`` ?
+                                                                       ``window_saturated_n`` (26.9), B1 the QN of         ``window_saturated`` :
                                                                        ``window_start`` (47.3) and B2 the QN of            ``reserved_q[5]``
-                                                                       ``u_regs.reserved_q[5]`` (45.3). Y drives
-                                                                       ``window_overflow_select`` (3.5).
-``spare_9_11_AND2x2``   AND2x2_ASAP7_75t_SL   9      79.812, 11.340    A takes ``window_overflow_select`` (3.5) and B      Next value of
-                                                                       the true value of ``rst_boundary_n`` (30.8). Y      ``reserved_q[5]``
-                                                                       drives ``window_overflow_next`` (38.8) to
+                                                                       ``u_regs.reserved_q[5]`` (37.5). Y drives
+                                                                       ``window_overflow_select`` (3.4).
+``spare_9_11_AND2x2``   AND2x2_ASAP7_75t_SL   9      79.866, 10.530    A takes ``window_overflow_select`` (3.4) and B      Next value of
+                                                                       the true value of ``rst_boundary_n`` (73.0). Y      ``reserved_q[5]``
+                                                                       drives ``window_overflow_next`` (31.5) to
                                                                        ``u_regs.reserved_q[5]``/D.
 ======================  ====================  =====  ================  ==================================================  ==============================
 
 The kit has no 2:1 multiplexer, and the AOI22 of the two complements gives
 the multiplexer of bit 13 directly, without the inverter that section 13.6
-pairs with an AO22. The flag flip-flop takes the ungated leaf of
-``run_seen``, so that no window end is lost behind a closed clock gate.
-``u_regs.reserved_q[5]`` stands by the south edge at 109.134, 1.890 um.
-The longest new net is ``window_noise_saturated`` (51.5 um), from group 10
-to group 9.
+pairs with an AO22. The flag flip-flop takes the ungated leaf
+``clknet_leaf_54_clk_dsp`` and the scan enable net of
+``u_sequencer.power_x[10]``, which stands about 17 um west of the flag and
+which the flag follows in scan chain 2. The leaf must be ungated so that no
+window end is lost behind a closed clock gate. The flag no longer takes the leaf of
+``run_seen``, whose chain is one of the longest, because only a shortest
+chain keeps the chain lengths within one (section 14.7).
+``u_regs.reserved_q[5]`` stands by the south edge at 102.492, 1.620 um, on
+the ungated leaf ``clknet_leaf_67_clk_dsp``. The longest new net is
+``window_noise_saturated`` (49.4 um), from group 10 to group 9.
 
 14.5 The change
 ---------------
@@ -1629,75 +1639,90 @@ the spare group nearest to the four noise registers and the one nearest to
 ``run_seen``, takes the cells of each kind in index order, moves their used
 inputs off the tie nets onto the nets of section 14.4 and gives each output a
 new net. The tie cell of the D input of ``reserved_q[5]`` stays, with its
-output left without a load. The flag joins the scan chain of ``run_seen``
-(section 14.7). No cell is added, removed, resized or moved, and the fill
-stays.
+output left without a load. The flag joins the scan chain of the flip-flop
+whose clock leaf it takes (section 14.7). No cell is added, removed, resized
+or moved, and the fill stays.
 
-The change touches 31 nets, which are routed again by incremental global
-and detailed routing, with no violation in detailed routing. The clock leaf
-and the scan enable net keep their wires, and the router only adds the
-flag's pins to them.
+The change touches 31 nets and takes 12 spares. The clock leaf and the scan
+enable net keep their wires, and the router only adds the flag's pins to
+them. The other 29 nets are routed again by incremental global and detailed
+routing, with no violation in detailed routing.
 
 The partition's outline and pins are stepping C's, so the top keeps stepping
 C's layout (section 14.8). The build of the views stops on any difference of
 pins or outline and lists the obstructions that differ (section 14.4). That
 the change gives the same DEF with 4 and with 8 threads and in a clean clone
-was shown on the layout before the mend (run LD1), and has not been repeated
-on this one.
+was shown on an earlier layout (run LD1), and has not been repeated on the
+layout of run LM9.
 
 .. figure:: images/cne_subcarrier_d_change.png
 
-   The nets that stepping D routed again, selected over stepping C's routed
-   partition, with the clock leaf left out (``make doc-picture-d``, layout of
-   run LM7). The flag's logic stands in group 9 at the bottom centre and the
-   saturation gates in group 10 to its upper right, and ``reserved_q[5]``
-   lies at the south edge.
+   The nets of the change, selected over stepping C's routed partition, with
+   the clock leaf left out (``make doc-picture-d``, layout of run LM9). The
+   flag's logic stands in group 9 at the bottom centre and the saturation
+   gates in group 10 to its upper right, below the right-hand RAMs. The nets
+   that reach west are the flag's scan links and scan enable net, to
+   ``power_x[10]``, and the reset and ``run`` inputs of group 9. The nets to
+   ``reserved_q[5]`` run down to the south edge.
 
 14.6 Timing at 909 ps
 ---------------------
 
 The window logic is timed with stepping C's constraints on stepping D's final
-layout and its extracted parasitics, in the flow's report of run LM7
+layout and its extracted parasitics, in the flow's report of run LM9
 (``6_final_window_paths.txt``). Its worst paths are listed below, in ps.
 
-==========  =============================  ============================  =======  =======
-Check       Endpoint                       Worst path from               SS       FF
-==========  =============================  ============================  =======  =======
-Setup       Flag flip-flop, D              ``u_noise_y.update_write``,   +553.2   +712.3
+==========  =============================  =============================  =======  =======
+Check       Endpoint                       Worst path from                SS       FF
+==========  =============================  =============================  =======  =======
+Setup       Flag flip-flop, D              ``u_sequencer.window_start``   +563.3   +718.7
+                                           (SS), and
+                                           ``u_noise_y.update_write``
                                            through
                                            ``window_noise_saturated``
-Setup       ``u_regs.reserved_q[5]``, D    ``u_sequencer.window_start``  +580.7   +733.0
-Hold        Flag flip-flop, D              The flag itself               +111.3   +53.1
-Hold        ``u_regs.reserved_q[5]``, D    The flag                      +78.4    +35.7
-==========  =============================  ============================  =======  =======
+                                           (FF)
+Setup       ``u_regs.reserved_q[5]``, D    ``rst_boundary_n``             +569.6   +731.5
+Hold        Flag flip-flop, D              The flag itself (SS),          +131.1   +57.2
+                                           ``run_seen`` (FF)
+Hold        ``u_regs.reserved_q[5]``, D    The flag                       +96.2    +46.6
+==========  =============================  =============================  =======  =======
 
-Both hold rows start at the flag flip-flop, through ``window_keep`` back into
-its own D input and through the multiplexer into ``reserved_q[5]``. The scan
-links on both sides of the flag are timed in the same report. The link into
-the flag, from ``run_seen``, has +85.1 ps of hold at SS and +33.4 ps at FF,
-and the link after it, to ``u_spectra.u_terms.decision_im[0]``/SI, +19.4 ps
-and +7.4 ps. The partition's worst slacks in the flow's final report are
-stepping C's, +11.79 ps of setup and +3.36 ps of hold. The sign-off figures
-are listed in section 14.9.
+At SS both hold rows start at the flag flip-flop, through ``window_keep``
+back into its own D input and through the multiplexer into
+``reserved_q[5]``. At FF the flag's own hold path starts at ``run_seen``,
+through ``window_run_rise_n`` and ``window_restart``. The scan links on both
+sides of the flag are timed in the same report. The link into the flag, from
+``u_sequencer.power_x[10]``, has +104.1 ps of hold at SS and +43.3 ps at FF,
+and the link after it, to ``u_spectra.power_acc_x[11]``/SI, has +58.1 ps
+and +25.2 ps. The partition's worst paths in the flow's final report of run
+LM9 are the same as stepping C's, with +8.98 ps of setup and +5.00 ps of
+hold against stepping C's +9.04 ps and +4.81 ps. The sign-off figures are
+listed in section 14.9.
 
 14.7 Scan
 ---------
 
-The flag flip-flop joins scan chain 4 right after ``run_seen``, which shares
-its clock leaf. Its scan input takes the QN of ``run_seen``, and its QN drives
-the scan input of ``u_spectra.u_terms.decision_im[0]``, which followed
-``run_seen`` in stepping C. Chain 4 grows from 677 to 678 flip-flops. Chains
-1, 3, 4, 5 and 7 then hold 678 and the others 677, so the lengths still
-differ by one at most. The top's chain 4 becomes eight flip-flops longer, one in each
-partition.
+The flag flip-flop follows ``run_seen`` while that keeps the chain lengths
+within one. Otherwise it follows the flip-flop nearest to it on an ungated
+leaf in one of the shortest chains, excluding the last flip-flop of a chain,
+and takes that flip-flop's clock leaf and scan enable net. In stepping C's
+layout of run LM9 the chain of ``run_seen``, chain 3, holds 678 flip-flops,
+and chains 0, 2 and 5 hold 677. The flag therefore joins chain 2 right after
+``u_sequencer.power_x[10]``, which shares its clock leaf. Its scan input
+takes the QN of ``power_x[10]``, and its QN drives the scan input of
+``u_spectra.power_acc_x[11]``, which followed ``power_x[10]`` in stepping C.
+Chain 2 grows from 677 to 678 flip-flops. Chains 0 and 5 then hold 677 and
+the others 678, so the lengths still differ by one at most. The top's chain
+2 becomes eight flip-flops longer, one in each partition.
 
 Only the partition's scan description changes. The top's description stays
 as stepping C's, because its figures count the top's own flip-flops of each
-chain, to which the chains of the eight partitions are added. The scan shift
-simulation runs through every chain at both levels. It passed in run CK5,
-with 256 bits compared on every chain and no mismatch. The partition's chains
-hold 677 to 678 flip-flops and the top's 6,091 to 6,100, where chain 4 holds
-6,099 against stepping C's 6,091.
+chain, to which the chains of the eight partitions are added. The
+partition's chains hold 677 to 678 flip-flops and the top's 6,098 to 6,107,
+where chain 2 holds 6,107 against stepping C's 6,099. The scan shift
+simulation runs through every chain at both levels. It passed on the
+layouts before run LM9 (run CK5), with 256 bits compared on every chain and
+no mismatch, and has not yet been run on the layouts of run LM9.
 
 14.8 Masks and hand-off
 -----------------------
