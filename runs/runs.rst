@@ -167,6 +167,17 @@ S20    30dba06     zorilla_cne       sign-off, whole  +58.0    0        +6.5   n
 FZ5    a46777e     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 FZ6    a46777e     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e2_top_signoff.rst
 CK6    04f52d7     zorilla_cne_c     own checks       +13.1    0        +8.9   n/a       n/a    n/a      e2_top_signoff.rst
+RV2    70cf541     cne_subcarrier    testbench        n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+LM8    worktree    all steppings     6_eco, stopped   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+LM9    12ebb73     all steppings     6_final, GDS     n/r      n/r      n/r    0         0      n/r      e3_abandoned_window.rst
+SR2    12ebb73     cne_subcarrier_d  spare report     n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+WC2    70cf541     cne_subcarrier    testbench run    n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+S21    70cf541     cne_subcarrier    sign-off, whole  +27.8    0        +6.2   n/a       0      9,894    e3_abandoned_window.rst
+SB11   70cf541     cne_subcarrier_b  sign-off, whole  +12.5    0        +7.2   n/a       0      9,909    e3_abandoned_window.rst
+SC10   70cf541     cne_subcarrier_c  sign-off, whole  +15.8    0        +5.7   n/a       0      9,956    e3_abandoned_window.rst
+SD8    70cf541     cne_subcarrier_d  sign-off, whole  +15.7    0        +5.9   n/a       0      9,956    e3_abandoned_window.rst
+FZ7    70cf541     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+FZ8    70cf541     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -310,3 +321,12 @@ A's top. WC1 is the partition run past window number 15, SR1 the spare
 report of stepping D's change on LM7, FZ5 and FZ6 tried the frozen check
 of stepping D's and B's tops with a start DEF again, and CI4 is ``.ci/run``
 on a clean clone (record ``e2_top_signoff.rst``).
+
+RV2 ran the partition bench's framing run with the abandoned-window rounds
+on the RTL before and after its mend. LM8 made the layouts from the mended
+RTL and stopped twice at stepping D's change, whose flag no longer fitted
+after ``run_seen``, and LM9 finished them. SR2 is the spare report of
+stepping D's change on LM9, WC2 the run past window number 15, S21, SB11,
+SC10 and SD8 the partitions' sign-off with ``--record`` on LM9, and FZ7 and
+FZ8 the frozen check of the tops of steppings B and D with a start DEF once
+more (record ``e3_abandoned_window.rst``).

@@ -1,60 +1,60 @@
 name,figure,value
 cne_subcarrier,bench_block_cycles,2286
-cne_subcarrier,cell_area_um2,4835.95
+cne_subcarrier,cell_area_um2,4877.59
 cne_subcarrier,core_area_um2,16563.8
 cne_subcarrier,die_area_um2,16563.8
 cne_subcarrier,excepted_endpoints,128
 cne_subcarrier,exceptions,3
-cne_subcarrier,hold_slack_ns,0.006413
+cne_subcarrier,hold_slack_ns,0.006224
 cne_subcarrier,max_delays_ns,0.93
 cne_subcarrier,period_ns,1
-cne_subcarrier,power_mw,62.4513
-cne_subcarrier,setup_slack_ns,0.021727
-cne_subcarrier,synth_cells,25416
-cne_subcarrier,timed_endpoints,23564
-cne_subcarrier,wire_length_um,194845
+cne_subcarrier,power_mw,62.5828
+cne_subcarrier,setup_slack_ns,0.027762
+cne_subcarrier,synth_cells,25543
+cne_subcarrier,timed_endpoints,23568
+cne_subcarrier,wire_length_um,200390
 cne_subcarrier_b,bench_block_cycles,2286
-cne_subcarrier_b,cell_area_um2,4851.25
+cne_subcarrier_b,cell_area_um2,4893.02
 cne_subcarrier_b,core_area_um2,16563.8
 cne_subcarrier_b,die_area_um2,16563.8
-cne_subcarrier_b,eco_cells,161
+cne_subcarrier_b,eco_cells,162
 cne_subcarrier_b,excepted_endpoints,0
 cne_subcarrier_b,exceptions,2
-cne_subcarrier_b,hold_slack_ns,0.006436
+cne_subcarrier_b,hold_slack_ns,0.007181
 cne_subcarrier_b,period_ns,1
-cne_subcarrier_b,power_mw,62.4593
-cne_subcarrier_b,setup_slack_ns,0.01737
-cne_subcarrier_b,synth_cells,25613
-cne_subcarrier_b,timed_endpoints,23574
-cne_subcarrier_b,wire_length_um,196283
+cne_subcarrier_b,power_mw,62.5906
+cne_subcarrier_b,setup_slack_ns,0.01248
+cne_subcarrier_b,synth_cells,25682
+cne_subcarrier_b,timed_endpoints,23578
+cne_subcarrier_b,wire_length_um,201656
 cne_subcarrier_c,bench_block_cycles,2286
-cne_subcarrier_c,cell_area_um2,4932.6
+cne_subcarrier_c,cell_area_um2,4939.67
 cne_subcarrier_c,core_area_um2,16563.8
 cne_subcarrier_c,die_area_um2,16563.8
 cne_subcarrier_c,excepted_endpoints,0
 cne_subcarrier_c,exceptions,2
-cne_subcarrier_c,hold_slack_ns,0.003392
+cne_subcarrier_c,hold_slack_ns,0.005726
 cne_subcarrier_c,period_ns,0.909
-cne_subcarrier_c,power_mw,68.5865
-cne_subcarrier_c,setup_slack_ns,0.019108
-cne_subcarrier_c,synth_cells,26220
-cne_subcarrier_c,timed_endpoints,23574
-cne_subcarrier_c,wire_length_um,193611
+cne_subcarrier_c,power_mw,68.6642
+cne_subcarrier_c,setup_slack_ns,0.015752
+cne_subcarrier_c,synth_cells,26424
+cne_subcarrier_c,timed_endpoints,23578
+cne_subcarrier_c,wire_length_um,201369
 cne_subcarrier_d,bench_block_cycles,2286
-cne_subcarrier_d,cell_area_um2,4932.6
+cne_subcarrier_d,cell_area_um2,4939.67
 cne_subcarrier_d,core_area_um2,16563.8
 cne_subcarrier_d,die_area_um2,16563.8
 cne_subcarrier_d,eco_cells,0
-cne_subcarrier_d,eco_nets,31
+cne_subcarrier_d,eco_nets,32
 cne_subcarrier_d,excepted_endpoints,0
 cne_subcarrier_d,exceptions,2
-cne_subcarrier_d,hold_slack_ns,0.002961
+cne_subcarrier_d,hold_slack_ns,0.00593
 cne_subcarrier_d,period_ns,0.909
-cne_subcarrier_d,power_mw,68.5889
-cne_subcarrier_d,setup_slack_ns,0.019108
-cne_subcarrier_d,synth_cells,26082
-cne_subcarrier_d,timed_endpoints,23580
-cne_subcarrier_d,wire_length_um,193881
+cne_subcarrier_d,power_mw,68.6677
+cne_subcarrier_d,setup_slack_ns,0.01573
+cne_subcarrier_d,synth_cells,26490
+cne_subcarrier_d,timed_endpoints,23584
+cne_subcarrier_d,wire_length_um,201669
 zorilla_cne,cell_area_um2,4064.22
 zorilla_cne,core_area_um2,84130.1
 zorilla_cne,die_area_um2,229346
