@@ -1053,6 +1053,15 @@ before run lands, in the round trip after framing is found, and after ready
 has fallen. Both fail on the RTL without the mend, and the top's also with a
 west-edge register that does not hold ready through a burst.
 
+Three more rounds of the partition's framing run take seven bursts, let
+every block be processed and send the window's last burst with the
+partition idle. Run is then cleared 3,200, 3,480 or 4,100 cycles after that
+burst's beat 95, once the window's last block has been counted, and set
+again 300 cycles later, before ``window_end`` is due. The abandoned window
+must send no record, and the eight bursts after the set must come out as
+window 0. On the RTL without the abandoned-window mark of section 3.6 the
+first of them receives the abandoned window's records (run RV2).
+
 12.1 Stepping B
 ---------------
 
@@ -1511,7 +1520,7 @@ cleared only after the fourth record of a window has been received.
 The RTL change, a patch on stepping C's RTL, passes two signals of the
 sequencer to ``cne_regs``. ``window_start`` is the sequencer's one-cycle
 pulse in the cycle in which ``window_end`` rises, given only for a window
-that ends with ``run`` high. ``run_rise`` is ``run`` and not ``run_seen``,
+that is sent and not for one that run abandoned (section 3.6). ``run_rise`` is ``run`` and not ``run_seen``,
 with which a rising ``CONTROL.run`` restarts the window. The flag is held in
 the two registers listed below. Both are reset to 0 by the partition's reset
 (``rst_boundary_n``).
