@@ -255,16 +255,17 @@ In shift mode chain 0 passes from the top's ``clk_mon`` flip-flops straight
 to ``clk_dsp`` flip-flops, with no lock-up latch, so the chip's tester clock
 must reach the two pins close together. The table below gives how late each
 clock may arrive at its pin against the other before that hop fails, in ps,
-from the final layouts by ``make shift-skew`` (run SK2). The hop's hold at
+from the final layouts by ``make shift-skew`` (run SK3). The hop's hold at
 FF sets the limit for ``clk_dsp`` and its setup at the 10 ns shift period
 the one for ``clk_mon``. Steppings B and D share the top layouts of A and
-C. The chip's tree must keep ``clk_dsp`` within 70 ps after ``clk_mon``.
+C. The chip's tree must keep ``clk_dsp`` within 70 ps after ``clk_mon``,
+which leaves 6.7 ps to the tolerance of steppings C and D.
 
 ==========  ==================  ==================
 Steppings   ``clk_dsp`` late    ``clk_mon`` late
 ==========  ==================  ==================
-A, B        144.1               9,322.9
-C, D        74.2                9,529.7
+A, B        106.0               9,439.5
+C, D        76.7                9,500.1
 ==========  ==================  ==================
 
 Each clock port starts a tree of the block's own. ``clk_dsp`` enters at the
@@ -274,17 +275,18 @@ logic at the east edge. To balance the chip's tree, each port can be taken as a
 sink whose latency is the block's insertion delay listed below, in ps. The
 figures run from the port to every flip-flop and RAM clock pin of the block,
 partitions included, as the late arrival without OCV derates, with a BUFx4
-driving the port (run C1, on the layouts of the stepping-A sign-off). The
-shift mode gives the same figures, and the chip's own OCV margins apply on top
-of them.
+driving the port (run CK7, ``make check-own`` on stepping A's layouts of
+run LM9). The shift mode gives the same figures, and the chip's own OCV
+margins apply on top of them. Stepping B's figures are within 0.1 ps of
+these (run CK9).
 
 ===========  ======  =======  =====  =======  =====
 Clock        Corner  Minimum  Mean   Maximum  Skew
 ===========  ======  =======  =====  =======  =====
-``clk_dsp``  SS      507.8    533.1  604.3    96.5
-``clk_dsp``  FF      298.6    316.2  359.3    60.7
-``clk_mon``  SS      187.3    193.6  198.5    11.2
-``clk_mon``  FF      109.9    112.1  115.1    5.2
+``clk_dsp``  SS      507.0    538.2  627.8    120.8
+``clk_dsp``  FF      304.2    321.0  374.5    70.3
+``clk_mon``  SS      191.8    198.5  200.5    8.7
+``clk_mon``  FF      111.9    115.4  119.6    7.7
 ===========  ======  =======  =====  =======  =====
 
 Steppings C and D run ``clk_dsp`` at 1.1 GHz (909 ps). Stepping C's block has

@@ -962,39 +962,33 @@ SB3, and S13 and SB4 of one ``make signoff``) gave the same counts.
 
 The survivors are listed below by the check's numbers, with lines of the
 RTL. The partition's come from the sign-off runs of steppings A, B and C on
-the RTL of section 3.6 (S17, SB9 and SC9), which drew the same mutants and
-caught 29 of 30 over all modules and 19 of 20 in control logic. Mutant 109
-of the earlier draw is 108 there. Stepping D's run SD7 caught 28 of 30 and
-19 of 20, with the same two survivors numbered 29 and 108, and mutant 7,
-which holds the window flag of section 14 at 0 and which only the unit
-testbench and the long run of section 14 reach. The top's come from the
-sign-off runs of the same RTL, S20 of stepping A and TC10 and TD2 of
-steppings C and D. Mutants 5 and 12 of the top come from the draw over all
-modules and the others from the draw in control logic. Stepping A's run
-leaves 5, 12, 90, 98 and 102, and the runs of steppings C and D leave 5, 12
-and 90 of their own draws.
+the layouts of run LM9 (S21, SB11 and SC10), which drew the same mutants
+and caught 30 of 30 over all modules and 19 of 20 in control logic.
+Stepping D's run SD8 caught 29 of 30 and 19 of 20, with the same survivor
+108 and mutant 7, which holds the window flag of section 14 at 0 and which
+only the unit testbench and the long run of section 14 reach. Bit 4 of the
+window number is no longer in the partition's draw. The top's come from the
+sign-off runs of steppings B and D on LM9 (TB9 and TD3). Mutants 5 and 12
+of the top come from the draw over all modules and the others from the draw
+in control logic. Both runs leave 5, 12, 90, 98, 102 and 106 of their own
+draws. The check proved mutants 6, 25 and 99 equivalent and set 93 aside
+by its rule for RAM pins, and drew a new mutant for each.
 
 =========  ======  ====================  ================================  ==========================================
 Level      Mutant  Module and line       Change                            Why no port test sees it
 =========  ======  ====================  ================================  ==========================================
-Partition  28      ``cne_sequencer``     Bit 4 of ``header_number`` stuck  Window numbers reach 16 only after 16
-                   350                   at 0.                             windows without a restart, more than
-                                                                           600,000 cycles at w = 4, which no run
-                                                                           within the sign-off's time reaches.
-                                                                           The run ``window_count`` below fails
-                                                                           on it.
 Partition  108     ``cne_sequencer``     The ``TRANSFORM_X`` match         Equivalent. The power update adds
-                   170                   inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
+                   170 (171 in D)        inverted for ``power_x`` alone,   ``power_x`` three cycles after the X last
                                          which then loads at the start of  stage starts, when the Y transform has
                                          the Y, cross and noise            started and loaded it again. That load
                                          transforms instead of X.          sees the same block and the same capture
                                                                            sums, which change only when the burst is
                                                                            released after block B.
 Top        5       ``cne_sequencer``     ``release_armed`` inverted when   Equivalent. A stale burst is discarded
-                   164, ``u_sc2``        a stale burst is discarded.       only while the sequencer is idle before
-                                                                           an X transform, when the Y read of the
-                                                                           block before has ended and released its
-                                                                           half. The next Y transform writes
+                   164 (165 in D),       a stale burst is discarded.       only while the sequencer is idle before an
+                   ``u_sc2``                                               X transform, when the Y read of the block
+                                                                           before has ended and released its half.
+                                                                           The next Y transform writes
                                                                            ``release_armed`` again before any read
                                                                            can use it.
 Top        12      ``cne_ir_scale`` 76   ``!sample_valid_a`` stuck at 1    Equivalent. A record has 64 samples, and
@@ -1002,13 +996,13 @@ Top        12      ``cne_ir_scale`` 76   ``!sample_valid_a`` stuck at 1    Equiv
                                          could be taken while a record's   sample 62 is in the second stage or held,
                                          last sample is in the first       which keeps ``pipe_empty`` low.
                                          multiplier stage.
-Top        90      ``cne_spectra`` 403,  ``path_busy != 0`` inverted in    ``u_sc7`` ends each window three cycles
+Top        90      ``cne_spectra`` 411,  ``path_busy != 0`` inverted in    ``u_sc7`` ends each window three cycles
                    ``u_sc7``             ``busy``. The window-end drain    early, while its paths still write, and
                                          ends once the last bin has left   its readout starts after the last write.
                                          the bin pipeline.                 The gather can then take its record ahead
                                                                            of the others. Interface 5.2 leaves the
                                                                            order between subcarriers free.
-Top        98      ``cne_spectra`` 220,  ``!feed_cross`` stuck at 1. XN    Equivalent. The noise feed registers are
+Top        98      ``cne_spectra`` 221,  ``!feed_cross`` stuck at 1. XN    Equivalent. The noise feed registers are
                    ``u_sc1``             and YN are also read during the   loaded again before the noise readout
                                          cross readout at window end.      marks its first sample valid, and no
                                                                            update runs during the window-end
@@ -1024,10 +1018,23 @@ Top        102     ``cne_last_stage``    ``count == 127`` stuck at 0. In   Equiv
                                                                            no forward last stage runs during a
                                                                            readout, because the next transform's
                                                                            stage 1 waits for the held bank.
+Top        106     ``cne_sequencer``     ``beat == 0`` stuck at 1 in       Equivalent. Each read takes the address
+                   402, ``u_sc1``        ``word_read``. Every beat of a    ``beat[5:1]``. At an odd beat that is the
+                                         record reads a result word, not   word that the even beat before read, from
+                                         only beat 0 and the even beats    the held bank, which no stage writes, so
+                                         from 2 to 62.                     the engine's register loads the same word
+                                                                           again. At beats 64 and 65 it is word 0,
+                                                                           which reaches the register after beat 64
+                                                                           has moved the last word's high half to
+                                                                           ``high_hold``, and no later beat of the
+                                                                           record reads the register. The engine's
+                                                                           next record reads word 0 again at its beat
+                                                                           0, and its next stage starts later than
+                                                                           the two cycles the read takes.
 =========  ======  ====================  ================================  ==========================================
 
 Mutant 90 changes only the cycle in which a partition ends its window, and
-with it the cycles of its records. The other five change no port, but the
+with it the cycles of its records. The other five of the top change no port, but the
 check's proof did not finish within its time limit, because each argument needs
 an invariant that spans many cycles.
 
@@ -1730,8 +1737,8 @@ chain, to which the chains of the eight partitions are added. The
 partition's chains hold 677 to 678 flip-flops and the top's 6,098 to 6,107,
 where chain 2 holds 6,107 against stepping C's 6,099. The scan shift
 simulation runs through every chain at both levels. It passed on the
-layouts before run LM9 (run CK5), with 256 bits compared on every chain and
-no mismatch, and has not yet been run on the layouts of run LM9.
+layouts of run LM9 (run CK8), with 256 bits compared on every chain and no
+mismatch.
 
 14.8 Masks and hand-off
 -----------------------
@@ -1739,7 +1746,7 @@ no mismatch, and has not yet been run on the layouts of run LM9.
 The base layers, which are all mask layers other than V0 and the metal and
 via layers above it, are stepping C's. The project's GDS comparison checks
 this at the partition and at the top, in run
-CK5.
+CK8.
 The layers that differ from stepping C are
 V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6
 at the partition and
@@ -1752,7 +1759,7 @@ outline and clock tree, the tree apart from the spare flip-flop that joins
 the leaf. Its goals are no cell added, removed, resized or moved, and it
 reports the nets rerouted. Its equivalence check proves the final netlist
 equal to the synthesized stepping-D RTL, and passed in run
-SD1.
+SD8.
 
 The top's layout is stepping C's DEF, netlist, abstract, constraints and scan
 description, with stepping D's partition merged into the GDS. The frozen
@@ -1777,43 +1784,42 @@ layers that changed.
 14.9 Results
 ------------
 
-The sign-off figures of stepping D are listed below beside stepping C's. The
-partition's come from run
-SD1
-and the top's from run
-TD1.
-Setup is at SS and hold at FF, in the functional mode. Power and drop rest on
-the RAMs' typical-only views and are estimates.
+The sign-off figures of stepping D on the layouts of run LM9 are listed
+below beside stepping C's. The partitions' come from runs SC10 and SD8, and
+the tops' from runs TC11 and TD3. Setup is at SS and hold at FF, in the
+functional mode. Power and drop rest on the RAMs' typical-only views and are
+estimates.
 
-====================================  ===============  =====================================================  ==========
-Figure                                Stepping C       Stepping D                                             Limit
-====================================  ===============  =====================================================  ==========
-Partition setup slack                 +26.8 ps         +26.8 ps                                               met
-Partition hold slack                  +6.5 ps          +7.6 ps                                                met
-Partition power at the workload       68.65 mW         68.65 mW
-Partition static drop                 0.587%           0.587%                                                 2.0%
-Partition clock slew at TT            39.2 ps          39.2 ps                                                60 ps
-Top setup slack                       +45.8 ps         +45.8 ps                                               met
-Top hold slack                        +10.2 ps         +10.2 ps                                               met
-Top power at the workload             553.7 mW         554.5 mW
-Top static drop, VDD and VSS          0.292% and       0.292% and 0.296%                                      1.0%
-                                      0.296%
-Top clock slew at TT                  32.5 ps          32.5 ps                                                60 ps
-====================================  ===============  =====================================================  ==========
+====================================  ===============  ===============  ==========
+Figure                                Stepping C       Stepping D       Limit
+====================================  ===============  ===============  ==========
+Partition setup slack                 +15.8 ps         +15.7 ps         met
+Partition hold slack                  +5.7 ps          +5.9 ps          met
+Partition power at the workload       68.66 mW         68.67 mW
+Partition static drop                 0.586%           0.586%           2.0%
+Partition clock slew at TT            51.4 ps          51.4 ps          60 ps
+Top setup slack                       TC11_SETUP       +47.8 ps         met
+Top hold slack                        TC11_HOLD        +10.0 ps         met
+Top power at the workload             TC11_POWER       554.76 mW
+Top static drop, VDD and VSS          TC11_IR          0.301% and       1.0%
+                                                       0.309%
+Top clock slew at TT                  TC11_SLEW        24.0 ps          60 ps
+====================================  ===============  ===============  ==========
 
 The checks of the change are listed below.
 
 ==================================  ====================================================================================
 Check                               Result
 ==================================  ====================================================================================
-Cells changed and nets rerouted     0 cells added, removed, resized or moved and 30 nets rerouted in the flow. The
-                                    sign-off's frozen check gives
-                                    the same, 0 and 30 (SD1)
+Cells changed and nets rerouted     0 cells added, removed, resized or moved. The change connects 31 nets, and the
+                                    router also moved the wires of ``_27085_``, whose pins stay as they were, so the
+                                    final DEFs of steppings C and D differ in 32 nets. The sign-off's frozen check
+                                    finds no change on its frozen items and its goals count 0 cells and 32 nets (SD8)
 Partition equivalence               Passed, the final netlist against the synthesized stepping-D RTL
-                                    (SD1)
-Scan shift simulation               Passed at both levels (CK5), every chain over 256 bits
-GDS comparison with stepping C      Passed at the partition and the top (CK5)
-Testbenches                         Partition 12 of 12 runs passed (SD1), top 12 of 12 (VD1), unit testbench passed
+                                    (SD8)
+Scan shift simulation               Passed at both levels (CK8), every chain over 256 bits
+GDS comparison with stepping C      Passed at the partition and the top (CK8)
+Testbenches                         Partition 12 of 12 runs passed (SD8), top 12 of 12 (TD3), unit testbench passed (CI5)
 ==================================  ====================================================================================
 
 Stepping D's model and testbench patches, applied after stepping B's to

@@ -7,8 +7,8 @@
 The abandoned window mended in every stepping
 =====================================================================
 
-The runs are RV2, LM8, LM9, SR2, WC2, S21, SB11, SC10, SD8, TB9, TD3, FZ7,
-FZ8, CK7 to CK10, SK3 and HO1. All ran on a machine of 15 cores and 47 GB,
+The runs are RV2, LM8, LM9, SR2, WC2, S21, SB11, SC10, SD8, TB9, TD3, S22,
+TC11, FZ7, FZ8, CK7 to CK10, SK3, HO1, WL2 and CI5. All ran on a machine of 15 cores and 47 GB,
 with 4 threads a job unless stated.
 
 A window whose last block had been counted (``window_closing``) was judged
@@ -109,17 +109,106 @@ The partition's clock slew at TT rose from 34.7 ps to 43.9 ps (A) and from
 ECO added 162 cells and removed 2 (eco_cells 162), and stepping D's changed
 none (eco_cells 0, eco_nets 32).
 
-4. Tops (TB9, TD3)
-==================
+4. Tops (TB9, TD3, S22, TC11)
+=============================
 
-TB9 (stepping B's top) and TD3 (stepping D's top) started side by side at
-08:03 UTC with ``--record`` and 5 threads each, once the partitions had
-passed. The tops of steppings A and C have not run on LM9.
+TB9 (stepping B's top) and TD3 (stepping D's top) ran side by side with
+``--record`` and 5 threads each on commit 70cf541, each reading its
+partition's report from SB11 or SD8. ``make check-own`` (CK7), ``make
+shift-skew`` (SK3), ``make handoff`` (HO1), ``make check-own-d`` (CK8) and
+``make check-own-b`` (CK9) ran one after another beside them. TB9 took
+5 h 22 min (08:03 to 13:25 UTC, peak 19.7 GiB) and TD3 5 h 35 min (to
+13:38, peak 21.0 GiB). The machine's use peaked at 39.6 GB of 47 GB, at
+08:24 with both tops and CK7. The IR drop was the longest item, from about
+2 h 30 min into each run to its end (19,286 s and 20,110 s).
 
-5. Other runs (FZ7, FZ8)
-========================
+::
+
+   SIGNOFF PASS zorilla_cne_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS zorilla_cne_d: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures are below, against those of LM7 (S20 of stepping A's top
+layout, TC10 and TD2).
+
+========  =====  =============  =============  ==========  ==============  ==========  =========
+Stepping  Run    Setup SS (ps)  Hold FF (ps)   Power (mW)  IR VDD/VSS (%)  Slew TT     Mutants
+========  =====  =============  =============  ==========  ==============  ==========  =========
+B         TB9    +76.5 (+58.0)  +10.1 (+6.5)   504.75      0.339 / 0.325   30.8 ps     28, 16
+D         TD3    +47.8 (+44.1)  +10.0 (+10.9)  554.76      0.301 / 0.309   24.0 ps     28, 16
+========  =====  =============  =============  ==========  ==============  ==========  =========
+
+Both tops' mutant draws leave 5, 12, 90, 98, 102 and 106, with 6, 25 and
+99 proved equivalent and 93 set aside and drawn again. Survivor 106 is new
+to the tops' draws; the specification's verification section gives why no
+port test sees it. The bench's runs took 73 s (B) and 116 s (D) in all,
+against the 40 s that the sign-off asks for. Coverage was 99.6% of lines
+and 99.4% of branches in both. TD3's frozen check found no change in the
+top's ports, netlist, clock tree and logic, and its goals gave eco_cells 0.
+
+S22 (stepping A's top) and TC11 (stepping C's top) started side by side at
+15:56 UTC with ``--record`` and 5 threads each, beside ``make check-own-c``
+(CK10), and had not finished when this section was written.
+
+5. Project checks, shift skew and hand-off (CK7 to CK10, SK3, HO1, WL2)
+=======================================================================
+
+``make check-own`` (CK7, 66 min), ``make check-own-d`` (CK8, 63 min) and
+``make check-own-b`` (CK9, 58 min) passed every check on LM9. CK10, ``make
+check-own-c``, was stopped with the machine after 1 min at 14:01 and ran
+again from 15:56. The scan shift simulation compared 256 bits on every
+chain of both levels in each, with no mismatch.
+
+================  =============  =============  =============
+Figure            A (CK7)        B (CK9)        D (CK8)
+================  =============  =============  =============
+SLVT, partition   7.8%           8.2%           8.9%
+SLVT, top         2.5%           2.5%           5.7%
+clk_dsp SS (ps)   507.0 to       507.1 to       550.3 to
+                  627.8, mean    627.9, mean    673.0, mean
+                  538.2          538.3          579.1
+clk_mon SS (ps)   191.8 to       191.8 to       216.5 to
+                  200.5          200.5          226.2
+================  =============  =============  =============
+
+CK8's comparison of stepping D's GDS with stepping C's found the base
+layers equal at the partition and at the top, with V1 to M6 changed inside
+the partition cell only, and ``check-top-band`` found the closest top shape
+0.335 um from a shape that stepping D's partition adds, on M6. The final
+DEFs of steppings C and D differ in 32 nets: the 31 that the change
+connects, and ``_27085_``, whose pins are unchanged and whose wires the
+router moved. The sign-off's goals count the same 32 (SD8).
+
+SK3, ``make shift-skew SHIFT_SKEW_STEPPINGS="a b c d"`` (10:20 to 11:10
+UTC), found the hop of scan chain 0 from ``u_res_fifo`` (``clk_mon``) to
+the west-edge tap registers (``clk_dsp``) the limit in every stepping:
+
+::
+
+   A, B: clk_dsp late 106.0 ps (fast hold), clk_mon late 9439.5 ps (slow setup)
+   C, D: clk_dsp late 76.7 ps (fast hold), clk_mon late 9500.1 ps (slow setup)
+   fast, clk_dsp late: limit 76.7 ps (hold clk_mon to clk_dsp), worst slack 0.0 ps at +76.7 ps and -1.0 ps at +77.7 ps
+
+On LM7 (SK2) the figures were 144.1 ps and 74.2 ps for ``clk_dsp``. The
+interface's 70 ps holds, with 6.7 ps to spare in steppings C and D.
+
+HO1, ``make handoff`` (11:10 to 11:59 UTC), wrote the hand-off folders of
+all four steppings from LM9. Its check of the resolved constraints passed
+for all 32 SDC files, each read alone with its corner's libraries and
+compared with the working constraints on every port and register input
+within 0.05 ps. It also found stepping B's top netlist, LEF and SDC files
+equal to stepping A's and stepping D's top netlist, LEF, SPEF, scan
+description and SDC files equal to stepping C's.
+
+WL2 ran stepping D's long partition run ``window_long`` and its failing
+case on the RTL of LM9 in a build folder of its own.
+
+6. Other runs (FZ7, FZ8, CI5)
+=============================
 
 FZ7 and FZ8 tried the frozen check of stepping B's and stepping D's top once
 more with the base stepping's top DEF as start, in scratch configurations
 with ``--only frozen``. Sign-off 1.6d still refuses both ("frozen.start is
 the final layout itself"), so the pending rows stay.
+
+CI5 ran ``.ci/run`` on a clean clone of commit 56e2087: 19 passed, 0
+failed, in 66 min.

@@ -178,6 +178,14 @@ SC10   70cf541     cne_subcarrier_c  sign-off, whole  +15.8    0        +5.7   n
 SD8    70cf541     cne_subcarrier_d  sign-off, whole  +15.7    0        +5.9   n/a       0      9,956    e3_abandoned_window.rst
 FZ7    70cf541     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
 FZ8    70cf541     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+TB9    70cf541     zorilla_cne_b     sign-off, whole  +76.5    0        +10.1  n/a       0      n/r      e3_abandoned_window.rst
+TD3    70cf541     zorilla_cne_d     sign-off, whole  +47.8    0        +10.0  n/a       0      n/r      e3_abandoned_window.rst
+CK7    70cf541     zorilla_cne       own checks       +23.0    0        +7.5   n/a       n/a    n/a      e3_abandoned_window.rst
+SK3    70cf541     all four tops     shift skew       n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+HO1    70cf541     all steppings     hand-off         n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+CK8    70cf541     zorilla_cne_d     own checks       +9.0     0        +8.4   n/a       n/a    n/a      e3_abandoned_window.rst
+CK9    70cf541     zorilla_cne_b     own checks       +8.3     0        +7.5   n/a       n/a    n/a      e3_abandoned_window.rst
+WL2    56e2087     cne_subcarrier_d  testbench run    n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -329,4 +337,9 @@ after ``run_seen``, and LM9 finished them. SR2 is the spare report of
 stepping D's change on LM9, WC2 the run past window number 15, S21, SB11,
 SC10 and SD8 the partitions' sign-off with ``--record`` on LM9, and FZ7 and
 FZ8 the frozen check of the tops of steppings B and D with a start DEF once
-more (record ``e3_abandoned_window.rst``).
+more. TB9 and TD3 are the tops of steppings B and D on LM9, CK7 to CK9 the
+project's checks of steppings A, D and B, SK3 ``make shift-skew`` of all
+four tops, HO1 ``make handoff``, WL2 stepping D's long partition run, and
+CI5 ``.ci/run`` on a clean clone (record ``e3_abandoned_window.rst``). The
+runs after commit 70cf541 ran on trees whose build inputs equal that
+commit's; the commits between change documents and records only.

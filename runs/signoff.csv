@@ -68,20 +68,20 @@ zorilla_cne,setup_slack_ns,0.058028
 zorilla_cne,synth_cells,13238
 zorilla_cne,timed_endpoints,24494
 zorilla_cne,wire_length_um,609637
-zorilla_cne_b,cell_area_um2,3734.77
+zorilla_cne_b,cell_area_um2,4026.16
 zorilla_cne_b,core_area_um2,84130.1
 zorilla_cne_b,die_area_um2,229346
 zorilla_cne_b,eco_cells,0
 zorilla_cne_b,excepted_endpoints,384
 zorilla_cne_b,exceptions,15
-zorilla_cne_b,hold_slack_ns,0.010956
+zorilla_cne_b,hold_slack_ns,0.010077
 zorilla_cne_b,max_delays_ns,1
 zorilla_cne_b,period_ns,1
-zorilla_cne_b,power_mw,504.592
-zorilla_cne_b,setup_slack_ns,0.046818
-zorilla_cne_b,synth_cells,12898
-zorilla_cne_b,timed_endpoints,24270
-zorilla_cne_b,wire_length_um,608856
+zorilla_cne_b,power_mw,504.753
+zorilla_cne_b,setup_slack_ns,0.076543
+zorilla_cne_b,synth_cells,13259
+zorilla_cne_b,timed_endpoints,24494
+zorilla_cne_b,wire_length_um,619525
 zorilla_cne_c,cell_area_um2,4163.92
 zorilla_cne_c,core_area_um2,84130.1
 zorilla_cne_c,die_area_um2,229346
@@ -95,17 +95,17 @@ zorilla_cne_c,setup_slack_ns,0.04409
 zorilla_cne_c,synth_cells,13362
 zorilla_cne_c,timed_endpoints,24494
 zorilla_cne_c,wire_length_um,623988
-zorilla_cne_d,cell_area_um2,4163.92
+zorilla_cne_d,cell_area_um2,4157.38
 zorilla_cne_d,core_area_um2,84130.1
 zorilla_cne_d,die_area_um2,229346
 zorilla_cne_d,eco_cells,0
 zorilla_cne_d,excepted_endpoints,1352
 zorilla_cne_d,exceptions,17
-zorilla_cne_d,hold_slack_ns,0.010944
+zorilla_cne_d,hold_slack_ns,0.010036
 zorilla_cne_d,max_delays_ns,0.909
 zorilla_cne_d,period_ns,0.909
-zorilla_cne_d,power_mw,554.875
-zorilla_cne_d,setup_slack_ns,0.04409
-zorilla_cne_d,synth_cells,13362
+zorilla_cne_d,power_mw,554.761
+zorilla_cne_d,setup_slack_ns,0.047834
+zorilla_cne_d,synth_cells,13267
 zorilla_cne_d,timed_endpoints,24494
-zorilla_cne_d,wire_length_um,623988
+zorilla_cne_d,wire_length_um,621337

@@ -26,7 +26,10 @@ capture half free a partition lowers `tap_ready`, which the top's
 west-edge register holds high through a burst in motion. The RTL of every
 stepping took it, and every stepping's layout was made again from it: A and
 C from synthesis in their released outlines, B by the ECO on A's new
-partition, and D by the change on C's new partition.
+partition, and D by the change on C's new partition. Every stepping also
+drops a window that a clear of run abandoned after its last block was
+counted, even when run is set again before that block ends (specification,
+section 3.6), and its layouts were made again for it (run LM9).
 
 ![Routed zorilla_cne top](doc/images/zorilla_cne_routed.png)
 
@@ -38,32 +41,32 @@ of its routing congestion (`make doc-pictures-partition`).
 
 ## Targets and measured results
 
-The layouts of commit 05c19e7 carry the mend of the run restart (run LM7,
-record `runs/e1_run_restart.rst`). Their figures are below, each from its
-sign-off run with `--record` on those layouts. The partitions of all four
-steppings passed, steppings A and B again (S19, SB10) on the RTL of commit
-30dba06, whose assertions arm after 16 reset cycles in every stepping and
-whose netlists are byte-identical. The tops' runs are in
-`runs/e2_top_signoff.rst`.
+The layouts of run LM9 (commits 12ebb73 and 70cf541) carry both mends of
+the run restart (record `runs/e3_abandoned_window.rst`). Their figures are
+below, each from its sign-off run with `--record` on those layouts, and
+from the project's checks (CK7 to CK9) and `make shift-skew` (SK3) on them.
+The sign-off of the tops of steppings A and C on LM9 had not finished at
+this commit. Their last runs, S20 and TC10 on the layouts of run LM7 before
+the abandoned-window mend, are in `runs/e2_top_signoff.rst`.
 
 | Target | Requirement | Stepping A | Stepping B | Stepping C | Stepping D |
 |---|---|---|---|---|---|
-| Partition size | about 26,000 cells, 11 SRAMs | 25,416 cells (S17) | 25,613 cells from the patched RTL; the ECO adds 161 cells (SB9) | 26,220 cells (SC9) | stepping C's layout, 12 spare cells rewired, 31 nets routed again (SD7) |
+| Partition size | about 26,000 cells, 11 SRAMs | 25,543 cells (S21) | 25,682 cells from the patched RTL; the ECO adds 162 cells and removes 2 (SB11) | 26,424 cells (SC10) | stepping C's layout, 12 spare cells rewired, 31 nets routed again (SD8) |
 | Partition outline | 3:2 at 53%, at most 16,700 um2 | 158.1 x 104.8 um, 16,563.8 um2 | the same | the same | the same |
-| Partition setup (SS) and hold (FF) | met at sign-off | +21.7 ps, +6.4 ps | +17.4 ps, +6.4 ps | +19.1 ps, +3.4 ps | +19.1 ps, +3.0 ps |
+| Partition setup (SS) and hold (FF) | met at sign-off | +27.8 ps, +6.2 ps | +12.5 ps, +7.2 ps | +15.8 ps, +5.7 ps | +15.7 ps, +5.9 ps |
 | Static IR drop, partition | at most 2.0% | 0.535% | 0.535% | 0.586% | 0.586% |
-| Power at the workload, partition | (reported) | 62.45 mW | 62.46 mW | 68.59 mW | 68.59 mW |
-| Clock slew at TT, partition | at most 60 ps | 34.7 ps | 34.7 ps | 38.5 ps | 38.5 ps |
+| Power at the workload, partition | (reported) | 62.58 mW | 62.59 mW | 68.66 mW | 68.67 mW |
+| Clock slew at TT, partition | at most 60 ps | 43.9 ps | 43.9 ps | 51.4 ps | 51.4 ps |
 | Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | 2,286 cycles |
-| Mutants caught, partition | 26 of 30, 14 of 20 control | 29 and 19 | 29 and 19 | 29 and 19 | 28 and 19 |
-| Coverage, partition, lines and branches | at least 90% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S17, S19) | PASS, 29 passed (SB9, SB10) | PASS, 28 passed (SC9) | PASS, 29 passed (SD7) |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 passed (S20, on the RTL of 30dba06): setup +58.0 ps, hold +6.5 ps, 504.81 mW, IR drop 0.350% (VDD) and 0.351% (VSS), clock slew 23.6 ps at TT, mutants 28 and 16; S18 before it failed the gate-level runs at an RTL assertion armed too early | not run (TB8 stopped for memory) | PASS, 29 passed (TC10): setup +44.1 ps, hold +10.9 ps, 554.07 mW, IR drop 0.311% (VDD) and 0.305% (VSS), clock slew 26.5 ps at TT, mutants 28 and 16 | PASS, 30 passed (TD2): +44.1 ps, +10.9 ps, 554.87 mW, IR drop 0.311% and 0.305%, clock slew 26.5 ps, mutants 28 and 16, eco_cells 0; the top is made after `make check-top-band` passed (BC2) |
-| SLVT share | at most 35% of cells | not measured | not measured | 9.8% partition, 6.1% top (CK6) | stepping C's cells |
-| Clock insertion at the block's port, clk_dsp, SS | (reported) | not measured | stepping A's tree | 518.3 to 624.7 ps, mean 546.4, skew 106.4 (CK6) | stepping C's tree |
-| Shift-mode skew, `clk_dsp` after `clk_mon` | (stated to the chip team: at most 70 ps) | 144.1 ps (SK2) | stepping A's top | 74.2 ps (SK2) | stepping C's top |
+| Mutants caught, partition | 26 of 30, 14 of 20 control | 30 and 19 | 30 and 19 | 30 and 19 | 29 and 19 |
+| Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S21) | PASS, 29 passed (SB11) | PASS, 28 passed (SC10) | PASS, 29 passed (SD8) |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6% | partition 99.8%, 99.6%; top 99.6%, 99.4% | partition 99.8%, 99.6% | partition 99.5%, 99.3%; top 99.6%, 99.4% |
+| Sign-off, top | SIGNOFF PASS | not run on LM9 | PASS, 30 passed (TB9): setup +76.5 ps, hold +10.1 ps, 504.75 mW, IR drop 0.339% (VDD) and 0.325% (VSS), clock slew 30.8 ps at TT, mutants 28 and 16 | not run on LM9 | PASS, 30 passed (TD3): setup +47.8 ps, hold +10.0 ps, 554.76 mW, IR drop 0.301% (VDD) and 0.309% (VSS), clock slew 24.0 ps at TT, mutants 28 and 16, eco_cells 0 |
+| SLVT share | at most 35% of cells | 7.8% partition, 2.5% top (CK7) | 8.2% partition, 2.5% top (CK9) | not measured on LM9 | 8.9% partition, 5.7% top (CK8) |
+| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.0 to 627.8 ps, mean 538.2, skew 120.8 (CK7) | 507.1 to 627.9 ps, mean 538.3, skew 120.9 (CK9) | not measured on LM9 | 550.3 to 673.0 ps, mean 579.1, skew 122.7 (CK8) |
+| Shift-mode tolerance: how late `clk_dsp` may reach its pin after `clk_mon` | at least the 70 ps stated to the chip team | 106.0 ps (SK3) | 106.0 ps, stepping A's top (SK3) | 76.7 ps (SK3) | 76.7 ps, stepping C's top (SK3) |
 
-The table below gives the figures of the layouts before that mend: those
+The table below gives the figures of the layouts before both mends: those
 of releases 1.0 and 1.1 and of stepping D's runs of commit 535790c. The
 specification's results sections of steppings B, C and D, and the clock
 insertion figures of the integration notes, are of those layouts too.
@@ -109,18 +112,23 @@ figures stand.
 
 ## Status
 
-The run restart is mended in every stepping (commits e2368f7 to 05c19e7).
-The partition testbench's framing run and the top testbench's config run end
-with rounds that set `CONTROL.run` again soon after bursts were taken
+The run restart is mended in every stepping (commits e2368f7 to 05c19e7),
+and so is the abandoned window (commits 9b13293 to 70cf541). The partition
+testbench's framing run and the top testbench's config run end with rounds
+that set `CONTROL.run` again soon after bursts were taken
 (`eco/restart/tb.patch`, applied to copies of every stepping's benches).
-They fail on the RTL before the mend and pass after it, and the top's rounds
-also fail with a west-edge register that does not hold ready through a
-burst. The layouts of all four steppings were made again (LM7), and the
-four partitions passed sign-off with `--record` (S17, SB9, SC9, SD7, and
-S19 and SB10 on the RTL of 30dba06). The tops of steppings A, C and D passed sign-off with `--record` (S20, TC10, TD2), and stepping B's top has not run (TB8 was stopped, since a third top filled the machine's memory). No release holds the
-mended layouts. The hand-off constraints are resolved on each stepping's final
-layout, and the shift-mode skew that the layouts tolerate is stated in the
-interface (section 7) and the integration notes (section 6, run SK2).
+They fail on the RTL before each mend and pass after it (runs RV1, TV1 and
+RV2), and the top's rounds also fail with a west-edge register that does
+not hold ready through a burst. The layouts of all four steppings were made
+again (LM9), and the four partitions passed sign-off with `--record` (S21,
+SB11, SC10, SD8). The tops of steppings B and D passed sign-off with
+`--record` on LM9 (TB9, TD3), and those of steppings A and C had not
+finished at this commit. No release holds the mended layouts. `make
+handoff` wrote the hand-off folders of all four steppings from LM9 and
+passed its check of the 32 resolved SDC files (HO1), and `make
+shift-skew` measured the shift-mode tolerance of both top layouts (SK3):
+`clk_dsp` may reach its pin 106.0 ps (A, B) and 76.7 ps (C, D) after
+`clk_mon`, against the 70 ps that the interface states.
 
 The rest of this section is about the releases, whose layouts the mend
 replaces. Releases 1.0 and 1.1 stay at their commits, and `make
@@ -214,8 +222,7 @@ Closed:
 - `make handoff` writes `build/handoff/a`, `b`, `c` and `d`, stepping C's
   with both levels' spare-cell lists, and stepping D's with the free spares
   only, the used spares with their function and the change list (run on
-  M2's build folder for a, b and c, and on the main build folder for all
-  four).
+  M2's build folder for a, b and c, and on LM9 for all four, run HO1).
 - Pictures of stepping C's routed partition and top in the specification's
   section 13 (`make doc-pictures-c`), and of the nets that stepping D routed
   again in section 14 (`make doc-picture-d`).
@@ -225,69 +232,55 @@ Closed:
 
 Open:
 
-- Stepping B's top of the mended layouts has not run sign-off (TB8 was
-  stopped for memory). It is stepping A's top layout, which passed (S20),
-  with stepping B's partition, which passed (SB10). No configuration of the mended
-  layouts has run with `--release`, and no release holds them.
-- The shift-mode tolerance of stepping C's and D's top is 74.2 ps (SK2),
-  4.2 ps above the 70 ps that the interface states. A later layout can
-  move it, so `make shift-skew` must run on every new layout.
-- Stepping D on the mended stepping C: its partition's abstract differs from
-  stepping C's in 37 obstruction lines within 1.3 um of the south edge,
-  beside `u_regs.reserved_q[5]`, whose D input the change takes from a
-  spare gate. Stepping C's top was routed against stepping C's abstract.
-  `make check-top-band` passes: no shape of stepping C's top overlaps or
-  comes within the technology LEF's spacing of a shape that stepping D's
-  partition adds (closest 0.623 um on M6, against 0.032 um). The check
-  does not judge end-of-line or corner rules. The specification's sections
-  14.3 to 14.7 give the spares, window paths and scan chains of the mended
-  layout (run SR1), but its mask comparison, scan shift runs and results
-  (sections 14.7 to 14.9) are of the layout before the mend.
-- The project's checks of steppings A, B and D (`make check-own`, `-b`,
-  `-d`) have not run on the mended layouts. `make check-own-c` passed all
-  ten checks on them (CK6), and the integration notes give its clock
-  insertion figures. Stepping A's figures there (run C1) are of the
-  layouts before the mend.
-- Partition mutant 28 (29 in stepping D), bit 4 of the window number stuck
-  at 0, survives the sign-off: window numbers reach 16 only after 16 windows
-  without a restart, more than 600,000 cycles, which no sign-off run
-  reaches. The partition run `window_count` (`make test-window-count`, in
-  `make ci`) ends 18 windows and fails on it, outside the sign-off.
-- Release 1.2 (stepping D on the layouts before the mend) was not made;
+- The sign-off of the tops of steppings A and C on LM9 had not finished at
+  this commit; their last runs (S20, TC10) are of LM7. No configuration of
+  the mended layouts has run with `--release`, and no release holds them.
+- `make check-own-c` had not finished on LM9 at this commit. `make
+  check-own`, `-b` and `-d` passed every check on LM9 (CK7, CK9, CK8).
+- The shift-mode tolerance of the top of steppings C and D is 76.7 ps
+  (SK3), 6.7 ps above the 70 ps that the interface states. A later layout
+  can move it, so `make shift-skew` must run on every new layout.
+- Stepping D on LM9: its partition's abstract differs from stepping C's in
+  68 obstruction lines near the south edge, beside `u_regs.reserved_q[5]`,
+  whose D input the change takes from a spare gate. Stepping C's top was
+  routed against stepping C's abstract. `make check-top-band` passes: no
+  shape of stepping C's top overlaps or comes within the technology LEF's
+  spacing of a shape that stepping D's partition adds (closest 0.335 um on
+  M6, run CK8). The check does not judge end-of-line or corner rules.
+- Release 1.2 (stepping D on the layouts before both mends) was not made;
   stepping D's top passed with `--record` (TD1) only.
-- `make handoff` has not run on the mended layouts. Its constraints were
-  resolved and checked alone (`make handoff-sdc-check`, 32 files). On its
-  own extracted parasitics, sign-off picks a reference register that
-  arrives up to 2.1 ps away from the hand-off file's (stepping A's top,
-  `clk_dsp` at FF).
-- The top testbench's runs take 46 s (stepping A, S20), 48 s (C, TC10)
-  and 92 s (D, TD2) together in the sign-off, over the 40 s that it asks
-  for, since the config run now ends with the restart rounds.
+- The hand-off constraints were checked against the working constraints
+  on the same parasitics (HO1). On the layouts of LM7, sign-off's own
+  extraction picked a reference register that arrives up to 2.1 ps away
+  from the hand-off file's (stepping A's top, `clk_dsp` at FF); this was
+  not measured again on LM9.
+- The top testbench's runs take 73 s (stepping B, TB9) and 116 s (D, TD3)
+  together in the sign-off, over the 40 s that it asks for, since the
+  config run ends with the restart rounds.
 - No sign-off testbench run shows bit 13 set in a header. A noise
   accumulator saturates only in windows of 2^14 blocks or more, which no run
   within the sign-off's time can reach. The partition testbench's long run
   `window_long` (`make test-d-window-long`, 35 million cycles in 2 min 21 s,
   run WL1) ends such a window with bit 13 set in all four headers, and with
   the unit testbench it catches a flag that never sets, which the sign-off's
-  runs and mutants miss. The long run is outside `make ci` and the sign-off,
-  and SD1, SD2 and TD1 ran the testbench of commit 535790c, before it was
-  added.
+  runs and mutants miss (partition mutant 7 of SD8). The long run is
+  outside `make ci` and the sign-off, and has not run on LM9's RTL.
 - Review finding DR-D7: a block still being processed when `CONTROL.run` is
   set again can count its saturation in the new window. The specification
   states how long firmware keeps run low to avoid it, and no run tests it.
 - Stepping D's top: the frozen check refuses a start DEF that equals the
   final one, so placement, pins, pin order, outline and base layers stand in
-  `signoff/pending` as tool items (runs FZ4 and FZ5), and check-top-base-layers
-  stands in for them.
+  `signoff/pending` as tool items (runs FZ4, FZ5 and FZ8), and
+  check-top-base-layers stands in for them.
+- Stepping B's top: the sign-off command's frozen check refuses a start DEF
+  that equals the final one, and stepping B's top DEF is stepping A's.
+  Placement, pins, pin order and outline stand in `signoff/pending` as tool
+  items, and check-top-frozen stands in for them (runs FZ2, FZ3, FZ6 and
+  FZ7 tried again).
 - No `make signoff` of all six configurations of the three steppings has
   run whole (about 8 hours). Its phases have run: the layouts and checks of
   all three (MS4, M2), the partitions (M1, M2) and two tops side by side
   (M1, MS6).
-- Stepping B's top: the sign-off command's frozen check refuses a start DEF
-  that equals the final one, and stepping B's top DEF is stepping A's.
-  Placement, pins, pin order and outline stand in `signoff/pending` as tool
-  items, and check-top-frozen stands in for them (runs FZ2, FZ3 and FZ6
-  tried again).
 - Review finding DR-25 in steppings A, B and C: a record header can show a
   saturation of the next window, or miss one that a clear took away
   (interface, section 4.3). Stepping D's bit 13 answers it, and its top run
@@ -295,13 +288,15 @@ Open:
 - The RTL assertions of releases 1.0 and 1.1's steppings A and B arm at
   the first low reset cycle, and their top's gate-level runs fail from some
   random start states (stepping A's released top netlist from 4 of 16
-  tried, and the mended one from the third, run S18). Their release runs
+  tried, and a later one from the third, run S18). Their release runs
   drew starts that passed. From commit 30dba06 every stepping's RTL arms
-  them after 16 reset cycles in a row, as stepping C's patch
-  (`eco/stepping_c/assertions.patch`, last at commit 1041d64) did.
-- Mutant survivors of the mended RTL: 28 and 108 of the partition, and 5,
-  12, 90, 98 and 102 of stepping A's top (5, 12 and 90 in steppings C and
-  D), each with its reason in the specification's verification section.
+  them after 16 reset cycles in a row.
+- Mutant survivors on LM9's RTL: 108 of the partition (and 7 in stepping
+  D), and 5, 12, 90, 98, 102 and 106 of the tops of steppings B and D,
+  each with its reason in the specification's verification section. The
+  window number's bit 4 is no longer in the partition's draw; the run
+  `window_count` (`make test-window-count`, in `make ci`) still fails with
+  it stuck at 0.
 - The top's IR-drop analysis takes one M7 strap in 16 of each net as a feed
   point, so the figure is pessimistic. The SRAM macros have typical views
   only: RAM paths, power and drop are estimates.
