@@ -1786,7 +1786,7 @@ layers that changed.
 
 The sign-off figures of stepping D on the layouts of run LM9 are listed
 below beside stepping C's. The partitions' come from runs SC10 and SD8, and
-the tops' from runs TC11 and TD3. Setup is at SS and hold at FF, in the
+the tops' from runs TC11 (not finished at this commit) and TD3. Setup is at SS and hold at FF, in the
 functional mode. Power and drop rest on the RAMs' typical-only views and are
 estimates.
 
@@ -1798,12 +1798,12 @@ Partition hold slack                  +5.7 ps          +5.9 ps          met
 Partition power at the workload       68.66 mW         68.67 mW
 Partition static drop                 0.586%           0.586%           2.0%
 Partition clock slew at TT            51.4 ps          51.4 ps          60 ps
-Top setup slack                       TC11_SETUP       +47.8 ps         met
-Top hold slack                        TC11_HOLD        +10.0 ps         met
-Top power at the workload             TC11_POWER       554.76 mW
-Top static drop, VDD and VSS          TC11_IR          0.301% and       1.0%
+Top setup slack                       not yet run      +47.8 ps         met
+Top hold slack                        not yet run      +10.0 ps         met
+Top power at the workload             not yet run      554.76 mW
+Top static drop, VDD and VSS          not yet run      0.301% and       1.0%
                                                        0.309%
-Top clock slew at TT                  TC11_SLEW        24.0 ps          60 ps
+Top clock slew at TT                  not yet run      24.0 ps          60 ps
 ====================================  ===============  ===============  ==========
 
 The checks of the change are listed below.
