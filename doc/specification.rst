@@ -1857,7 +1857,8 @@ outside the sign-off cover it. The partition testbench's run
 ``window_long`` (``make test-d-window-long``) loads the noise banks at full
 scale, ends a window at w = 14 and finds bit 13 set in all four headers,
 then clears status and finds it clear after the next window at w = 4. It
-took 2 min 21 s for 35,068,800 cycles (run WL1). The unit testbench of
+took 2 min 21 s for 35,068,800 cycles (run WL1), and passed again on the
+RTL of run LM9 (run WL2). The unit testbench of
 ``cne_regs`` (``make test-d-unit``) drives the status registers directly
 through 4,000 windows of five kinds and checks bits 12 and 13 after every
 edge. Both fail on a flag that never sets (``make test-d-window-long-fault``

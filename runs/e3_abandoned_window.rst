@@ -200,7 +200,16 @@ equal to stepping A's and stepping D's top netlist, LEF, SPEF, scan
 description and SDC files equal to stepping C's.
 
 WL2 ran stepping D's long partition run ``window_long`` and its failing
-case on the RTL of LM9 in a build folder of its own.
+case on the RTL of LM9 in a build folder of its own (15:59 to 16:12 UTC,
+beside S22, TC11 and CK10). The run passed in 282 s for 35,068,800 cycles,
+with bit 13 set in the four headers of the saturated window and clear in
+the next window's, and the failing case stopped as it should:
+
+::
+
+   BENCH window_overflow set in 4 record headers
+   BENCH PASS
+   test-d-window-long: fails on stepping_d_flag_stuck: ERROR cycle 35030469: record 0 header: STATUS.window_overflow 0, expected 1
 
 6. Other runs (FZ7, FZ8, CI5)
 =============================

@@ -264,7 +264,8 @@ Open:
   run WL1) ends such a window with bit 13 set in all four headers, and with
   the unit testbench it catches a flag that never sets, which the sign-off's
   runs and mutants miss (partition mutant 7 of SD8). The long run is
-  outside `make ci` and the sign-off, and has not run on LM9's RTL.
+  outside `make ci` and the sign-off. On LM9's RTL it passed again and its
+  failing case failed (WL2).
 - Review finding DR-D7: a block still being processed when `CONTROL.run` is
   set again can count its saturation in the new window. The specification
   states how long firmware keeps run low to avoid it, and no run tests it.
