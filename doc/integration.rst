@@ -291,18 +291,18 @@ Clock        Corner  Minimum  Mean   Maximum  Skew
 
 Steppings C and D run ``clk_dsp`` at 1.1 GHz (909 ps). Stepping C's block has
 a clock tree of its own, and its insertion delays are listed below in the
-same way, in ps (run CK6, ``make check-own-c`` on the layouts of stepping C's
-sign-off run TC10).
-Stepping B's tree is stepping A's. Stepping D's tree is stepping C's, apart
-from the window flag of each partition, which joins an ungated leaf.
+same way, in ps (run CK10, ``make check-own-c`` on stepping C's layouts of
+run LM9). Stepping D's tree is stepping
+C's, apart from the window flag of each partition, which joins an ungated
+leaf, and its figures are within 0.1 ps of these (run CK8).
 
 ===========  ======  =======  =====  =======  =====
 Clock        Corner  Minimum  Mean   Maximum  Skew
 ===========  ======  =======  =====  =======  =====
-``clk_dsp``  SS      518.3    546.4  624.7    106.4
-``clk_dsp``  FF      303.0    324.6  371.0    68.0
-``clk_mon``  SS      252.8    256.6  260.2    7.4
-``clk_mon``  FF      148.2    150.3  153.5    5.3
+``clk_dsp``  SS      550.2    579.1  673.0    122.7
+``clk_dsp``  FF      327.2    344.8  395.0    67.7
+``clk_mon``  SS      216.5    222.5  226.2    9.6
+``clk_mon``  FF      127.0    129.9  132.5    5.5
 ===========  ======  =======  =====  =======  =====
 
 ``rst_dsp_n`` and ``rst_mon_n`` are active low and asynchronous, and each is

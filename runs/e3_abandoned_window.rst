@@ -153,22 +153,23 @@ S22 (stepping A's top) and TC11 (stepping C's top) started side by side at
 =======================================================================
 
 ``make check-own`` (CK7, 66 min), ``make check-own-d`` (CK8, 63 min) and
-``make check-own-b`` (CK9, 58 min) passed every check on LM9. CK10, ``make
-check-own-c``, was stopped with the machine after 1 min at 14:01 and ran
-again from 15:56. The scan shift simulation compared 256 bits on every
+``make check-own-b`` (CK9, 58 min) passed every check on LM9. ``make
+check-own-c`` was stopped with the machine after 1 min at 14:01, and ran
+again from 15:56 to 17:21 beside S22 and TC11 (CK10, 85 min), passing all
+ten checks. The scan shift simulation compared 256 bits on every
 chain of both levels in each, with no mismatch.
 
-================  =============  =============  =============
-Figure            A (CK7)        B (CK9)        D (CK8)
-================  =============  =============  =============
-SLVT, partition   7.8%           8.2%           8.9%
-SLVT, top         2.5%           2.5%           5.7%
-clk_dsp SS (ps)   507.0 to       507.1 to       550.3 to
-                  627.8, mean    627.9, mean    673.0, mean
-                  538.2          538.3          579.1
-clk_mon SS (ps)   191.8 to       191.8 to       216.5 to
-                  200.5          200.5          226.2
-================  =============  =============  =============
+================  =============  =============  =============  =============
+Figure            A (CK7)        B (CK9)        C (CK10)       D (CK8)
+================  =============  =============  =============  =============
+SLVT, partition   7.8%           8.2%           8.9%           8.9%
+SLVT, top         2.5%           2.5%           5.7%           5.7%
+clk_dsp SS (ps)   507.0 to       507.1 to       550.2 to       550.3 to
+                  627.8, mean    627.9, mean    673.0, mean    673.0, mean
+                  538.2          538.3          579.1          579.1
+clk_mon SS (ps)   191.8 to       191.8 to       216.5 to       216.5 to
+                  200.5          200.5          226.2          226.2
+================  =============  =============  =============  =============
 
 CK8's comparison of stepping D's GDS with stepping C's found the base
 layers equal at the partition and at the top, with V1 to M6 changed inside

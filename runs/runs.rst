@@ -186,6 +186,7 @@ HO1    70cf541     all steppings     hand-off         n/a      n/a      n/a    n
 CK8    70cf541     zorilla_cne_d     own checks       +9.0     0        +8.4   n/a       n/a    n/a      e3_abandoned_window.rst
 CK9    70cf541     zorilla_cne_b     own checks       +8.3     0        +7.5   n/a       n/a    n/a      e3_abandoned_window.rst
 WL2    56e2087     cne_subcarrier_d  testbench run    n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+CK10   70cf541     zorilla_cne_c     own checks       +9.0     0        +8.4   n/a       n/a    n/a      e3_abandoned_window.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -337,8 +338,8 @@ after ``run_seen``, and LM9 finished them. SR2 is the spare report of
 stepping D's change on LM9, WC2 the run past window number 15, S21, SB11,
 SC10 and SD8 the partitions' sign-off with ``--record`` on LM9, and FZ7 and
 FZ8 the frozen check of the tops of steppings B and D with a start DEF once
-more. TB9 and TD3 are the tops of steppings B and D on LM9, CK7 to CK9 the
-project's checks of steppings A, D and B, SK3 ``make shift-skew`` of all
+more. TB9 and TD3 are the tops of steppings B and D on LM9, CK7 to CK10 the
+project's checks of steppings A, D, B and C, SK3 ``make shift-skew`` of all
 four tops, HO1 ``make handoff``, WL2 stepping D's long partition run, and
 CI5 ``.ci/run`` on a clean clone (record ``e3_abandoned_window.rst``). The
 runs after commit 70cf541 ran on trees whose build inputs equal that

@@ -44,7 +44,7 @@ of its routing congestion (`make doc-pictures-partition`).
 The layouts of run LM9 (commits 12ebb73 and 70cf541) carry both mends of
 the run restart (record `runs/e3_abandoned_window.rst`). Their figures are
 below, each from its sign-off run with `--record` on those layouts, and
-from the project's checks (CK7 to CK9) and `make shift-skew` (SK3) on them.
+from the project's checks (CK7 to CK10) and `make shift-skew` (SK3) on them.
 The sign-off of the tops of steppings A and C on LM9 had not finished at
 this commit. Their last runs, S20 and TC10 on the layouts of run LM7 before
 the abandoned-window mend, are in `runs/e2_top_signoff.rst`.
@@ -62,8 +62,8 @@ the abandoned-window mend, are in `runs/e2_top_signoff.rst`.
 | Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S21) | PASS, 29 passed (SB11) | PASS, 28 passed (SC10) | PASS, 29 passed (SD8) |
 | Coverage, lines and branches | at least 90% | partition 99.8%, 99.6% | partition 99.8%, 99.6%; top 99.6%, 99.4% | partition 99.8%, 99.6% | partition 99.5%, 99.3%; top 99.6%, 99.4% |
 | Sign-off, top | SIGNOFF PASS | not run on LM9 | PASS, 30 passed (TB9): setup +76.5 ps, hold +10.1 ps, 504.75 mW, IR drop 0.339% (VDD) and 0.325% (VSS), clock slew 30.8 ps at TT, mutants 28 and 16 | not run on LM9 | PASS, 30 passed (TD3): setup +47.8 ps, hold +10.0 ps, 554.76 mW, IR drop 0.301% (VDD) and 0.309% (VSS), clock slew 24.0 ps at TT, mutants 28 and 16, eco_cells 0 |
-| SLVT share | at most 35% of cells | 7.8% partition, 2.5% top (CK7) | 8.2% partition, 2.5% top (CK9) | not measured on LM9 | 8.9% partition, 5.7% top (CK8) |
-| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.0 to 627.8 ps, mean 538.2, skew 120.8 (CK7) | 507.1 to 627.9 ps, mean 538.3, skew 120.9 (CK9) | not measured on LM9 | 550.3 to 673.0 ps, mean 579.1, skew 122.7 (CK8) |
+| SLVT share | at most 35% of cells | 7.8% partition, 2.5% top (CK7) | 8.2% partition, 2.5% top (CK9) | 8.9% partition, 5.7% top (CK10) | 8.9% partition, 5.7% top (CK8) |
+| Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.0 to 627.8 ps, mean 538.2, skew 120.8 (CK7) | 507.1 to 627.9 ps, mean 538.3, skew 120.9 (CK9) | 550.2 to 673.0 ps, mean 579.1, skew 122.7 (CK10) | 550.3 to 673.0 ps, mean 579.1, skew 122.7 (CK8) |
 | Shift-mode tolerance: how late `clk_dsp` may reach its pin after `clk_mon` | at least the 70 ps stated to the chip team | 106.0 ps (SK3) | 106.0 ps, stepping A's top (SK3) | 76.7 ps (SK3) | 76.7 ps, stepping C's top (SK3) |
 
 The table below gives the figures of the layouts before both mends: those
@@ -235,8 +235,6 @@ Open:
 - The sign-off of the tops of steppings A and C on LM9 had not finished at
   this commit; their last runs (S20, TC10) are of LM7. No configuration of
   the mended layouts has run with `--release`, and no release holds them.
-- `make check-own-c` had not finished on LM9 at this commit. `make
-  check-own`, `-b` and `-d` passed every check on LM9 (CK7, CK9, CK8).
 - The shift-mode tolerance of the top of steppings C and D is 76.7 ps
   (SK3), 6.7 ps above the 70 ps that the interface states. A later layout
   can move it, so `make shift-skew` must run on every new layout.
