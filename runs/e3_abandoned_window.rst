@@ -8,8 +8,9 @@ The abandoned window mended in every stepping
 =====================================================================
 
 The runs are RV2, LM8, LM9, SR2, WC2, S21, SB11, SC10, SD8, TB9, TD3, S22,
-TC11, FZ7, FZ8, CK7 to CK10, SK3, HO1, WL2 and CI5. All ran on a machine of 15 cores and 47 GB,
-with 4 threads a job unless stated.
+TC11, FZ7, FZ8, CK7 to CK10, SK3, HO1, WL2, CI5, LM10, FZ9, FZ10, S23 and
+SC11. All ran on a machine of 15 cores and 47 GB, with 4 threads a job
+unless stated.
 
 A window whose last block had been counted (``window_closing``) was judged
 by the level of run when that block ended. A clear of run followed by a set
@@ -222,3 +223,44 @@ the final layout itself"), so the pending rows stay.
 
 CI5 ran ``.ci/run`` on a clean clone of commit 56e2087: 19 passed, 0
 failed, in 66 min.
+
+7. A new machine (LM10, FZ9, FZ10)
+==================================
+
+The machine was replaced while S22 and TC11 ran, and its build folder was
+lost with it; neither run finished. On the new machine, one ``make
+signoff-layouts STEPPINGS="a b c d" NUM_THREADS=4`` on commit 65e447f,
+whose build inputs equal those of commit 70cf541, made every layout of the
+four steppings again from RTL into an empty build folder (LM10, 20:08 to
+20:17 UTC, 8 min 58 s, peak 3.4 GiB). The changes of steppings B and D
+gave the lines that LM9 gave:
+
+::
+
+   eco: 263 cells added (101 of them fill), 0 moved, 76 removed (74 of them fill), 307 nets rerouted
+   eco: 0 cells added, 0 removed, 0 resized, 0 moved, 12 spares used, 31 nets rerouted
+
+LM9's final files were not kept by checksum, so LM10 is compared with LM9
+through the partitions' sign-off figures below. The final DEF and GDS
+files of LM10 (first 16 hex digits of SHA-256):
+
+::
+
+   cne_subcarrier    DEF bffa031ccfb37bd7  GDS 7403dd716fb3172a
+   cne_subcarrier_b  DEF e45ea1152497c92e  GDS 47b17b6101f10b63
+   cne_subcarrier_c  DEF 3fa3db0d3503bdb2  GDS 0db3e487889165ff
+   cne_subcarrier_d  DEF f183ebbc416859b4  GDS ccf0e8c73569d033
+   zorilla_cne       DEF 4b492f4e91cb34d9  GDS 0751866c5db4a5ce
+   zorilla_cne_b     DEF 4b492f4e91cb34d9  GDS bcf19144507daf86
+   zorilla_cne_c     DEF fbca57a7e002e0bf  GDS 045c43e9f7d9ce4d
+   zorilla_cne_d     DEF fbca57a7e002e0bf  GDS 467ddefc1c300a42
+
+FZ9 and FZ10 tried the frozen check of stepping B's and stepping D's top
+once more on LM10, as FZ7 and FZ8 did, with placement, pins, pin order and
+outline (and base layers for D) kept from the base stepping's final top
+DEF. Sign-off 1.6d refused both in 10 s:
+
+::
+
+   ERROR frozen       0 of 1 items passed, 10 s
+           error run: frozen.start is the final layout itself

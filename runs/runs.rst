@@ -187,6 +187,9 @@ CK8    70cf541     zorilla_cne_d     own checks       +9.0     0        +8.4   n
 CK9    70cf541     zorilla_cne_b     own checks       +8.3     0        +7.5   n/a       n/a    n/a      e3_abandoned_window.rst
 WL2    56e2087     cne_subcarrier_d  testbench run    n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
 CK10   70cf541     zorilla_cne_c     own checks       +9.0     0        +8.4   n/a       n/a    n/a      e3_abandoned_window.rst
+LM10   65e447f     all steppings     6_final, GDS     n/r      n/r      n/r    0         0      n/r      e3_abandoned_window.rst
+FZ9    65e447f     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+FZ10   65e447f     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -343,4 +346,7 @@ project's checks of steppings A, D, B and C, SK3 ``make shift-skew`` of all
 four tops, HO1 ``make handoff``, WL2 stepping D's long partition run, and
 CI5 ``.ci/run`` on a clean clone (record ``e3_abandoned_window.rst``). The
 runs after commit 70cf541 ran on trees whose build inputs equal that
-commit's; the commits between change documents and records only.
+commit's; the commits between change documents and records only. S22 and
+TC11 were stopped with their machine. LM10 made every layout again on a new
+machine, and FZ9 and FZ10 tried the frozen check of the tops of steppings B
+and D once more on it.

@@ -269,13 +269,13 @@ Open:
   states how long firmware keeps run low to avoid it, and no run tests it.
 - Stepping D's top: the frozen check refuses a start DEF that equals the
   final one, so placement, pins, pin order, outline and base layers stand in
-  `signoff/pending` as tool items (runs FZ4, FZ5 and FZ8), and
+  `signoff/pending` as tool items (runs FZ4, FZ5, FZ8 and FZ10), and
   check-top-base-layers stands in for them.
 - Stepping B's top: the sign-off command's frozen check refuses a start DEF
   that equals the final one, and stepping B's top DEF is stepping A's.
   Placement, pins, pin order and outline stand in `signoff/pending` as tool
-  items, and check-top-frozen stands in for them (runs FZ2, FZ3, FZ6 and
-  FZ7 tried again).
+  items, and check-top-frozen stands in for them (runs FZ2, FZ3, FZ6, FZ7
+  and FZ9 tried again).
 - No `make signoff` of all six configurations of the three steppings has
   run whole (about 8 hours). Its phases have run: the layouts and checks of
   all three (MS4, M2), the partitions (M1, M2) and two tops side by side
