@@ -224,8 +224,8 @@ the final layout itself"), so the pending rows stay.
 CI5 ran ``.ci/run`` on a clean clone of commit 56e2087: 19 passed, 0
 failed, in 66 min.
 
-7. A new machine (LM10, FZ9, FZ10)
-==================================
+7. A new machine (LM10, FZ9, FZ10, S23, SC11)
+=============================================
 
 The machine was replaced while S22 and TC11 ran, and its build folder was
 lost with it; neither run finished. On the new machine, one ``make
@@ -241,7 +241,7 @@ gave the lines that LM9 gave:
    eco: 0 cells added, 0 removed, 0 resized, 0 moved, 12 spares used, 31 nets rerouted
 
 LM9's final files were not kept by checksum, so LM10 is compared with LM9
-through the partitions' sign-off figures below. The final DEF and GDS
+through the partitions' sign-off figures. The final DEF and GDS
 files of LM10 (first 16 hex digits of SHA-256):
 
 ::
@@ -264,3 +264,18 @@ DEF. Sign-off 1.6d refused both in 10 s:
 
    ERROR frozen       0 of 1 items passed, 10 s
            error run: frozen.start is the final layout itself
+
+S23 (stepping A's partition) and SC11 (stepping C's partition) ran side by
+side with ``--record`` and 7 threads each on commit 65e447f, from 20:17 to
+20:30 UTC (peaks 10.0 and 8.8 GiB):
+
+::
+
+   SIGNOFF PASS cne_subcarrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cne_subcarrier_c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that they wrote to ``runs/signoff.csv`` (cells, areas, wire
+length, power, slacks, timed endpoints, exceptions) equals S21's and
+SC10's, and so do the IR drop (0.535% and 0.586%), clock slew (43.9 ps and
+51.4 ps), mutants (30 and 19 in both, survivor 108) and coverage (99.8% of
+lines, 99.6% of branches).

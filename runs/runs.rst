@@ -190,6 +190,8 @@ CK10   70cf541     zorilla_cne_c     own checks       +9.0     0        +8.4   n
 LM10   65e447f     all steppings     6_final, GDS     n/r      n/r      n/r    0         0      n/r      e3_abandoned_window.rst
 FZ9    65e447f     zorilla_cne_b     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
 FZ10   65e447f     zorilla_cne_d     sign-off piece   n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
+S23    65e447f     cne_subcarrier    sign-off, whole  +27.8    0        +6.2   n/a       0      9,894    e3_abandoned_window.rst
+SC11   65e447f     cne_subcarrier_c  sign-off, whole  +15.8    0        +5.7   n/a       0      9,956    e3_abandoned_window.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -349,4 +351,5 @@ runs after commit 70cf541 ran on trees whose build inputs equal that
 commit's; the commits between change documents and records only. S22 and
 TC11 were stopped with their machine. LM10 made every layout again on a new
 machine, and FZ9 and FZ10 tried the frozen check of the tops of steppings B
-and D once more on it.
+and D once more on it. S23 and SC11 are the partitions of steppings A and C
+signed off again on LM10.
