@@ -968,10 +968,11 @@ Stepping D's run SD8 caught 29 of 30 and 19 of 20, with the same survivor
 108 and mutant 7, which holds the window flag of section 14 at 0 and which
 only the unit testbench and the long run of section 14 reach. Bit 4 of the
 window number is no longer in the partition's draw. The top's come from the
-sign-off runs of steppings B and D on LM9 (TB9 and TD3). Mutants 5 and 12
+sign-off runs of steppings B and D on LM9 (TB9 and TD3) and of steppings A
+and C on LM10, the same layouts made again (S24 and TC12). Mutants 5 and 12
 of the top come from the draw over all modules and the others from the draw
-in control logic. Both runs leave 5, 12, 90, 98, 102 and 106 of their own
-draws. The check proved mutants 6, 25 and 99 equivalent and set 93 aside
+in control logic. All four runs leave 5, 12, 90, 98, 102 and 106 of their
+own draws. The check proved mutants 6, 25 and 99 equivalent and set 93 aside
 by its rule for RAM pins, and drew a new mutant for each.
 
 =========  ======  ====================  ================================  ==========================================
@@ -1786,7 +1787,9 @@ layers that changed.
 
 The sign-off figures of stepping D on the layouts of run LM9 are listed
 below beside stepping C's. The partitions' come from runs SC10 and SD8, and
-the tops' from runs TC11 (not finished at this commit) and TD3. Setup is at SS and hold at FF, in the
+the tops' from runs TC12 and TD3. TC12 ran on run LM10, which made the
+same layouts again on a new machine, where stepping C's partition gave
+SC10's figures again (SC11). Setup is at SS and hold at FF, in the
 functional mode. Power and drop rest on the RAMs' typical-only views and are
 estimates.
 
@@ -1798,12 +1801,12 @@ Partition hold slack                  +5.7 ps          +5.9 ps          met
 Partition power at the workload       68.66 mW         68.67 mW
 Partition static drop                 0.586%           0.586%           2.0%
 Partition clock slew at TT            51.4 ps          51.4 ps          60 ps
-Top setup slack                       not yet run      +47.8 ps         met
-Top hold slack                        not yet run      +10.0 ps         met
-Top power at the workload             not yet run      554.76 mW
-Top static drop, VDD and VSS          not yet run      0.301% and       1.0%
-                                                       0.309%
-Top clock slew at TT                  not yet run      24.0 ps          60 ps
+Top setup slack                       +47.8 ps         +47.8 ps         met
+Top hold slack                        +10.0 ps         +10.0 ps         met
+Top power at the workload             553.96 mW        554.76 mW
+Top static drop, VDD and VSS          0.301% and       0.301% and       1.0%
+                                      0.309%           0.309%
+Top clock slew at TT                  24.0 ps          24.0 ps          60 ps
 ====================================  ===============  ===============  ==========
 
 The checks of the change are listed below.

@@ -8,8 +8,8 @@ The abandoned window mended in every stepping
 =====================================================================
 
 The runs are RV2, LM8, LM9, SR2, WC2, S21, SB11, SC10, SD8, TB9, TD3, S22,
-TC11, FZ7, FZ8, CK7 to CK10, SK3, HO1, WL2, CI5, LM10, FZ9, FZ10, S23 and
-SC11. All ran on a machine of 15 cores and 47 GB, with 4 threads a job
+TC11, FZ7, FZ8, CK7 to CK10, SK3, HO1, WL2, CI5, LM10, FZ9, FZ10, S23,
+SC11, S24, TC12 and CI6. All ran on a machine of 15 cores and 47 GB, with 4 threads a job
 unless stated.
 
 A window whose last block had been counted (``window_closing``) was judged
@@ -148,7 +148,8 @@ top's ports, netlist, clock tree and logic, and its goals gave eco_cells 0.
 
 S22 (stepping A's top) and TC11 (stepping C's top) started side by side at
 15:56 UTC with ``--record`` and 5 threads each, beside ``make check-own-c``
-(CK10), and had not finished when this section was written.
+(CK10). Both were in their IR drop item when the machine was replaced,
+and neither finished; section 7 gives the runs that replace them.
 
 5. Project checks, shift skew and hand-off (CK7 to CK10, SK3, HO1, WL2)
 =======================================================================
@@ -224,8 +225,8 @@ the final layout itself"), so the pending rows stay.
 CI5 ran ``.ci/run`` on a clean clone of commit 56e2087: 19 passed, 0
 failed, in 66 min.
 
-7. A new machine (LM10, FZ9, FZ10, S23, SC11)
-=============================================
+7. A new machine (LM10, FZ9, FZ10, S23, SC11, S24, TC12, CI6)
+=============================================================
 
 The machine was replaced while S22 and TC11 ran, and its build folder was
 lost with it; neither run finished. On the new machine, one ``make
@@ -279,3 +280,41 @@ length, power, slacks, timed endpoints, exceptions) equals S21's and
 SC10's, and so do the IR drop (0.535% and 0.586%), clock slew (43.9 ps and
 51.4 ps), mutants (30 and 19 in both, survivor 108) and coverage (99.8% of
 lines, 99.6% of branches).
+
+S24 (stepping A's top) and TC12 (stepping C's top) then ran side by side
+with ``--record`` and 7 threads each on commit 2fc7bd9, each reading its
+partition's report from S23 or SC11. TC12 took 4 h 4 min (20:30 to 00:34
+UTC, peak 22.1 GiB) and S24 4 h 21 min (to 00:51, peak 21.2 GiB). The IR
+drop was again the longest item (14,649 s and 15,668 s from the runs'
+start). Its drop analyses wrote their results at 20:43 (VDD) and at 22:48
+and 22:56 (VSS), and each run's process took about one core from 21:40,
+when the machine's process list was read, to its end.
+
+::
+
+   SIGNOFF PASS zorilla_cne: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS zorilla_cne_c: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures are below, against those of LM7 (S20, TC10). Stepping A's top
+gives TB9's figures, since stepping B's top layout is stepping A's, and
+stepping C's gives TD3's but for power.
+
+========  =====  =============  =============  ==========  ==============  ==========  =========
+Stepping  Run    Setup SS (ps)  Hold FF (ps)   Power (mW)  IR VDD/VSS (%)  Slew TT     Mutants
+========  =====  =============  =============  ==========  ==============  ==========  =========
+A         S24    +76.5 (+58.0)  +10.1 (+6.5)   504.75      0.339 / 0.325   30.8 ps     28, 16
+C         TC12   +47.8 (+44.1)  +10.0 (+10.9)  553.96      0.301 / 0.309   24.0 ps     28, 16
+========  =====  =============  =============  ==========  ==============  ==========  =========
+
+Both draws leave 5, 12, 90, 98, 102 and 106, as TB9's and TD3's do, with 6,
+25 and 99 proved equivalent and 93 set aside and drawn again. Coverage was
+99.6% of lines and 99.4% of branches. The bench's runs took 31.7 s (A) and
+37.3 s (C) in all.
+
+CI6 ran ``.ci/run`` on a clean clone of commit fd28d4e with an empty
+``HOME``: 19 passed, 0 failed, in 30 min 13 s (23:49 to 00:20 UTC, beside
+S24 and TC12). A first try from an environment emptied of every variable
+stopped in ``check-own-faults``: without the machine's ``PYTHON_EXE`` the
+GDS step ran the stream script as a program, which is not executable
+(``def2gds.py: Permission denied``). ``.ci/run`` therefore needs
+``PYTHON_EXE`` from the machine's environment.

@@ -55,19 +55,19 @@ cne_subcarrier_d,setup_slack_ns,0.01573
 cne_subcarrier_d,synth_cells,26490
 cne_subcarrier_d,timed_endpoints,23584
 cne_subcarrier_d,wire_length_um,201669
-zorilla_cne,cell_area_um2,4064.22
+zorilla_cne,cell_area_um2,4026.16
 zorilla_cne,core_area_um2,84130.1
 zorilla_cne,die_area_um2,229346
 zorilla_cne,excepted_endpoints,384
 zorilla_cne,exceptions,15
-zorilla_cne,hold_slack_ns,0.006544
+zorilla_cne,hold_slack_ns,0.010077
 zorilla_cne,max_delays_ns,1
 zorilla_cne,period_ns,1
-zorilla_cne,power_mw,504.809
-zorilla_cne,setup_slack_ns,0.058028
-zorilla_cne,synth_cells,13238
+zorilla_cne,power_mw,504.753
+zorilla_cne,setup_slack_ns,0.076543
+zorilla_cne,synth_cells,13259
 zorilla_cne,timed_endpoints,24494
-zorilla_cne,wire_length_um,609637
+zorilla_cne,wire_length_um,619525
 zorilla_cne_b,cell_area_um2,4026.16
 zorilla_cne_b,core_area_um2,84130.1
 zorilla_cne_b,die_area_um2,229346
@@ -82,19 +82,19 @@ zorilla_cne_b,setup_slack_ns,0.076543
 zorilla_cne_b,synth_cells,13259
 zorilla_cne_b,timed_endpoints,24494
 zorilla_cne_b,wire_length_um,619525
-zorilla_cne_c,cell_area_um2,4163.92
+zorilla_cne_c,cell_area_um2,4157.38
 zorilla_cne_c,core_area_um2,84130.1
 zorilla_cne_c,die_area_um2,229346
 zorilla_cne_c,excepted_endpoints,1352
 zorilla_cne_c,exceptions,17
-zorilla_cne_c,hold_slack_ns,0.010944
+zorilla_cne_c,hold_slack_ns,0.010036
 zorilla_cne_c,max_delays_ns,0.909
 zorilla_cne_c,period_ns,0.909
-zorilla_cne_c,power_mw,554.075
-zorilla_cne_c,setup_slack_ns,0.04409
-zorilla_cne_c,synth_cells,13362
+zorilla_cne_c,power_mw,553.961
+zorilla_cne_c,setup_slack_ns,0.047834
+zorilla_cne_c,synth_cells,13267
 zorilla_cne_c,timed_endpoints,24494
-zorilla_cne_c,wire_length_um,623988
+zorilla_cne_c,wire_length_um,621337
 zorilla_cne_d,cell_area_um2,4157.38
 zorilla_cne_d,core_area_um2,84130.1
 zorilla_cne_d,die_area_um2,229346

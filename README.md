@@ -45,9 +45,9 @@ The layouts of run LM9 (commits 12ebb73 and 70cf541) carry both mends of
 the run restart (record `runs/e3_abandoned_window.rst`). Their figures are
 below, each from its sign-off run with `--record` on those layouts, and
 from the project's checks (CK7 to CK10) and `make shift-skew` (SK3) on them.
-The sign-off of the tops of steppings A and C on LM9 had not finished at
-this commit. Their last runs, S20 and TC10 on the layouts of run LM7 before
-the abandoned-window mend, are in `runs/e2_top_signoff.rst`.
+The tops of steppings A and C ran on run LM10, which made every layout
+again from the same inputs on a new machine. Their partitions passed again
+there (S23, SC11) with every recorded figure equal to S21's and SC10's.
 
 | Target | Requirement | Stepping A | Stepping B | Stepping C | Stepping D |
 |---|---|---|---|---|---|
@@ -60,8 +60,8 @@ the abandoned-window mend, are in `runs/e2_top_signoff.rst`.
 | Block time, both polarizations | at most 2,800 cycles | 2,286 cycles (`FIGURE block_cycles`) | 2,286 cycles | 2,286 cycles | 2,286 cycles |
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 30 and 19 | 30 and 19 | 30 and 19 | 29 and 19 |
 | Sign-off, partition | SIGNOFF PASS | PASS, 28 passed (S21) | PASS, 29 passed (SB11) | PASS, 28 passed (SC10) | PASS, 29 passed (SD8) |
-| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6% | partition 99.8%, 99.6%; top 99.6%, 99.4% | partition 99.8%, 99.6% | partition 99.5%, 99.3%; top 99.6%, 99.4% |
-| Sign-off, top | SIGNOFF PASS | not run on LM9 | PASS, 30 passed (TB9): setup +76.5 ps, hold +10.1 ps, 504.75 mW, IR drop 0.339% (VDD) and 0.325% (VSS), clock slew 30.8 ps at TT, mutants 28 and 16 | not run on LM9 | PASS, 30 passed (TD3): setup +47.8 ps, hold +10.0 ps, 554.76 mW, IR drop 0.301% (VDD) and 0.309% (VSS), clock slew 24.0 ps at TT, mutants 28 and 16, eco_cells 0 |
+| Coverage, lines and branches | at least 90% | partition 99.8%, 99.6%; top 99.6%, 99.4% | partition 99.8%, 99.6%; top 99.6%, 99.4% | partition 99.8%, 99.6%; top 99.6%, 99.4% | partition 99.5%, 99.3%; top 99.6%, 99.4% |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 passed (S24, LM10): setup +76.5 ps, hold +10.1 ps, 504.75 mW, IR drop 0.339% (VDD) and 0.325% (VSS), clock slew 30.8 ps at TT, mutants 28 and 16 | PASS, 30 passed (TB9): setup +76.5 ps, hold +10.1 ps, 504.75 mW, IR drop 0.339% (VDD) and 0.325% (VSS), clock slew 30.8 ps at TT, mutants 28 and 16 | PASS, 29 passed (TC12, LM10): setup +47.8 ps, hold +10.0 ps, 553.96 mW, IR drop 0.301% (VDD) and 0.309% (VSS), clock slew 24.0 ps at TT, mutants 28 and 16 | PASS, 30 passed (TD3): setup +47.8 ps, hold +10.0 ps, 554.76 mW, IR drop 0.301% (VDD) and 0.309% (VSS), clock slew 24.0 ps at TT, mutants 28 and 16, eco_cells 0 |
 | SLVT share | at most 35% of cells | 7.8% partition, 2.5% top (CK7) | 8.2% partition, 2.5% top (CK9) | 8.9% partition, 5.7% top (CK10) | 8.9% partition, 5.7% top (CK8) |
 | Clock insertion at the block's port, clk_dsp, SS | (reported) | 507.0 to 627.8 ps, mean 538.2, skew 120.8 (CK7) | 507.1 to 627.9 ps, mean 538.3, skew 120.9 (CK9) | 550.2 to 673.0 ps, mean 579.1, skew 122.7 (CK10) | 550.3 to 673.0 ps, mean 579.1, skew 122.7 (CK8) |
 | Shift-mode tolerance: how late `clk_dsp` may reach its pin after `clk_mon` | at least the 70 ps stated to the chip team | 106.0 ps (SK3) | 106.0 ps, stepping A's top (SK3) | 76.7 ps (SK3) | 76.7 ps, stepping C's top (SK3) |
@@ -122,8 +122,9 @@ RV2), and the top's rounds also fail with a west-edge register that does
 not hold ready through a burst. The layouts of all four steppings were made
 again (LM9), and the four partitions passed sign-off with `--record` (S21,
 SB11, SC10, SD8). The tops of steppings B and D passed sign-off with
-`--record` on LM9 (TB9, TD3), and those of steppings A and C had not
-finished at this commit. No release holds the mended layouts. `make
+`--record` on LM9 (TB9, TD3), and those of steppings A and C on LM10, the
+same layouts made again on a new machine (S24, TC12). No release holds the
+mended layouts. `make
 handoff` wrote the hand-off folders of all four steppings from LM9 and
 passed its check of the 32 resolved SDC files (HO1), and `make
 shift-skew` measured the shift-mode tolerance of both top layouts (SK3):
@@ -232,9 +233,13 @@ Closed:
 
 Open:
 
-- The sign-off of the tops of steppings A and C on LM9 had not finished at
-  this commit; their last runs (S20, TC10) are of LM7. No configuration of
-  the mended layouts has run with `--release`, and no release holds them.
+- No configuration of the mended layouts has run with `--release`, and no
+  release holds them.
+- `.ci/run` reads `PYTHON_EXE` from the machine's environment. With it
+  unset, the GDS step runs the stream script as a program and fails, as
+  the first try of run CI6 did from an emptied environment. The second try,
+  with only `HOME` emptied, passed 19 of 19 steps on a clean clone of
+  commit fd28d4e in 30 min.
 - The shift-mode tolerance of the top of steppings C and D is 76.7 ps
   (SK3), 6.7 ps above the 70 ps that the interface states. A later layout
   can move it, so `make shift-skew` must run on every new layout.
@@ -252,9 +257,11 @@ Open:
   extraction picked a reference register that arrives up to 2.1 ps away
   from the hand-off file's (stepping A's top, `clk_dsp` at FF); this was
   not measured again on LM9.
-- The top testbench's runs take 73 s (stepping B, TB9) and 116 s (D, TD3)
-  together in the sign-off, over the 40 s that it asks for, since the
-  config run ends with the restart rounds.
+- The top testbench's runs took 73 s (stepping B, TB9, 5 threads) and
+  116 s (D, TD3, 5 threads) together in the sign-off, over the 40 s that it
+  asks for, since the config run ends with the restart rounds. They took
+  31.7 s (A, S24) and 37.3 s (C, TC12) with 7 threads a run on the new
+  machine; B and D were not run again there.
 - No sign-off testbench run shows bit 13 set in a header. A noise
   accumulator saturates only in windows of 2^14 blocks or more, which no run
   within the sign-off's time can reach. The partition testbench's long run
@@ -291,7 +298,7 @@ Open:
   drew starts that passed. From commit 30dba06 every stepping's RTL arms
   them after 16 reset cycles in a row.
 - Mutant survivors on LM9's RTL: 108 of the partition (and 7 in stepping
-  D), and 5, 12, 90, 98, 102 and 106 of the tops of steppings B and D,
+  D), and 5, 12, 90, 98, 102 and 106 of the tops of all four steppings,
   each with its reason in the specification's verification section. The
   window number's bit 4 is no longer in the partition's draw; the run
   `window_count` (`make test-window-count`, in `make ci`) still fails with
