@@ -45,9 +45,11 @@ The layouts of run LM9 (commits 12ebb73 and 70cf541) carry both mends of
 the run restart (record `runs/e3_abandoned_window.rst`). Their figures are
 below, each from its sign-off run with `--record` on those layouts, and
 from the project's checks (CK7 to CK10) and `make shift-skew` (SK3) on them.
-The tops of steppings A and C ran on run LM10, which made every layout
-again from the same inputs on a new machine. Their partitions passed again
-there (S23, SC11) with every recorded figure equal to S21's and SC10's.
+The tops of steppings A and C ran on run LM10 (commit 65e447f, whose build
+inputs equal those of 70cf541), which made every layout again on a new
+machine, and their runs S24 and TC12 are of commit 2fc7bd9. The partitions
+of A and C passed again on LM10 (S23, SC11) with every recorded figure
+equal to S21's and SC10's.
 
 | Target | Requirement | Stepping A | Stepping B | Stepping C | Stepping D |
 |---|---|---|---|---|---|
