@@ -337,6 +337,7 @@ include mk/spares.mk
 include mk/path_groups.mk
 include mk/handoff_sdc.mk
 include mk/window_count.mk
+include mk/reset_abandoned.mk
 
 ifneq ($(wildcard mk/verify.mk),)
 include mk/verify.mk

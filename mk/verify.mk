@@ -68,6 +68,7 @@ ci-early-$(PART_C): $(C_DIR)/3_place.odb
 
 CI_STEPS := ci-bench-$(PART) ci-bench-$(TOP) ci-bench-$(PART_B) ci-bench-$(TOP_B) test-b-unit test-b-unit-fault \
             ci-bench-$(PART_D) ci-bench-$(TOP_D) test-d-unit test-d-unit-fault test-window-count test-window-count-fault \
+            test-reset-abandoned test-reset-abandoned-fault \
             ci-flow floorplan-check-test check-own-faults check-released-fault ci-early-$(PART) ci-early-$(TOP) ci-early-$(PART_C)
 
 ci:
