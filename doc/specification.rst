@@ -1070,6 +1070,21 @@ must send no record, and the eight bursts after the set must come out as
 window 0. On the RTL without the abandoned-window mark of section 3.6 the
 first of them receives the abandoned window's records (run RV2).
 
+The top testbench's run ``reset_abandoned`` (``make test-reset-abandoned``,
+part of ``make ci``) asserts ``rst_dsp_n`` while every partition holds a
+window marked abandoned. Each subcarrier takes seven bursts at w = 4, which
+are processed, and then the window's last burst. One broadcast packet clears
+run 3,700 cycles after that burst's end at the west edge, between the count
+of the last block (about 3,130 cycles) and the window's drain (about 4,450),
+and the reset follows 200 cycles after the packet. The run fails unless all
+eight marks are set when the reset is asserted, and after the release every
+subcarrier's next two windows must come out whole as windows 0 and 1. It is
+a patch on a copy of stepping A's top testbench outside the sign-off, and it
+reads the marks by their RTL names, so it runs on the RTL only. With the
+mark left out of the sequencer's reset, window 0 after the reset is dropped
+and the run fails on its missing records (``make
+test-reset-abandoned-fault``, run RA1).
+
 12.1 Stepping B
 ---------------
 

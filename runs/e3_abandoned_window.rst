@@ -9,7 +9,7 @@ The abandoned window mended in every stepping
 
 The runs are RV2, LM8, LM9, SR2, WC2, S21, SB11, SC10, SD8, TB9, TD3, S22,
 TC11, FZ7, FZ8, CK7 to CK10, SK3, HO1, WL2, CI5, LM10, FZ9, FZ10, S23,
-SC11, S24, TC12 and CI6. All ran on a machine of 15 cores and 47 GB, with 4 threads a job
+SC11, S24, TC12, CI6, RA1 and CI7. All ran on a machine of 15 cores and 47 GB, with 4 threads a job
 unless stated.
 
 A window whose last block had been counted (``window_closing``) was judged
@@ -318,3 +318,41 @@ stopped in ``check-own-faults``: without the machine's ``PYTHON_EXE`` the
 GDS step ran the stream script as a program, which is not executable
 (``def2gds.py: Permission denied``). ``.ci/run`` therefore needs
 ``PYTHON_EXE`` from the machine's environment.
+
+8. A reset while windows are abandoned (RA1, CI7)
+=================================================
+
+The sequencer's reset of ``window_abandoned`` could be removed without any
+test of ``make ci`` failing, because no run reset a partition while the mark
+was set. Without that reset a mark outlives a reset of ``clk_dsp``, and the
+first window after the release is dropped.
+
+The top testbench's run ``reset_abandoned`` (``eco/reset_abandoned/tb.patch``,
+on a copy of stepping A's top testbench) covers it. Every subcarrier takes
+seven bursts at w = 4, which are processed, and then the window's last
+burst. A first build of the run that printed the sequencer's state showed
+the last block counted 3,127 cycles after that burst's end at the west
+edge, and a later window drained 1,326 cycles after its count. One
+broadcast packet therefore clears run 3,700 cycles after the burst, and
+``rst_dsp_n`` follows 200 cycles after the packet. The set-up fails unless
+all eight marks are set at the reset. In two copies of the run with the
+packet moved to 2,000 cycles, before the count, and to 5,000 cycles, after
+the drain, it failed with marks ``00000000``.
+
+RA1 is ``make test-reset-abandoned test-reset-abandoned-fault`` on commit
+001e6cd, 50 s in all::
+
+   BENCH reset_abandoned: packet clearing run done 3705 cycles after the last burst, reset at 3905, marks 11111111
+   BENCH reset_abandoned: window 0 after the reset, 32 records
+   BENCH reset_abandoned: window 1 after the reset, 32 records
+   BENCH PASS
+   test-reset-abandoned: fails on window_abandoned_no_reset: dsp cycle 120214, mon cycle 59927: 32 expected records or beats missing on mon_res
+
+The run stays outside the sign-off, so the recorded top runs keep their
+bench. It ran on stepping A's RTL only. Its patch does not apply to the top
+testbenches of steppings B and D, whose run lists differ.
+
+CI7 ran ``.ci/run`` on a clean clone of commit 001e6cd with an empty
+``HOME`` and the machine's ``PYTHON_EXE``: 21 passed, 0 failed, in 30 min
+28 s (14:40 to 15:11 UTC). ``test-reset-abandoned`` took 23 s and
+``test-reset-abandoned-fault`` 25 s.

@@ -194,6 +194,7 @@ S23    65e447f     cne_subcarrier    sign-off, whole  +27.8    0        +6.2   n
 SC11   65e447f     cne_subcarrier_c  sign-off, whole  +15.8    0        +5.7   n/a       0      9,956    e3_abandoned_window.rst
 S24    2fc7bd9     zorilla_cne       sign-off, whole  +76.5    0        +10.1  n/a       0      n/r      e3_abandoned_window.rst
 TC12   2fc7bd9     zorilla_cne_c     sign-off, whole  +47.8    0        +10.0  n/a       0      n/r      e3_abandoned_window.rst
+RA1    001e6cd     zorilla_cne       testbench run    n/a      n/a      n/a    n/a       n/a    n/a      e3_abandoned_window.rst
 =====  ==========  ================  ===============  =======  =======  =====  ========  =====  =======  ============================
 
 P2 and T1 ran on the flow scripts of commit 968fe5e before its change to
@@ -355,4 +356,5 @@ TC11 were stopped with their machine. LM10 made every layout again on a new
 machine, and FZ9 and FZ10 tried the frozen check of the tops of steppings B
 and D once more on it. S23 and SC11 are the partitions of steppings A and C
 signed off again on LM10, S24 and TC12 their tops, and CI6 ``.ci/run`` on a
-clean clone.
+clean clone. RA1 is the top run with a reset during abandoned windows and
+its failing case, and CI7 ``.ci/run`` on a clean clone of its commit.

@@ -229,6 +229,13 @@ Closed:
 - Pictures of stepping C's routed partition and top in the specification's
   section 13 (`make doc-pictures-c`), and of the nets that stepping D routed
   again in section 14 (`make doc-picture-d`).
+- A reset of `clk_dsp` while windows are marked abandoned. The top run
+  `reset_abandoned` (`make test-reset-abandoned`, in `make ci`) clears run
+  on every subcarrier after its window's last block is counted, asserts
+  `rst_dsp_n` while all eight marks are set, and finds windows 0 and 1
+  whole after the release. It fails on the RTL without the mark's reset
+  (`make test-reset-abandoned-fault`), at window 0's missing records (run
+  RA1, commit 001e6cd).
 - The locked limits of all three steppings are copied unchanged, and
   stepping D includes stepping C's. `make check-released` holds steppings
   A, B and C to the checksums of releases 1.0 and 1.1.
@@ -237,11 +244,16 @@ Open:
 
 - No configuration of the mended layouts has run with `--release`, and no
   release holds them.
+- The top run `reset_abandoned` is a patch on a copy of stepping A's top
+  testbench and runs in `make ci` only. The sign-off's top testbench, of
+  runs S24, TB9, TC12 and TD3, does not hold it, and it has not run on the
+  RTL of steppings B, C and D. It reads the marks by their RTL names, so it
+  does not run on a netlist.
 - `.ci/run` reads `PYTHON_EXE` from the machine's environment. With it
   unset, the GDS step runs the stream script as a program and fails, as
-  the first try of run CI6 did from an emptied environment. The second try,
-  with only `HOME` emptied, passed 19 of 19 steps on a clean clone of
-  commit fd28d4e in 30 min.
+  the first try of run CI6 did from an emptied environment. With only
+  `HOME` emptied, run CI7 passed 21 of 21 steps on a clean clone of commit
+  001e6cd in 30 min.
 - The shift-mode tolerance of the top of steppings C and D is 76.7 ps
   (SK3), 6.7 ps above the 70 ps that the interface states. A later layout
   can move it, so `make shift-skew` must run on every new layout.
@@ -324,7 +336,7 @@ Verilator and KLayout (ImageMagick for the pictures).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the testbenches of steppings A and B with mutants and coverage (the stepping-B top without mutants), stepping D's testbenches without them, the unit testbenches of the noise update path and of stepping D's status bits with their failing cases, the partition run past window number 15 with its failing case, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
+| `make ci` | The test command, run by `.ci/run`: the testbenches of steppings A and B with mutants and coverage (the stepping-B top without mutants), stepping D's testbenches without them, the unit testbenches of the noise update path and of stepping D's status bits with their failing cases, the partition run past window number 15 with its failing case, the top run with a reset during abandoned windows with its failing case, the partition flow through placement with its checks and equivalence, the failing cases of the project's checks, and the early sign-off of both levels |
 | `make cne_subcarrier-gds`, `make zorilla_cne-gds` | Stepping A's partition and top from RTL to the streamed layout |
 | `make cne_subcarrier_b-eco` | Stepping B: the patches of `eco/` applied to a copy, and the ECO on stepping A's final partition database |
 | `make cne_subcarrier_b-gds`, `make zorilla_cne_b-gds` | Stepping B's partition layout, and the top's layout with it merged |
@@ -335,6 +347,7 @@ Verilator and KLayout (ImageMagick for the pictures).
 | `make check-own-d`, `make test-d-unit` | The project's checks of stepping D with both GDS comparisons, and the unit testbench of its status bits |
 | `make test-d-window-long`, `make test-d-window-long-fault` | Stepping D's partition testbench through a saturated window of 2^14 blocks in Verilator, about 2.5 minutes and outside `make ci`, and the same run failing on a window flag that never sets |
 | `make test-window-count`, `make test-window-count-fault` | The partition testbench of stepping A through 18 windows at w = 4 in Verilator (about 660,000 cycles), so that the headers' window numbers pass 15, and the same run failing with bit 4 of the window number stuck at 0 (partition mutant 28); both in `make ci` |
+| `make test-reset-abandoned`, `make test-reset-abandoned-fault` | The top testbench of stepping A in Verilator with `rst_dsp_n` asserted while every partition holds a window marked abandoned, then windows 0 and 1 checked at the top's ports (about 120,000 cycles), and the same run failing on a sequencer whose reset leaves the mark set; both in `make ci` |
 | `make spare-report-d` | The spares that stepping D's change takes, with their places and the routed length of each net, for the specification's table |
 | `make path-groups-b`, `make path-groups-c` | Stepping B's and C's final layouts timed at 909 ps by path group |
 | `make feed-points-c` | Stepping C's top IR-drop sources, from its final DEF |
@@ -354,7 +367,7 @@ both levels rebuild to the same DEF and GDS checksums.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
 | `rtl/` | Stepping A's RTL: `common/` wrappers and package, `partition/`, `top/` |
-| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_d` stepping D's, and in `eco/restart` the testbench rounds of the run restart that every stepping's benches take, and in `eco/window_count` the partition run past window number 15 |
+| `eco/` | Stepping B as patches on stepping A's RTL, model, testbenches and functional constraints, in `eco/stepping_d` stepping D's, and in `eco/restart` the testbench rounds of the run restart that every stepping's benches take, in `eco/window_count` the partition run past window number 15, and in `eco/reset_abandoned` the top run with a reset during abandoned windows |
 | `model/` | Bit-exact reference model |
 | `tb/` | Testbenches and simulation models of the RAMs and the clock gate |
 | `constraints/` | SDC per level and mode |
